@@ -1,0 +1,298 @@
+Design review
+=============
+
+Each row gives a case in which the plan failed, its severity, the fix now in
+the specification or the reason for none, and the bench run, model or flow run
+that covers it. Bench runs are started with ``bench run test=NAME``, the
+models with ``make model``, and flow runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 60-byte unfragmented UDP frame, an ARP frame or a reassembled
+       datagram must be delivered with its Ethernet and IPv4 headers, but
+       only payload was stored.
+     - serious
+     - Frames are stored whole. The head range of an unfragmented or non-IPv4
+       frame starts at byte 0, and a fragment keeps its headers ahead of its
+       range in its head granule.
+     - ``bench run test=frames``
+   * - R2
+     - Two 64 KB datagrams in 1480-byte fragments, interleaved, hold 252 of
+       the 256 granules after 21 fragments while neither reaches 16 KB. The
+       next fragment finds 4 free granules and only the timeout frees the
+       buffer.
+     - serious
+     - Buffer-pressure delivery. An in-order append that leaves fewer than 12
+       free granules delivers that datagram's pending bytes at once.
+     - ``bench run test=large``, ``bench run test=workload``
+   * - R3
+     - A 32 KB datagram sent last fragment first fills 254 granules with
+       contexts. The first fragment cannot be written and the datagram is
+       never delivered.
+     - serious
+     - Context data is capped at 128 granules and a fragment over the cap is
+       dropped and counted. A frame that finds no free granule is dropped and
+       counted, and its granules are released.
+     - ``bench run test=reorder``, with ``FREE_GRANULES`` at 256 at the end
+   * - R4
+     - A 64 KB datagram delivered at 16 KB either leaks the context that
+       holds data beyond that point when the entry is freed, or sends later
+       pieces as whole datagrams at offset 0 that the host cannot place.
+     - serious
+     - Entry and contexts stay until the last fragment or the timeout. Each
+       piece is an IPv4 fragment of the datagram with offset, MF, length and
+       checksum rewritten.
+     - ``bench run test=large``, host-side reassembly of the pieces in the
+       checker
+   * - R5
+     - The link macro has no write mask. With each entry holding its own
+       granule's range, a link needs a second write, 1.5 accesses per cycle at
+       minimum-size fragments, and a gap fill needs two link writes in one
+       slot.
+     - serious
+     - A link entry holds the next granule and that granule's range and is
+       written once. A flow or context keeps its head's range. The second
+       write of a gap fill waits in the link-write queue.
+     - ``model flow_pipeline``, ``bench run test=min_frames``,
+       ``bench run test=reorder``
+   * - R6
+     - Fragment 3 parks in a context in F4 of slot s, and fragment 2 in slot
+       s + 2 searches before that context is written and never merges. Two
+       datagrams parking 2 cycles apart take the same free context and one
+       chain leaks.
+     - serious
+     - Contexts are flops written at the end of F4, so the next request's
+       search sees them.
+     - ``model flow_pipeline``, ``bench run test=reorder``
+   * - R7
+     - With a realigning parser, a 1514-byte fragment's last payload beat is
+       written one cycle after its last input beat, and a following 60-byte
+       fragment's request comes one cycle after that. The requests are one
+       cycle apart, the second misses the first's update, and the read and
+       write slots break.
+     - serious
+     - No realignment in the parser. Each request is issued one cycle after
+       its frame's last beat is written, so requests keep the frame spacing
+       of at least 2 cycles, which an RTL assertion checks.
+     - ``model flow_pipeline``, the request-spacing assertion in every bench
+       run, ``bench run test=backpressure``
+   * - R8
+     - With a toggle handshake for APB, a core reset after an odd number of
+       accesses replays the last write, an access in flight at a core reset
+       fails with an error yet takes effect, and an APB reset alone starts a
+       spurious access and answers the next one with stale data.
+     - serious
+     - Four-phase request and acknowledge that return to zero. Each side's
+       reset clears its own signal, the core side acts only on a request seen
+       rising after its reset, and the APB side starts only after the
+       acknowledge is low.
+     - ``bench run test=core_reset``, ``bench run test=apb_reset``
+   * - R9
+     - In a core reset mid-stream a beat taken at the assertion edge is lost
+       into logic in reset, a separate descriptor queue falls out of step with
+       its data (960 bytes of datagram 1 sent under descriptor 2), and a cut
+       ``mac_tx`` frame is joined to the next.
+     - serious
+     - Stream handshake outputs are gated by the synchronized core reset. The
+       transmit descriptor travels with the first beat and the completion
+       with the last. The MAC and DMA stream interfaces are reset with the
+       core, so streams restart on packet boundaries.
+     - ``bench run test=core_reset``, with the neighbour models reset alike
+   * - R10
+     - A 64 KB transmit datagram with its UDP header gives a total length of
+       65,564 and a UDP length that wraps.
+     - moderate
+     - At most 65,507 data bytes. A longer descriptor is rejected with its
+       data and counted.
+     - ``bench run test=tx_corners``
+   * - R11
+     - A transmit datagram shorter than the template's keeps the template's
+       UDP length (1,488 for a 100-byte datagram).
+     - moderate
+     - The UDP length is rewritten to 8 plus the datagram length.
+     - ``bench run test=tx_corners``
+   * - R12
+     - A receive figure counted in valid bytes cannot reach 261 Gb/s even for
+       a perfect block (1514-byte frames give 257.5 Gb/s).
+     - moderate
+     - The figure counts 256 bits per accepted beat over the offered window
+       and stands only with no frame dropped and every delivery checked.
+     - ``bench run test=workload``
+   * - R13
+     - The stage budget assumed 55 ps of clock-to-output. SDFHx1 takes about
+       95 ps and 35 ps of setup at SS, so a 790 ps stage misses A0 by about
+       28 ps and B0 by 63 ps.
+     - serious
+     - Stages are budgeted at 725 ps of logic and wire at B0, and A0 repairs
+       with about 35 ps of setup margin.
+     - ``runs/place-1`` (placed timing at SS), the B0 ECO round records
+   * - R14
+     - A ``tready`` input that only enters a flop halves the stream rate
+       (130 Gb/s at A0).
+     - minor
+     - A ``tready`` input drives the load enables of its output register and
+       skid buffer through a buffer tree within the port budget.
+     - ``bench run test=workload`` (transmit figure)
+   * - R15
+     - The loop starts at the frame's last beat, not the header beat, about
+       55 cycles after the header for a 1514-byte frame.
+     - moderate
+     - None. One read-modify-write per fragment must carry the chain tail and
+       the payload sum, and a second update would need two slots for a 3-beat
+       frame. For the 2-beat minimum frame both beats coincide.
+     - ``model flow_pipeline``, ``bench run test=min_frames``
+   * - R16
+     - The size limit of 100,000 cells lets a 150,000-cell synthesis pass.
+     - moderate
+     - None. The limit is a ceiling of twice the estimate, because synthesis
+       settings alone move the count by half. The 50,000-cell target is
+       tracked by the project's own count and met with ``REORDER_CONTEXTS``.
+     - ``runs/synth-1`` cell count against 50,000
+   * - R17
+     - B0 at 1.06 GHz gives 271 Gb/s at one beat per cycle, but the receive
+       goal stays at 261.
+     - minor
+     - The B0 configuration has its own receive goal of 271 Gb/s.
+     - ``bench run test=workload`` on the B0 configuration
+   * - S1
+     - A 64 KB datagram delivered in pieces with the first fragment's head
+       granule kept. The next piece starts with that granule, whose link entry
+       still points at a granule already delivered, released and possibly
+       reused. Joining it to the new piece needs another write of that link
+       entry for every piece, and a timeout must find and release it apart
+       from the chain.
+     - serious
+     - No granule is kept. Each piece uses the headers of its own first
+       fragment, and every delivered granule is released.
+     - ``bench run test=large``, ``model reassembly_messages``
+   * - S2
+     - A delivery reaches the readout while the link write that joins its
+       chain, or a gap fill's second write, is still queued. The walk follows
+       the old link and delivers and releases a granule of another chain.
+       With readout reads ahead of queued writes, sustained delivery also lets
+       the queue overflow.
+     - serious
+     - Queued link writes have priority over readout link reads and use the
+       idle read slots. A job is passed to the readout only while the
+       link-write queue is empty.
+     - ``model flow_pipeline``, ``bench run test=reorder``,
+       ``bench run test=min_frames``
+   * - S3
+     - A core reset while an APB access waits for its acknowledge. After the
+       reset the core side ignores the request, which it has not seen low
+       since its reset, and the APB side waits for an acknowledge that never
+       comes, so the bus hangs.
+     - serious
+     - ``rst_n`` is also synchronized into ``pclk``. While that copy is
+       asserted, a pending or new access completes at once with
+       ``apb_pslverr`` set and read data 0, and the request is lowered. A
+       pulse of any length is caught because the copy asserts
+       asynchronously.
+     - ``bench run test=apb_reset`` (short core reset during an access),
+       ``bench run test=core_reset``
+   * - S4
+     - With every granule starting in bank 0, the writer of 3-beat frames
+       uses banks 0, 1, 2, 0, 1, 2 while the readout of 2-beat frames uses 0,
+       1, 0, 1. They collide every third cycle, the readout runs at two thirds
+       of the input rate and the buffer fills.
+     - serious
+     - Each granule has a start bank, stored with its range, and the writer
+       rotates through the banks across granule and frame boundaries. One
+       collision then puts both sides out of phase for the rest of a chain.
+     - ``bench run test=backpressure``, ``bench run test=workload``
+   * - S5
+     - With the MSS counting data bytes, MSS 1480 puts the UDP header and
+       1480 data bytes in the first fragment, a total length of 1508 and a
+       1522-byte frame, over the 1518-byte limit.
+     - serious
+     - The MSS counts the IPv4 payload, UDP header included, so the first
+       fragment carries MSS - 8 data bytes.
+     - ``bench run test=tx_corners``
+   * - S6
+     - A template rewritten word by word over APB while the segmenter fetches
+       it gives a header mixing old and new words (a new destination MAC with
+       old IP addresses). A datagram can also use a template never written,
+       whose macro contents are unknown.
+     - serious
+     - Templates are written through a staging buffer and committed to both
+       banks in one cycle. Both banks are fetched in one cycle, once per
+       datagram, and a datagram waits until its template's valid bit is set.
+     - ``bench run test=apb`` (template rewrite during traffic),
+       ``bench run test=tx_corners``
+   * - R18
+     - Nine datagrams hold 108 granules in contexts, and eleven others each
+       hold a 1514-byte first fragment in order (132 granules, the last append
+       leaving 16 free). One more 12-granule fragment parks out of order
+       within the cap and leaves 4 free. Every later full-size frame is then
+       dropped for lack of a granule, including those that would trigger a
+       pressure delivery or fill the gaps, until the timeout (204,800 cycles
+       by default).
+     - serious
+     - A fragment joins or takes a context only if at least 12 granules stay
+       free, and is otherwise dropped as no context. Every request then
+       leaves room for one more frame or starts a delivery.
+     - ``bench run test=large`` (pressure with contexts near the cap)
+   * - R19
+     - The transmit size check rejected a datagram when the template header
+       length (UDP header included) plus the MSS (also UDP header included)
+       exceeded 1518. A 42-byte template with MSS 1480, the usual 1514-byte
+       frame, was rejected.
+     - moderate
+     - A datagram is rejected only when L2 + IHL x 4 + MSS exceeds 1518.
+     - ``bench run test=tx_corners`` (1514 and 1518-byte frames sent, MSS 8
+       over rejected)
+   * - R20
+     - A 64 KB datagram delivered in pieces. The last piece completes the
+       datagram and has status 0, and with the descriptor offset defined as
+       0 for status 0 the host places it at the start of the datagram.
+     - serious
+     - The descriptor offset is the piece's payload offset for every
+       reassembled status, and is 0 only for a datagram delivered whole.
+     - ``bench run test=large``, with the checker placing pieces by the
+       descriptor offset
+   * - R21
+     - Back-to-back 60-byte unfragmented frames make one 2-beat delivery job
+       every 2 cycles. A readout that waits out the 3-cycle payload read
+       latency between jobs needs 5 cycles per job, 1,488 M cycles per second
+       at the 200 Gb/s line rate against 1,020 M, so the job queue fills and
+       ``mac_rx_tready`` falls.
+     - serious
+     - The readout starts each job's first payload read in the cycle after
+       the previous job's last read.
+     - ``bench run test=min_frames``, ``bench run test=workload``
+   * - R22
+     - An APB access whose setup cycle falls in the first ``pclk`` cycle after
+       ``presetn`` rises. The synchronized APB reset still holds, so a front
+       end that starts an access on its setup cycle never sees it and never
+       raises ``apb_pready``, and the bus hangs.
+     - serious
+     - The front end starts an access on ``apb_psel`` high with no answer
+       given yet, in the setup or the access phase, so an access caught in
+       its access phase is still served.
+     - ``bench run test=apb_reset`` (access in the first cycle after
+       ``presetn`` rises)
+   * - R23
+     - The context cap was tested only when a fragment takes a new context. A
+       32 KB datagram sent last fragment first grows one context by prepends
+       past 128 granules, and R3 recurs.
+     - serious
+     - The cap is tested for every fragment added to a context, joined or
+       new.
+     - ``bench run test=reorder`` (reverse-order large datagram)
+   * - R24
+     - A 65,507-byte transmit datagram with a template holding 4 bytes of
+       IPv4 options. Every fragment is legal, but the reassembled total length
+       is 65,539, and the receiving host discards the datagram.
+     - minor
+     - The length limit is 65,535 - IHL x 4 - 8, which is 65,507 only for a
+       template without options.
+     - ``bench run test=tx_corners`` (largest datagram with an options
+       template, and one byte over)

@@ -1,0 +1,178 @@
+Integration
+===========
+
+The chip places two instances of ``foe``, one for each 200GbE port. Each
+instance sits between its port's MAC cluster on the south side and the host
+DMA on the north side, and has its own APB slave on the chip's register bus.
+The two instances share no signal. Both revisions, A0 and B0, have the same
+outline, pins and LEF abstract, so either can be placed without a change to
+the chip floorplan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Port
+     - Source
+     - Period
+   * - ``clk``
+     - the core clock shared with the host DMA neighbour
+     - 980 ps for A0, 943 ps for B0 (the DMA neighbour moves to 1.06 GHz)
+   * - ``pclk``
+     - the chip's APB clock
+     - 10 ns, asynchronous to ``clk``
+
+Neither port takes a divided or generated clock, and the block creates none.
+The host DMA and MAC interfaces are timed on ``clk`` itself. Each instance's
+clock tree is built inside the block, and the chip balances to the insertion
+delay in the block's Liberty model of the routed layout.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, assert asynchronously and are
+synchronized inside the block. They may come from any source, and they may be
+asserted for any length of time, even shorter than a clock period.
+
+The stream interfaces of the port's MAC (receive and transmit) and of the host
+DMA (receive and transmit) must be reset together with the block's core
+domain. They are asserted with ``rst_n`` and released no earlier than it. The
+block forces its stream handshakes low during a core reset and abandons the
+frames and datagrams in flight, so the neighbours must discard the packets that
+the reset cut. With this rule every stream restarts on a packet boundary, and a
+transmit descriptor can never be applied to another datagram's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - core (``rst_n``)
+     - Flow table, buffer, queues, configuration, template valid bits and
+       counters return to their reset values, traffic in flight is abandoned,
+       and APB accesses complete with an error until the reset has ended. The
+       template contents are kept but must be marked valid again.
+   * - APB (``presetn``)
+     - The APB front end abandons any access in flight. Configuration,
+       counters and traffic are not affected.
+
+The exact behaviour at the ports is given in :doc:`interface`.
+
+Port timing
+-----------
+
+Every port is registered inside the block. The budgets below are the share of
+the period, or the time, left outside the block. Inputs are characterized
+with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - Ports
+     - Outside
+     - B0
+     - A0
+   * - ``mac_*``
+     - 36% of the period
+     - 339.5 ps
+     - 352.8 ps
+   * - ``dma_*``
+     - 50% of the period
+     - 471.5 ps
+     - 490.0 ps
+   * - ``apb_*``
+     - 4 ns of 10 ns
+     - 4 ns
+     - 4 ns
+   * - every port in ``shift``
+     - 4 ns of 10 ns
+     - 4 ns
+     - 4 ns
+
+``rst_n`` reaches the four stream handshake outputs through combinational
+gating, so a falling ``rst_n`` lowers them without a clock edge.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Use
+   * - ``scan_mode``
+     - 1 in test. It bypasses the reset synchronizers, so each internal reset
+       follows its port directly, and enables every clock gate.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``scan_in[15:0]``
+     - inputs of the 16 chains
+   * - ``scan_out[15:0]``
+     - outputs of the 16 chains
+
+In mission mode (``func``) the chip ties ``scan_en`` and ``scan_mode`` to 0.
+In ``shift`` both are 1 and the tester drives ``clk`` and ``pclk`` in phase at
+100 MHz.
+The chains are balanced to within 10% of each other's length and contain
+lockup latches where they cross between ``clk`` and ``pclk``.
+
+Power
+-----
+
+The block's supply pins are on M9, and the chip grid joins them from above.
+The block holds its own static IR drop within 2.5% of the supply on each rail,
+measured from its M9 pins. The chip grid's drop up to those pins adds to it,
+so the chip's own budget for each rail must leave room for the block's share.
+Each instance has 12 SRAM macros, analysed at 40 mW in all (6 mW for each of
+the four 256x256 banks, 2 mW for each other macro), in addition to its
+standard cells.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of each revision under ``build/views/a0/``
+and ``build/views/b0/`` from the routed and signed-off database. None of them
+is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - full layout with the standard cells and SRAM macros merged
+   * - LEF
+     - abstract with the outline, the pins on their edges and layers,
+       obstructions on M1 to M7 and the supply grid on M8 and M9
+   * - Liberty
+     - one timing model for each corner (SS at 0.63 V and 100 C, TT, FF),
+       written one corner per tool session, from an SDC without a driving
+       cell on the clock port
+   * - netlist
+     - final gate-level Verilog, scan chains included
+   * - SPEF
+     - extracted parasitics, one file per corner
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+
+Each Liberty model is written in its own session because a session with
+several corners loaded gives every model the slow clock-to-output, which hides
+hold problems at the chip level. The driving cell is left out because it would
+be counted into every arc of the model.
+
+Placement on the chip
+---------------------
+
+Each instance is placed on the chip's placement grid and track pattern, in
+orientation R0 or MY, so that the MAC pins face the MAC cluster on the south
+side and the DMA pins face the host DMA on the north side. The APB, clock,
+reset and scan pins are on the west edge in R0 and on the east edge in MY.
+The LEF obstructs the signal layers M1 to M7 and shows the block's M8 and M9
+grid, so the chip routes no signal over the block and joins its grid on M9.
