@@ -1,0 +1,321 @@
+module foe_buffer_manager
+  import foe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  output logic        free_valid,
+  output logic [7:0]  free_granule,
+  input  logic        free_take,
+
+  input  logic        rel_valid,
+  input  logic [7:0]  rel_granule,
+
+  input  logic        plink_valid,
+  input  link_write_t plink,
+  input  logic [1:0]  ft_link_valid,
+  input  link_write_t ft_link [2],
+  output logic        link_queue_empty,
+
+  input  logic        lrd_req,
+  input  logic [7:0]  lrd_granule,
+  output logic        lrd_gnt,
+  output logic        lrd_valid,
+  output link_t       lrd_entry,
+
+  output logic [8:0]  free_count
+);
+
+  localparam int PREFETCH_DEPTH = 8;
+  localparam int LINK_QUEUE_DEPTH = 8;
+  localparam int PW = $clog2(PREFETCH_DEPTH);
+  localparam int LW = $clog2(LINK_QUEUE_DEPTH);
+
+  // free granule count over fresh counter, ring, prefetch and staging
+  logic take;
+
+  assign take = free_take & free_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 9'(GRANULES);
+    end else begin
+      free_count <= free_count + 9'(rel_valid) - 9'(take);
+    end
+  end
+
+  // prefetch fifo toward the parser
+  logic [7:0] prefetch [PREFETCH_DEPTH];
+  logic [PW-1:0] prefetch_read;
+  logic [PW-1:0] prefetch_write;
+  logic [PW:0]   prefetch_count;
+  logic [PW:0]   prefetch_space;
+  logic       push_word;
+  logic       push_one;
+  logic [7:0] push_granule;
+
+  // fresh granules after reset
+  logic [8:0] fresh;
+  logic       fresh_left;
+
+  assign fresh_left = ~fresh[8];
+
+  // release staging, four pointers make one ring word
+  logic [7:0] staging [4];
+  logic [2:0] staging_count;
+  logic       staging_full;
+  logic       push_fresh;
+  logic       push_release;
+  logic       push_staging;
+
+  // free-pointer ring
+  logic        ring_ce;
+  logic        ring_we;
+  logic [7:0]  ring_addr;
+  logic [31:0] ring_wdata;
+  logic [31:0] ring_rdata;
+  logic [5:0]  ring_read_word;
+  logic [5:0]  ring_write_word;
+  logic [6:0]  ring_words;
+  logic        ring_read;
+  logic        ring_read_macro;
+  logic        ring_read_capture;
+  logic        ring_data_valid;
+  logic [31:0] ring_data;
+  logic        ring_busy;
+
+  assign ring_busy = ring_read_macro | ring_read_capture | ring_data_valid;
+  assign prefetch_space = (PW+1)'(PREFETCH_DEPTH) - prefetch_count - (ring_busy ? (PW+1)'(4) : '0);
+  assign staging_full = staging_count == 3'd4;
+  assign ring_read = ~staging_full & (ring_words != '0) & ~ring_busy & (prefetch_space >= (PW+1)'(4));
+
+  // one push a cycle, a ring word of four or a single granule
+  assign push_word = ring_data_valid;
+  assign push_fresh = ~ring_data_valid & (prefetch_space != '0) & fresh_left;
+  assign push_release = ~ring_data_valid & (prefetch_space != '0) & ~fresh_left & rel_valid;
+  assign push_staging = ~ring_data_valid & (prefetch_space != '0) & ~fresh_left & ~rel_valid & (staging_count != '0) & ~staging_full;
+  assign push_one = push_fresh | push_release | push_staging;
+
+  always_comb begin
+    if (fresh_left) begin
+      push_granule = fresh[7:0];
+    end else if (rel_valid) begin
+      push_granule = rel_granule;
+    end else begin
+      push_granule = staging[staging_count[1:0] - 2'd1];
+    end
+  end
+
+  assign free_valid = prefetch_count != '0;
+  assign free_granule = prefetch[prefetch_read];
+
+  always_ff @(posedge clk) begin
+    if (push_word) begin
+      for (int i = 0; i < 4; i++) begin
+        prefetch[prefetch_write + PW'(i)] <= ring_data[8*i +: 8];
+      end
+    end else if (push_one) begin
+      prefetch[prefetch_write] <= push_granule;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_read <= '0;
+      prefetch_write <= '0;
+      prefetch_count <= '0;
+      fresh <= '0;
+    end else begin
+      if (take) begin
+        prefetch_read <= prefetch_read + PW'(1);
+      end
+      if (push_word) begin
+        prefetch_write <= prefetch_write + PW'(4);
+      end else if (push_one) begin
+        prefetch_write <= prefetch_write + PW'(1);
+      end
+      prefetch_count <= prefetch_count + (push_word ? (PW+1)'(4) : (PW+1)'(push_one)) - (PW+1)'(take);
+      if (push_fresh) begin
+        fresh <= fresh + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staging_count <= '0;
+    end else if (staging_full) begin
+      staging_count <= {2'b00, rel_valid & ~push_release};
+    end else if (rel_valid && !push_release) begin
+      staging_count <= staging_count + 3'd1;
+    end else if (push_staging) begin
+      staging_count <= staging_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_valid && !push_release) begin
+      staging[staging_count[1:0]] <= rel_granule;
+    end
+  end
+
+  // ring macro inputs, a full staging register is written before any read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_ce <= 1'b0;
+      ring_we <= 1'b0;
+    end else begin
+      ring_ce <= staging_full | ring_read;
+      ring_we <= staging_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staging_full) begin
+      ring_addr <= {2'b00, ring_write_word};
+      ring_wdata <= {staging[3], staging[2], staging[1], staging[0]};
+    end else if (ring_read) begin
+      ring_addr <= {2'b00, ring_read_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_read_word <= '0;
+      ring_write_word <= '0;
+      ring_words <= '0;
+      ring_read_macro <= 1'b0;
+      ring_read_capture <= 1'b0;
+      ring_data_valid <= 1'b0;
+    end else begin
+      if (staging_full) begin
+        ring_write_word <= ring_write_word + 6'd1;
+      end
+      if (ring_read) begin
+        ring_read_word <= ring_read_word + 6'd1;
+      end
+      ring_words <= ring_words + 7'(staging_full) - 7'(ring_read);
+      ring_read_macro <= ring_read;
+      ring_read_capture <= ring_read_macro;
+      ring_data_valid <= ring_read_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_read_capture) begin
+      ring_data <= ring_rdata;
+    end
+  end
+
+  foe_sram_256x32 u_ring (
+    .clk   (clk),
+    .ce    (ring_ce),
+    .we    (ring_we),
+    .addr  (ring_addr),
+    .wdata (ring_wdata),
+    .rdata (ring_rdata)
+  );
+
+  // link-write queue, up to three writes enter in one cycle
+  link_write_t link_queue [LINK_QUEUE_DEPTH];
+  logic [LW-1:0] link_read;
+  logic [LW-1:0] link_write;
+  logic [LW:0]   link_count;
+  logic [1:0]    link_pushes;
+  logic          link_pop;
+  logic [LW-1:0] ft_position [2];
+
+  assign ft_position[0] = link_write + LW'(plink_valid);
+  assign ft_position[1] = link_write + LW'(plink_valid) + LW'(ft_link_valid[0]);
+  assign link_pushes = 2'(plink_valid) + 2'(ft_link_valid[0]) + 2'(ft_link_valid[1]);
+  assign link_pop = link_count != '0;
+  assign link_queue_empty = link_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (plink_valid) begin
+      link_queue[link_write] <= plink;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (ft_link_valid[i]) begin
+        link_queue[ft_position[i]] <= ft_link[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_read <= '0;
+      link_write <= '0;
+      link_count <= '0;
+    end else begin
+      link_write <= link_write + LW'(link_pushes);
+      if (link_pop) begin
+        link_read <= link_read + LW'(1);
+      end
+      link_count <= link_count + (LW+1)'(link_pushes) - (LW+1)'(link_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (32'(link_count) + 32'(link_pushes) - 32'(link_pop) <= LINK_QUEUE_DEPTH);
+      assert (!(take && !free_valid));
+    end
+  end
+
+  // link macro: a queued write always wins over a readout read
+  logic        link_ce;
+  logic        link_we;
+  logic [7:0]  link_addr;
+  logic [31:0] link_wdata;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] link_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        link_read_macro;
+  logic        link_read_capture;
+  link_write_t link_head;
+
+  assign link_head = link_queue[link_read];
+  assign lrd_gnt = lrd_req & ~link_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_ce <= 1'b0;
+      link_we <= 1'b0;
+      link_read_macro <= 1'b0;
+      link_read_capture <= 1'b0;
+      lrd_valid <= 1'b0;
+    end else begin
+      link_ce <= link_pop | lrd_req;
+      link_we <= link_pop;
+      link_read_macro <= lrd_gnt;
+      link_read_capture <= link_read_macro;
+      lrd_valid <= link_read_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_pop) begin
+      link_addr <= link_head.granule;
+      link_wdata <= {8'h00, link_head.entry};
+    end else if (lrd_req) begin
+      link_addr <= lrd_granule;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_read_capture) begin
+      lrd_entry <= link_rdata[23:0];
+    end
+  end
+
+  foe_sram_256x32 u_link (
+    .clk   (clk),
+    .ce    (link_ce),
+    .we    (link_we),
+    .addr  (link_addr),
+    .wdata (link_wdata),
+    .rdata (link_rdata)
+  );
+
+endmodule
