@@ -1,0 +1,271 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``tb/foe_tb.sv``, which
+instantiates ``foe`` as ``dut`` with its default parameters and works only at
+the ports described in :doc:`interface`. Its stimulus and expected results come
+from a reference model of the interface, ``model/foe_ref.py``, through the
+generator ``model/gen_cases.py``, which writes one case file per run into
+``tests/cases/``. The files are generated and committed beside their generator.
+They are regenerated with ``python3 model/gen_cases.py``, and with
+``--contexts N`` when ``REORDER_CONTEXTS`` is not 8.
+
+Testbench
+---------
+
+The testbench drives ``clk`` at the period given by ``+period_ns`` (0.980 ns by
+default) and ``pclk`` at 10 ns, started 3.3 ns late so that the two clocks keep
+no fixed phase. Both resets are asserted at the start. A sequencer reads the
+commands of the run's case file in order. It queues frames for the MAC driver
+and datagrams for the host driver, performs APB accesses, waits, applies
+resets, and marks checkpoints. Four concurrent processes do the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Process
+     - Function
+   * - MAC driver
+     - offers queued frames on ``mac_rx`` back to back, with the idle cycles the
+       case asks for, and holds every beat until ``mac_rx_tready``. It can set
+       ``mac_rx_tuser``, break the ``tkeep`` rule or end a frame with an empty
+       beat.
+   * - host driver
+     - offers queued datagrams on ``dma_tx`` with the descriptor on the first
+       beat (and its complement on later beats), sending fewer or more data
+       bytes than the descriptor's length where the case asks.
+   * - host receiver
+     - drives ``dma_rx_tready`` (always, never, or at random with a given
+       probability), collects each delivery and checks it at its last beat.
+   * - MAC receiver
+     - drives ``mac_tx_tready`` in the same way, collects each frame and checks
+       it.
+   * - APB master
+     - runs queued accesses in order with the expected response of each. It
+       changes its outputs on the falling edge of ``pclk``, so that the block
+       samples them half a cycle later.
+
+Payload bytes are never stored in the case files. Byte i of a datagram or
+frame body is a hash of a 32-bit seed and i, computed alike by the model and the
+testbench, so each file holds only headers, seeds, offsets and lengths. The
+twelve files hold about 1.4 MB.
+
+Checker
+-------
+
+Each delivery on ``dma_rx`` is checked against its descriptor first. The
+length field must equal the sum of ``tkeep``, and the reserved fields must be 0.
+The status then selects one of two checks.
+
+A delivery of status 1 or 2 is matched against the next frame that the model
+expects to be delivered whole. Every byte must equal the received frame up to
+its IPv4 total length (status 1) or its end (status 2), and the payload sum and
+identification must match the frame. Frames that the model marks optional,
+because a drop depends on timing, may be skipped.
+
+A delivery of status 0, 3, 4 or 5 is checked by host-side reassembly, which
+does not depend on where the block chose to cut the datagram. The checker finds
+the datagram from the key in the delivered header and keeps the offset that the
+datagram has reached. A key can name several datagrams in one run (a fragment
+that arrives after its datagram closed, or an identification used again), and
+of those already started the checker takes the oldest open one that has a
+fragment at the delivery's offset and whose bytes match. The delivery must start exactly there, in its IPv4
+offset field and in the descriptor, and its payload must equal the datagram's
+bytes at that offset. Its header must equal, byte for byte, the Ethernet and
+IPv4 headers of a fragment of that datagram that starts at that offset, except
+for the total length, MF, offset and checksum, which must be rewritten and
+valid. A piece that reaches the datagram's end must have status 0 and MF 0,
+and any other piece must have MF 1. A status 3 piece must hold at least 16,384
+payload bytes, and a status 4 or 5 piece fewer. Pieces of one datagram must
+carry one flow index. The payload sum in the descriptor is compared with the
+sum of the delivered payload, where 0x0000 and 0xFFFF are taken as equal.
+
+The model records, for each datagram, how close every pressure or reserve
+decision came to the 12-granule threshold with the block's buffer as the
+model sees it. Where no decision is within the run's slack of the threshold,
+the delivery points are fixed and the datagram is checked exactly: each piece
+must have the offset, status and position in the delivery order that the model
+gives. Otherwise status 4 pieces are allowed and only the reassembly rules
+apply. Status 5 pieces are allowed only where the model times the datagram
+out.
+
+Deliveries must leave in the order of the frames that caused them. Every
+delivery whose cause is known (status 1 and 2, completions, and exact pieces)
+is checked against that order.
+
+Each frame on ``mac_tx`` is compared byte for byte with the next frame the
+model expects. The IPv4 checksum is checked for validity rather than value. Where
+a template is rewritten during traffic, each datagram may use the old or the
+new template, but all frames of one datagram must use the same one, and no
+datagram may use the old template after one has used the new.
+
+At each checkpoint the testbench requires that every frame expected whole has
+been delivered, every datagram that the model completes by then is complete,
+every exact piece due by then has arrived, and every expected ``mac_tx`` frame
+has been sent. Register and counter reads are compared with the model's value,
+with a range where the value depends on timing, or with the testbench's own
+count of deliveries, received frames and sent frames.
+
+The following rules are checked in every cycle of every run.
+
+* ``tkeep`` on ``dma_rx`` and ``mac_tx`` is all ones on every beat but the last
+  and a run of ones from bit 0 on the last.
+* A beat on ``dma_rx`` or ``mac_tx`` does not change or disappear while its
+  ``tready`` is low, outside a core reset.
+* ``mac_rx_tready``, ``dma_tx_tready``, ``dma_rx_tvalid`` and ``mac_tx_tvalid``
+  are low 10 ps after ``rst_n`` falls, while ``rst_n`` is low, and at the first
+  two ``clk`` edges after it rises.
+* ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the first
+  ``pclk`` edge of an APB reset, ``apb_pready`` is high only in an access
+  phase, and ``apb_prdata`` is 0 whenever ``apb_pslverr`` is set.
+
+A core reset resets the testbench's neighbour models as the integration rule
+requires. The drivers drop the frame and datagram in progress and their
+queues, the receivers discard the cut delivery and frame, and every datagram
+already started is abandoned, so a later delivery of it is an error. Traffic
+queued during the reset is offered in the first cycle after ``rst_n`` rises.
+
+A failed check prints ``BENCH FAIL`` with the reason and stops the run. A run
+that completes every command prints ``BENCH PASS``. A watchdog stops a run
+after 2,000,000 core cycles, and every wait has its own limit. The plusarg
+``+trace`` also prints every delivery, APB access and core reset edge.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 30 24
+
+   * - Run
+     - Drives
+     - Checks
+     - Review findings
+   * - ``workload``
+     - a MAC beat and a host beat in every cycle for about 9,000 beats each:
+       fragmented datagrams of 2 to 5 fragments (some swapped), unfragmented
+       and non-IPv4 frames, VLAN tags, and transmit datagrams of up to 40 KB
+     - every delivery and frame, no drop, counters, ``FIGURE rx_gbps``,
+       ``FIGURE tx_gbps`` and ``FIGURE cycles``
+     - R2, R12, R14, R17, R21, S4
+   * - ``frames``
+     - unfragmented frames of every length class, padding, zero payload,
+       VLAN, IPv4 options, non-IPv4 types, every malformed case, errored and
+       bad-``tkeep`` frames, one-beat runts, small fragmented datagrams
+     - byte for byte delivery, delivery headers from the fragment at each
+       piece's start, drop counters
+     - R1
+   * - ``min_frames``
+     - back-to-back 60-byte fragments of one and two datagrams, gap fills,
+       middle fragment last, two datagrams parking back to back, 2, 3 and
+       4-beat fragments mixed, 400 back-to-back 60-byte frames, the
+       counterexamples P1 to P3 of the pipeline model, with the block settling
+       between these scenarios
+     - exact pieces and order, ``mac_rx_tready`` never low during the 60-byte
+       burst
+     - R5, R6, R15, R21, S2
+   * - ``reorder``
+     - every reorder context taken by one datagram, a new datagram finding none,
+       gap fills merging contexts one by one, a 32 KB datagram sent last
+       fragment first, two datagrams parking back to back, the counterexamples
+       M3, M5 and M6 of the message model and P4 to P6 of the pipeline model
+     - contexts in use, drops at the context cap, free granules, completion
+       after retransmission
+     - R3, R5, R6, R23, S2
+   * - ``duplicates``
+     - repeated, overlapping and bridging fragments in order and out of
+       order, an in-order fragment overlapping a context (message model M1), a
+       repeated last fragment, a repeated unfragmented frame, late fragments
+       after completion
+     - duplicate counter, exact pieces, timeout of the late fragments
+     - none
+   * - ``large``
+     - 64 KB datagrams with fragments out of order around each 16 KB point,
+       contexts near the cap with the buffer near full, the pressure, reserve,
+       cap and 16 KB thresholds at exactly one granule or eight bytes either
+       side, timeouts, the counterexamples M2, M4 and P7, 320 open datagrams,
+       and last two 64 KB datagrams interleaved at the line rate
+     - exact pieces where fixed, reassembly otherwise, no drop under pressure,
+       timeout bounds, at least 257 of the 320 datagrams complete, free
+       granules back to 256
+     - R2, R4, R18, R20, S1
+   * - ``backpressure``
+     - a buffer filled while the host holds ``dma_rx_tready`` low, then 2 and
+       3-beat frame phases and transmit traffic under random back-pressure on
+       ``dma_rx`` and ``mac_tx``
+     - no-buffer drops, reassembly of what was kept, free granules after the
+       timeout, exact pieces and frames under back-pressure
+     - R7, S4
+   * - ``tx_corners``
+     - every header length with its largest MSS and 8 more, MSS 16 to 128,
+       lengths around one frame, the largest datagram and one byte over, with
+       and without IPv4 options, a template longer than 64 bytes, short
+       datagrams, early and late ``tlast``, a datagram waiting for its template
+     - every frame byte for byte, rejections, transmit counters, no frame
+       before the template is valid
+     - R10, R11, R19, R24, S5, S6
+   * - ``apb``
+     - every register and field, read-only and unmapped addresses, ignored
+       address bits, template staging, commit and read-back, counter clears,
+       counters read during traffic, a template rewritten while datagrams use
+       it, the smallest timer tick
+     - read values, ``apb_pslverr``, old or new template per datagram, timeout
+       bounds
+     - S6
+   * - ``core_reset``
+     - core resets in mid-traffic on all four streams, with host and MAC
+       back-pressure, with parked contexts and with APB accesses in flight
+       and during the reset, stream beats in the first cycle after each
+       release, and an APB access that begins as ``rst_n`` rises, so that its
+       setup phase falls on the first ``pclk`` edge after the release
+     - gated handshakes, ``apb_pslverr`` during and just after the reset,
+       register reset values with no replayed write, traffic and counters
+       after the release
+     - R8, R9, S3
+   * - ``apb_reset``
+     - APB resets in mid-traffic, mid-read and mid-write, an access in the
+       first cycle after each release, a 300 ps core reset pulse during an
+       access
+     - abandoned write taken once or not at all, no replayed write,
+       configuration, counters and traffic untouched
+     - R8, R22, S3
+   * - ``random +seed=1``
+     - a random mix of every kind of frame, datagram order, transmit
+       descriptor and ready pattern, with at most two datagrams open and the
+       input spaced to half the line rate while the host holds off
+     - all of the above
+     - none
+
+Limits
+------
+
+The hash functions are not part of the interface, so every run keeps at most
+two datagrams open, where no fragment can find both entries taken, except where
+a model case asks for three. The model cases that need datagrams sharing a set
+(M6, P2, P3) are approximated. M6 reuses one key, which selects the same set in
+both ways, and P2 and P3 repeat their pattern over 100 and 60 groups of keys. The
+exceptions are the 320 open datagrams of ``large``, checked by reassembly and
+by a lower bound on completions, and the first section of ``backpressure``. The
+flow index in the descriptor is checked only for being the same across the
+pieces of one datagram.
+
+The model delivers a job at the moment it is queued, while the readout walks
+at most one granule every 2 cycles and frees granules only as it walks. Back to
+back 60-byte fragments arrive at that same rate, so the runs settle between
+scenarios of minimum-size fragments, and the slack of each datagram's threshold
+decisions (40 granules in traffic, none where the block is quiet) covers the
+readout's lag elsewhere. Drops for lack of a granule depend on how fast the
+readout frees the buffer, so the model cannot place them. Runs that fill the buffer on purpose check
+those frames as optional, the datagrams by reassembly, and the counters
+against ranges. Elsewhere the input is spaced below the host's rate, and any
+such drop fails the run.
+
+Timeouts are checked against the bounds that the interface gives (no delivery
+before (``TIMEOUT`` - 1) x ``TIMER_TICK`` cycles, and a delivery within the
+sweep bound after expiry), not to the cycle. Counters read while traffic runs
+are checked against the testbench's own count over the last 48 cycles, with a
+margin of 2.
+
+The case files assume ``REORDER_CONTEXTS`` at 8, the value set in
+``rtl/foe.sv``. With another value they must be regenerated with ``--contexts``.
