@@ -23,9 +23,11 @@ of any offset and size, in any order, with duplicates and overlaps. A fragment i
 written as a frame into granules taken from the free ring, and the first granule of
 every frame keeps that frame's headers. The parser then issues one request. The flow
 table looks the datagram up, allocates an entry on a miss, and links, parks, merges or
-releases the frame. A timeout may fire for any live entry at any time. Deliveries and
-releases go through a FIFO job queue to the readout, which walks one granule per step,
-checks it and returns it to the free ring. Orphaned contexts are released by a reaper
+releases the frame. A fragment is parked or merged into a context only if the contexts
+stay within the cap and at least one maximum frame of granules stays free. A timeout may
+fire for any live entry at any time. Deliveries and releases go through a FIFO job queue
+to the readout, which walks one granule per step, checks it and returns it to the free
+ring. Orphaned contexts are released by a reaper
 through release jobs.
 
 .. list-table:: Message model sizes
@@ -83,7 +85,7 @@ slot for which the job queue has no room carries nothing. F3 selects, per way, t
 newest of the F5 entry of the request 2 cycles ahead, the held write-back of the request
 4 cycles ahead and the table data, each matched on way and set index. F4 computes the
 update, times out expired entries, and searches and writes the reorder context flops at
-the end of the cycle. F6 writes both ways' tables, pushes the jobs into the job queue and
+the end of the cycle, with the same cap and free-granule reserve as the message model. F6 writes both ways' tables, pushes the jobs into the job queue and
 the link writes into the link-write queue. The link memory port gives a queued write
 every cycle in which the queue is not empty, and a readout link read only in an odd cycle
 with the queue empty. The readout takes a job only while the queue is empty, reads the
@@ -181,19 +183,19 @@ checked-in models, rumur 2025.02.02, 4 threads.
      - Seconds
    * - ``reassembly_messages``
      - no error
-     - 504,788
-     - 1,427,214
-     - 32.0
+     - 577,816
+     - 1,645,757
+     - 38.1
    * - ``flow_pipeline``
      - no error
-     - 166,938
-     - 294,687
-     - 15.3
+     - 193,112
+     - 327,975
+     - 18.3
    * - ``flow_pipeline_4`` (4 fragments, no drain property)
      - no error
-     - 1,290,070
-     - 2,359,973
-     - 31.7
+     - 1,597,702
+     - 2,894,581
+     - 39.1
 
 The seconds are those of the verifier. Translation and compilation add about two
 minutes to the script.
@@ -234,16 +236,16 @@ made in ``build/model/`` and are not kept in the repository.
        granule has exactly one owner)
    * - no F3 forwarding of the F5 entry
      - pipeline
-     - request misses the update of a request ahead (without that check: every
-       granule has exactly one owner)
+     - request misses the update of a request ahead (without that check: one
+       entry per key)
    * - forwarding matched on way only
      - pipeline
      - request misses the update of a request ahead (without that check: delivered
        chain is not the flow's own)
    * - contexts written at the end of F6
      - pipeline
-     - invariant: two contexts never hold the same flow data (without it: two
-       requests claim the same free context)
+     - invariant: two contexts never hold the same flow data (without it, and with
+       4 granules: two requests claim the same free context)
    * - readout link reads ahead of queued writes in every cycle, jobs not held
      - pipeline
      - link read returns an entry whose write is queued
@@ -335,7 +337,7 @@ The pipeline model sends fragments of one granule, so the parser writes no intra
 links and the three-way merge (which needs five fragments) is not reached there. Its job
 queue never fills, so the request hold does not engage. The drain property is checked
 with three fragments only, because rumur's liveness pass proves about a thousand states
-a second, which would take over 20 minutes for the 1.3 million states of the
+a second, which would take over 20 minutes for the 1.6 million states of the
 four-fragment run. Longer sequences, more flows and larger
 tables are left to the testbench, whose directed tests for each counterexample are
 listed in ``tests/cases/model_counterexamples.txt``.
