@@ -236,8 +236,8 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        pressure delivery or fill the gaps, until the timeout (204,800 cycles
        by default).
      - serious
-     - A fragment joins or takes a context only if at least 12 granules stay
-       free, and is otherwise dropped as no context. Every request then
+     - A fragment joins or takes a context only if at least 24 granules (two
+       maximum frames, see R25) stay free, and is otherwise dropped as no context. Every request then
        leaves room for one more frame or starts a delivery.
      - ``bench run test=large`` (pressure with contexts near the cap)
    * - R19
@@ -296,3 +296,17 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        template without options.
      - ``bench run test=tx_corners`` (largest datagram with an options
        template, and one byte over)
+   * - R25
+     - Two 64 KB datagrams in 1480-byte fragments interleaved at one MAC beat
+       per cycle. With a 12-granule pressure threshold the first pressure
+       delivery leaves about 4 free granules, the next frame runs out of
+       granules before the delivery releases its first one, and every later
+       fragment of that datagram is refused as out of order. The readout
+       cannot help, because single-fragment deliveries send as many beats as
+       the MAC brings in.
+     - serious
+     - The pressure threshold and the context reserve are 24 granules, two
+       maximum frames. The readout also starts each link read the cycle the
+       previous entry returns (3 cycles a granule).
+     - ``bench run test=large`` (interleaved large datagrams at the full bus
+       rate, no drop)

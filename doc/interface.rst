@@ -291,7 +291,7 @@ for all datagrams together.
    * - offset below the next offset, or any byte overlapping held data
      - dropped, ``RX_DROP_DUPLICATE``
    * - out of order and no free context, or contexts would hold more than 128
-       granules, or fewer than 12 granules would stay free
+       granules, or fewer than 24 granules would stay free
      - dropped, ``RX_DROP_NO_CONTEXT``
    * - both candidate entries valid and unexpired for other datagrams
      - dropped, ``RX_DROP_NO_ENTRY``
@@ -331,7 +331,7 @@ is met after an append, tested in this order.
        the datagram stays open.
    * - 4
      - partial, pressure
-     - fewer than 12 granules are free after the append. All pending bytes are
+     - fewer than 24 granules are free after the append. All pending bytes are
        delivered and the datagram stays open.
    * - 5
      - timed out

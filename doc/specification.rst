@@ -218,8 +218,12 @@ of phase for the rest of the chain. With a fixed start bank a mix of 2-beat and
 3-beat frames would collide on every third cycle instead.
 
 The largest frame accepted is 1518 bytes, which needs 12 granules
-(1518 / 128 = 11.9). Twelve free granules is therefore the buffer-pressure
-threshold, the room for one more frame of any size. The headers of a frame are
+(1518 / 128 = 11.9). The buffer-pressure threshold is 24 free granules, room
+for two more frames of any size. One frame of room is not enough at one MAC
+beat per cycle: a pressure delivery starts releasing granules about 25 cycles
+after the frame that triggered it ends, while the next frame is already being
+written, and with single-fragment deliveries the readout emits exactly as many
+beats as the MAC brings in. The headers of a frame are
 at most 18 + 60 = 78 bytes, so they always lie in its head granule. For an
 unfragmented frame or a non-IPv4 frame the head range starts at byte 0. For a
 fragment it starts at the payload (after the Ethernet and IPv4 headers), and
@@ -229,11 +233,12 @@ Flow table
 ----------
 
 The table has two ways of 256 sets, 512 entries. Each way has a key bank
-(256x128) holding the valid bit, the 88-bit key and an allocation stamp, and a
-state bank (256x64) holding the timer stamp, the undelivered in-order chain
-(head granule with its range and start bank, tail granule), the next in-order
-offset, the pending in-order byte count, the pending payload sum and the
-delivered flag. Both words of an entry are rewritten together. The key is
+(256x128) holding the valid bit, the 88-bit key, the last-activity time, the
+VLAN flag, the chain-valid flag, the next in-order offset and the offset at
+which the undelivered chain starts, and a state bank (256x64) holding the
+undelivered in-order chain (head granule with its range and start bank, tail
+granule), the pending in-order byte count and the pending payload sum. Both
+words of an entry are rewritten together. The key is
 source address, destination address, identification and protocol (32 + 32 +
 16 + 8 = 88 bits).
 
@@ -309,16 +314,19 @@ For a hit or a new entry the fragment is compared with the flow's state:
 
 Data held in contexts is capped at 128 granules, half the buffer, and a
 fragment is added to a context (new or merged) only if the contexts stay within
-the cap and at least 12 granules stay free afterwards. Otherwise it is dropped
+the cap and at least 24 granules stay free afterwards. Otherwise it is dropped
 (no context). The second condition keeps out-of-order data from taking the last
 free granules while in-order chains wait for an append that could never be
 written.
 
-A context holds its flow (way and set) and the flow's allocation stamp, the
-start and end offsets, whether it holds the last fragment, the head and tail
-granules with the head range, the granule count, the bytes and the payload
-sum. A context whose entry has been freed or reused (stamp mismatch) is an
-orphan. A reaper releases orphans one at a time through release jobs when the
+A context holds its flow (way and set), an orphan flag, the start and end
+offsets, whether it holds the last fragment, the head and tail granules with
+the head range, the granule count, the bytes and the payload sum. When an entry
+is freed (complete delivery, or timeout found by the sweep or by a lookup), the
+same F4 marks every live context of that way and set as an orphan, and a
+request matches only contexts that are not orphans. An allocation stamp is not
+used, because a context could outlive a stamp's wrap and be taken over by a
+new flow. A reaper releases orphans one at a time through release jobs when the
 job queue has room.
 
 Delivery rules
@@ -341,7 +349,7 @@ The fourth applies when the entry expires.
    * - pending bytes reach 16 KB (16,384)
      - partial (16 KB)
      - all pending bytes delivered, entry kept with an empty chain
-   * - fewer than 12 granules free after the append
+   * - fewer than 24 granules free after the append
      - partial (pressure)
      - all pending bytes delivered, entry kept with an empty chain
    * - the entry expires (lookup or sweep)
@@ -476,7 +484,7 @@ Memory map and access budget
      - 1 beat write + 1 beat read, 2 of 4 bank ports
    * - ``fakeram_256x128``
      - 2
-     - flow key, valid and allocation stamp, one bank per way
+     - flow key, valid, timer and offsets, one bank per way
      - 0.5 read + 0.5 write
    * - ``fakeram_256x64``
      - 2

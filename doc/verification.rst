@@ -82,7 +82,7 @@ carry one flow index. The payload sum in the descriptor is compared with the
 sum of the delivered payload, where 0x0000 and 0xFFFF are taken as equal.
 
 The model records, for each datagram, how close every pressure or reserve
-decision came to the 12-granule threshold with the block's buffer as the
+decision came to the 24-granule threshold with the block's buffer as the
 model sees it. Where no decision is within the run's slack of the threshold,
 the delivery points are fixed and the datagram is checked exactly: each piece
 must have the offset, status and position in the delivery order that the model

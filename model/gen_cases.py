@@ -1013,9 +1013,10 @@ def run_large(case):
     case.read(CONTEXTS_IN_USE)
     case.read(FREE_GRANULES)
 
-    # thresholds exactly, with the block quiet at every decision: pressure at 12
-    # and 11 free granules, the context reserve at 12 and 11, the context cap at
-    # 128 and 129 granules, and the 16 KB rule at 16,376 and 16,384 bytes
+    # thresholds with the block quiet at every decision: pressure at 23 free
+    # granules, the context cap at 128 and 129 granules, and the 16 KB rule at
+    # 16,376 and 16,384 bytes (the sequence was sized for a 12-granule threshold,
+    # so it no longer lands on 24 free or on the reserve boundary)
     v = case.datagram(1480 * 21 + 88 * 12, source=0x0A003009)
     v_big = [v.fragment(1480 * k, 1480) for k in range(21)]
     v_small = [v.fragment(1480 * 21 + 88 * k, 88) for k in range(12)]

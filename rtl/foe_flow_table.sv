@@ -35,6 +35,11 @@ module foe_flow_table
   localparam int N = REORDER_CONTEXTS;
   localparam int QW = $clog2(JOB_QUEUE_DEPTH + 1);
 
+  // pressure and context reserve threshold of two maximum frames, because at
+  // the line rate the next frame is already being written when a request is
+  // decided and must fit before the delivery frees its first granule
+  localparam int RESERVE_GRANULES = 2 * MAX_FRAME_GRANULES;
+
   // key word 128 bits, state word 64 bits
   typedef struct packed {
     logic        valid;
@@ -567,7 +572,7 @@ module foe_flow_table
     f4_sum1 <= f3_sum[1];
     f4_csum0 <= f3_csum[0];
     f4_csum1 <= f3_csum[1];
-    free_low <= free_count < 9'(MAX_FRAME_GRANULES);
+    free_low <= free_count < 9'(RESERVE_GRANULES);
   end
 
   // F3: reorder context search, results registered for F4. A valid key match

@@ -96,9 +96,10 @@ module foe_readout
   // chain walk, one link read in flight
   segment_t segment_in;
   logic segment_push;
+  logic chase;
 
-  assign lrd_req = link_pending && segment_count < 3'(SEGMENT_DEPTH);
-  assign lrd_granule = link_granule;
+  assign lrd_req = (link_pending || chase) && segment_count + 3'(segment_push) < 3'(SEGMENT_DEPTH);
+  assign lrd_granule = link_pending ? link_granule : lrd_entry.next;
 
   always_comb begin
     segment_push = 1'b0;
@@ -118,12 +119,16 @@ module foe_readout
     end
   end
 
+  // the read of the next link leaves in the cycle its predecessor returns, so
+  // the walk takes 3 cycles a granule and stays ahead of the payload reads
+  assign chase = lrd_valid && lrd_entry.next != walk_job.tail;
+
   always_ff @(posedge clk) begin
     if (intake) begin
       walk_job <= job;
-    end
-    if (segment_push) begin
-      link_granule <= segment_in.granule;
+      link_granule <= job.head;
+    end else if (lrd_valid) begin
+      link_granule <= lrd_entry.next;
     end
   end
 
@@ -139,9 +144,11 @@ module foe_readout
       end else if (segment_push && segment_in.tail) begin
         walk_active <= 1'b0;
       end
-      if (segment_push) begin
-        link_pending <= !segment_in.tail;
-      end else if (lrd_req && lrd_gnt) begin
+      if (intake) begin
+        link_pending <= job.head != job.tail;
+      end else if (lrd_valid) begin
+        link_pending <= chase && !lrd_gnt;
+      end else if (lrd_gnt) begin
         link_pending <= 1'b0;
       end
     end
