@@ -24,7 +24,10 @@ written as a frame into granules taken from the free ring, and the first granule
 every frame keeps that frame's headers. The parser then issues one request. The flow
 table looks the datagram up, allocates an entry on a miss, and links, parks, merges or
 releases the frame. A fragment is parked or merged into a context only if the contexts
-stay within the cap and at least one maximum frame of granules stays free. A timeout may
+stay within the cap and at least one maximum frame of granules stays free. The specification's reserve is two maximum frames (24 granules); copies of
+both models with a two-frame threshold (the message model at 5 and 6 granules with a
+threshold of 4, the pipeline model at 3 and 4 granules with a threshold of 2) reported no
+error and no deadlock. A timeout may
 fire for any live entry at any time. Deliveries and releases go through a FIFO job queue
 to the readout, which walks one granule per step, checks it and returns it to the free
 ring. Orphaned contexts are released by a reaper
