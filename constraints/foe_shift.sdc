@@ -1,0 +1,48 @@
+# scan shift at 100 MHz with both clocks in phase
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# shift mode
+# scan_en high selects the scan inputs of every flop for the shift
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode high bypasses the reset synchronizers and holds the clock gates open
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the fakeram macros have only a typical view, so their delays carry a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# every port is driven and sampled by the tester 4 ns after the test clock edge
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set apb_reference [at_mean_arrival pclk]
+
+# apb side
+set apb_inputs [get_ports -filter "direction == input" {apb_* presetn}]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_reference -max 4000 $apb_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_inputs
+set_output_delay {*}$apb_reference -max 4000 $apb_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_outputs
+
+# core side
+set core_inputs [get_ports -filter "direction == input" {mac_* dma_* scan_* rst_n}]
+set core_outputs [get_ports -filter "direction == output" {mac_* dma_* scan_*}]
+set_input_delay {*}$core_reference -max 4000 $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+set_output_delay {*}$core_reference -max 4000 $core_outputs
+set_output_delay {*}$core_reference -min 0 $core_outputs

@@ -1,0 +1,28 @@
+set design_top foe
+
+set macro_masters {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+
+# synthesis
+set synth_flavours {R}
+set clock_period_ps 980
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 3.0
+set core_margin_um 2.16
+set channel_um 15.0
+set macro_orientations {R0 MY}
+set macro_halo_um 2.0
+
+# power grid
+set grid_top_pin_layer M9
+
+# placement and repair
+set place_corner SS
+set place_flavours {R L}
+set place_density 0.60
+set setup_margin_ps 35
+set signal_layers M2-M7
+set clock_layers M4-M7
+set scan_chains 16
