@@ -52,10 +52,14 @@ transmit descriptor can never be applied to another datagram's data.
    * - Reset alone
      - Effect
    * - core (``rst_n``)
-     - Flow table, buffer, queues, configuration, template valid bits and
-       counters return to their reset values, traffic in flight is abandoned,
-       and APB accesses complete with an error until the reset has ended. The
-       template contents are kept but must be marked valid again.
+     - Flow table, buffer, queues, configuration, template valid bits, the
+       template staging buffer and counters return to their reset values,
+       traffic in flight is abandoned, and APB accesses complete with an
+       error until the block's ``pclk`` copy of the reset has ended. The
+       template contents are kept but must be marked valid again. For 256
+       ``clk`` cycles after the release the flow table clears its entries,
+       and ``mac_rx_tready`` can fall during that time once the first frames
+       are waiting for it.
    * - APB (``presetn``)
      - The APB front end abandons any access in flight. Configuration,
        counters and traffic are not affected.
@@ -94,8 +98,11 @@ with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
      - 4 ns
      - 4 ns
 
-``rst_n`` reaches the four stream handshake outputs through combinational
-gating, so a falling ``rst_n`` lowers them without a clock edge.
+``rst_n`` reaches the four stream handshake outputs through the asynchronous
+clear of the core reset synchronizer and an AND gate on each output, so a
+falling ``rst_n`` lowers them without a clock edge. After the release
+``mac_rx_tready`` rises in the first ``clk`` cycle, and the other three
+follow the block's traffic.
 
 Scan
 ----
@@ -108,7 +115,8 @@ Scan
      - Use
    * - ``scan_mode``
      - 1 in test. It bypasses the reset synchronizers, so each internal reset
-       follows its port directly, and enables every clock gate.
+       follows its port directly. The block has no clock gate, so it gates
+       nothing else.
    * - ``scan_en``
      - 1 to shift, 0 to capture
    * - ``scan_in[15:0]``

@@ -9,8 +9,9 @@ On receive it reassembles IPv4 fragments into datagrams (large receive
 offload) and passes them to host DMA. On transmit it cuts host datagrams of up
 to 64 KB into IPv4 fragments built from stored header templates (large send
 offload). The chip holds two instances, one per port, so the block is hardened
-once in ASAP7 and delivered as GDS, LEF, Liberty and netlist. It has about
-50,000 standard cells and 12 SRAM macros.
+once in ASAP7 and delivered as GDS, LEF, Liberty and netlist. It holds 12
+SRAM macros. It was planned at about 50,000 standard cells, and the first
+synthesis gives 105,396 (see Units and data flow).
 
 The block is implemented flat, as one level. A partition boundary would cut
 either the flow-table loop or the 256-bit buffer buses, and at this size it
@@ -82,18 +83,44 @@ wrappers ``foe_clock_gate``, ``foe_sync``, ``foe_reset_sync`` and
      - 1, 1
      - scan shift, ``clk`` and ``pclk`` driven in phase at 100 MHz
 
-``scan_mode`` bypasses the reset synchronizers, so that each synchronized
-reset follows its raw input, and forces the test enable of every clock gate.
+In ``foe_reset_sync`` a multiplexer after the two flops selects the inverted
+raw input while ``scan_mode`` is 1, so each internal reset follows its port
+directly in test. The two flops are still cleared asynchronously by the raw
+input in either mode.
+
+``scan_mode`` is also meant to force the test enable of every clock gate, but
+the RTL instantiates no ``foe_clock_gate`` today. The wrapper (a latch and an
+AND gate) and its mapping to ``ICGx1_ASAP7_75t_R`` in the synthesis flow
+exist, and no register bank uses them. Every flop is clocked by ``clk`` or
+``pclk`` directly.
 
 Configuration registers and counters are in the ``clk`` domain. The ``pclk``
-domain captures one APB access at a time and passes it to the core domain with
-a four-phase request and acknowledge that return to zero, each through a
-two-flop ``foe_sync``. Address and write data stay stable while the request is
-high, so they cross as qualified data. Each side's reset clears its own
-signal. The core side acts only on a request that has risen after it has seen
-the request low since its own reset ended, and the ``pclk`` side starts a new
-access only after it has seen the acknowledge low. A reset of either side
-therefore neither replays nor loses an access.
+domain registers the APB inputs, captures one access at a time and passes it
+to the core domain with a four-phase request and acknowledge that return to
+zero, each through a two-flop ``foe_sync``. Direction, address and write data
+are held stable while the request is high, so they cross as qualified data.
+An access starts on its registered setup phase. An access phase starts one as
+well, except in the two cycles after ``apb_pready`` in which the registered
+select still shows the finished transfer, so that an access whose setup phase
+fell inside an APB reset is still served. ``apb_pready`` is high for one
+``pclk`` cycle at the end of each access.
+
+Each side's reset clears its own signal. A ``foe_sync`` holds its reset value
+for two edges after its reset, so each side trusts the other side's
+synchronized signal only from the second edge after its own reset. The
+``pclk`` side raises the request only after it has seen the acknowledge low,
+and the core side acts only on a request that has risen after it has seen the
+request low. A request that falls while the core side is carrying out the
+access (an APB reset) gets no acknowledge, although the access itself may
+still take effect. A reset of either side therefore neither replays an access
+nor leaves the handshake waiting.
+
+While the ``pclk`` copy of the core reset is asserted, a pending access
+completes at once with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and its request
+is lowered, and an access that starts meanwhile completes the same way without
+a request. In the core domain a write to the template staging buffer or to
+``TEMPLATE_CONTROL`` waits while a template command is in progress, and every
+other access is carried out at once.
 
 A reset of one domain alone has the following effect.
 
@@ -106,10 +133,12 @@ A reset of one domain alone has the following effect.
      - Unaffected
    * - Core alone
      - flow table, reorder contexts, buffer (all 256 granules free), job and
-       link queues, segmenter, configuration registers, counters. Frames and
-       datagrams in flight are abandoned. Stream ``tready`` and ``tvalid``
-       outputs are low while the core is in reset. APB accesses complete at
-       once with an error.
+       link queues, segmenter, configuration registers, template valid bits,
+       template staging buffer, counters. Frames and datagrams in flight are
+       abandoned. Stream ``tready`` and ``tvalid`` outputs are low while the
+       core is in reset. APB accesses complete at once with an error. After
+       the release the flow table clears its banks for 256 cycles (see
+       Flow-table loop).
      - the APB front end, which stays able to answer
    * - APB alone
      - the APB front end. An access in flight is abandoned.
@@ -142,8 +171,9 @@ unit is one module named ``foe_UNIT`` in its own file.
      - none
      - 8k
    * - ``flow_table``
-     - two hash functions, two ways of 256 sets, the F0 to F6 loop with
-       forwarding, reorder contexts, timeout sweep, job queue
+     - two hash functions, two ways of 256 sets, the F0 to F7 loop with
+       forwarding, table initialization, reorder contexts, timeout sweep,
+       orphan reaper, job queue
      - 2 x 256x128, 2 x 256x64
      - 8k
    * - ``buffer_manager``
@@ -170,21 +200,44 @@ unit is one module named ``foe_UNIT`` in its own file.
      - none
      - 4k
 
-The estimates add up to 50,000 cells. They are replaced by the figures of the
-first synthesis, and ``REORDER_CONTEXTS`` (12 planned, 8 to 16 accepted) is
-then set within its range to come nearest that size. The number of contexts
-changes only how many flows may hold a gap at once, not the throughput.
+The estimates add up to 50,000 cells. The first synthesis gave 108,047 cells
+with 12 reorder contexts and 105,396 with 8, about twice the plan. Most of the
+difference is flops, 20,811 after synthesis besides the six reset-synchronizer
+stages: the 256-bit stream skid buffers, the flow table's copies of both ways'
+entries from F2 to F5 with the request beside them, the 16-entry job queue,
+the readout's landing buffer and the segmenter's template registers.
+``foe`` therefore sets ``REORDER_CONTEXTS`` to 8, the smallest legal count
+(12 planned, 8 to 16 accepted). The number of contexts changes only how many
+flows may hold a gap at once, not the throughput.
 
-Every received frame is written whole, headers included and without
-realignment, into 128-byte granules taken from the free ring, so the payload
-never waits for the flow table. One cycle after the frame's last beat has been
-written the parser issues a single request to the flow table, carrying the
-header fields, the frame's granule chain and its payload sum. Requests are
-therefore at least 2 cycles apart, since a frame that passes the checks has at
-least 2 beats. A 1-beat frame is always a runt, and the parser holds
-``mac_rx_tready`` low for one cycle after it to keep the spacing.
+Every received frame is written, headers included and without realignment,
+into 128-byte granules taken from the free ring, so the payload never waits
+for the flow table. Bytes beyond the IPv4 total length (Ethernet padding) are
+not written, and at most 48 beats (1,536 bytes) of a frame are stored, since
+a longer frame is malformed anyway. The parser keeps two free granules in
+hand, because the end of one frame and the start of the next can each need a
+new granule in consecutive cycles. These two still count as free. ``foe``
+adds them to the buffer manager's count in a register, and that sum is the
+free count used by the flow table's pressure and reserve tests and read in
+``FREE_GRANULES``.
 
-The request is issued at the last beat, not at the beat that completes the
+The parser issues a single request to the flow table for each frame, carrying
+the header fields, the frame's granule chain and its payload sum. The request
+leaves a fixed 7 cycles after the frame's last payload write, the time the
+payload sum and the header checksum take through their adder trees,
+accumulators and folds. Because the delay is fixed, requests keep the spacing
+of the frames' last beats, and they are at least 2 cycles apart since a frame
+that passes the checks has at least 2 beats. A 1-beat frame is always a runt.
+When one follows directly on the last beat of another frame, the parser takes
+it one cycle later, and ``mac_rx_tready`` falls for about a cycle while the
+input skid buffer holds it. A frame that got no granule at all is counted,
+as malformed or as no buffer, and issues no request, since it has nothing to
+release. While the
+flow table holds a request back (``req_hold``), the whole parser stalls once
+its next request is ready, and ``mac_rx_tready`` falls when the input skid
+buffer is full.
+
+The request is issued after the last beat, not at the beat that completes the
 header, so that one read-modify-write per fragment carries both the chain tail
 and the payload sum. A second update per fragment would need two table slots
 for a 3-beat frame and would break the rate of one request per 2 cycles. For
@@ -219,7 +272,8 @@ of phase for the rest of the chain. With a fixed start bank a mix of 2-beat and
 
 The largest frame accepted is 1518 bytes, which needs 12 granules
 (1518 / 128 = 11.9). The buffer-pressure threshold is 24 free granules, room
-for two more frames of any size. One frame of room is not enough at one MAC
+for two more frames of any size, counted with the parser's two spare
+granules. One frame of room is not enough at one MAC
 beat per cycle: a pressure delivery starts releasing granules about 25 cycles
 after the frame that triggered it ends, while the next frame is already being
 written, and with single-fragment deliveries the readout emits exactly as many
@@ -232,28 +286,91 @@ the headers stay ahead of the range in the same granule.
 Flow table
 ----------
 
-The table has two ways of 256 sets, 512 entries. Each way has a key bank
-(256x128) holding the valid bit, the 88-bit key, the last-activity time, the
-VLAN flag, the chain-valid flag, the next in-order offset and the offset at
-which the undelivered chain starts, and a state bank (256x64) holding the
-undelivered in-order chain (head granule with its range and start bank, tail
-granule), the pending in-order byte count and the pending payload sum. Both
-words of an entry are rewritten together. The key is
-source address, destination address, identification and protocol (32 + 32 +
-16 + 8 = 88 bits).
+The table has two ways of 256 sets, 512 entries. An entry is a 128-bit key
+word in its way's key bank (256x128) and a 64-bit state word in its way's
+state bank (256x64), and both words are rewritten together. Offsets are in
+8-byte units.
 
-Pending bytes fit 15 bits because the buffer cannot hold more. A 1518-byte
-frame carries at most 1484 payload bytes in 12 granules, so 256 granules hold
-at most 21 such fragments and 4 more granules, under 32,000 payload bytes.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Word
+     - Bits
+     - Field
+   * - key
+     - [127]
+     - valid
+   * - key
+     - [126:39]
+     - key: source address, destination address, identification, protocol
+       (32 + 32 + 16 + 8 bits)
+   * - key
+     - [38:30]
+     - last-activity time, ``now`` at the last request that hit or allocated
+       the entry
+   * - key
+     - [29]
+     - VLAN flag of the frame at the head of the undelivered chain
+   * - key
+     - [28]
+     - chain valid, an undelivered in-order chain is held
+   * - key
+     - [27:14]
+     - next offset, the end of the in-order data
+   * - key
+     - [13:0]
+     - start offset, where the undelivered chain starts in the datagram
+   * - state
+     - [63:56]
+     - head granule of the undelivered chain
+   * - state
+     - [55:42]
+     - head range, start and end
+   * - state
+     - [41:40]
+     - head start bank
+   * - state
+     - [39:32]
+     - tail granule
+   * - state
+     - [31:16]
+     - pending bytes, in-order payload bytes not yet delivered
+   * - state
+     - [15:0]
+     - pending payload sum
+
+The offsets have 14 bits because the end of a fragment can reach 8,192 units,
+one past the range of the 13-bit fragment offset. Pending bytes have 16 bits,
+more than the buffer can hold. A 1518-byte frame
+carries at most 1484 payload bytes in 12 granules, so 256 granules hold at most
+21 such fragments and 4 more granules, under 32,000 payload bytes.
+
+The set index of way 0 is the XOR of the eleven key bytes. For way 1 byte i is
+first rotated left by i mod 8 bits.
 
 Flow-table loop
 ~~~~~~~~~~~~~~~
 
-Requests are aligned to an even-cycle slot grid in F0 by a one-entry holding
-register, so a parser request waits at most one cycle. A slot that carries no
-request carries a sweep of the next set index instead. The macros are
-single-ported, so both ways' banks are read on odd cycles and written on even
-cycles.
+Slots start on even cycles in F0, one every 2 cycles. A parser request that
+cannot start at once waits in a one-entry holding register, which keeps its
+hash. A slot starts only when the table initialization has ended and the job
+queue has room. A slot that carries no request carries a sweep of the next set
+index instead, under the same conditions. The macros are single-ported, so
+both ways' banks are read on odd cycles and written on even cycles. While a
+request waits beyond its own slot the table raises ``req_hold``, and the
+parser stalls once its next request is ready.
+
+A slot adds at most two jobs, a timeout's delivery and its request's job. A
+slot therefore starts only if the queue's count plus two for every slot in
+flight leaves room for two more of the 16 entries, that is at most 14
+reserved. The orphan reaper puts its release jobs into odd cycles that F7
+leaves free, under the same count.
+
+For 256 cycles after the core reset the loop writes zeros into both ways' key
+and state banks, one set per cycle, and starts no slot. The first request
+waits in the holding register meanwhile, and ``mac_rx_tready`` can be low for
+the rest of the 256 cycles once the parser's next request is ready.
 
 .. list-table::
    :header-rows: 1
@@ -262,43 +379,68 @@ cycles.
    * - Stage
      - Work
    * - F0
-     - slot alignment, two hashes of the key giving the set index of each way
+     - slot start, holding register, job reservation, hash of a new request,
+       sweep set index. The read addresses are launched to the macros.
    * - F1
-     - read of both ways' key and state banks at their set index
+     - read of both ways' key and state banks at their set index. The end of
+       the fragment is computed.
    * - F2
      - macro outputs registered next to the macros. The way and set matches
        against the requests 2 and 4 cycles ahead are registered here too.
    * - F3
-     - forwarding select and 88-bit key compare, in one cycle
+     - forwarding select, 88-bit key compare, offset tests, age, pending byte
+       and payload sums. Reorder context search, with its results registered.
    * - F4
-     - update computed, reorder contexts searched and written at the end of
-       the cycle
+     - expiry, hit, allocation and outcome for each way, selection of the
+       used way, link writes and jobs formed. Reorder contexts written at the
+       end of the cycle.
    * - F5
-     - write data staged
+     - entry finished: after a delivery the chain is cleared and the start
+       offset set to the next offset, and a freed entry has its offsets and
+       pending fields cleared. The result is the forwarding source and is
+       staged in the macro write registers.
    * - F6
-     - write-back of both words, link writes and the job issued
+     - write-back of both words, link writes to the buffer manager, first job
+       of the slot into the queue
+   * - F7
+     - second job of the slot into the queue
 
 A request reads its set before the two requests ahead of it have written
 theirs. The F3 select therefore takes, for each way, the newest of three
 sources: the F5 entry of the request 2 cycles ahead, the held write-back of
-the request 4 cycles ahead, and the macro data. The sources are matched on way
-and set index before the key compare. Since those matches are known in F2, F3
-holds only a three-way select of the 192-bit entry and the compare. A request
-for the same flow 2 cycles behind another therefore sees the update, and two
-fragments of one flow can arrive back to back at the minimum frame size.
+the request 4 cycles ahead, and the macro data. The held write-back is the
+macro write-data register, which keeps its value after the write. The sources
+are matched on way and set index before the key compare. Since those matches
+are known in F2, F3 holds a three-way select of the 192-bit entry, the compare
+and the sums. The sums start from the F5 copy before its clear, and the clear
+after a delivery is applied after the adders. A request for the same flow 2
+cycles behind another therefore sees the update, and two fragments of one flow
+can arrive back to back at the minimum frame size.
 
-The reorder contexts are flops written at the end of F4. A request 2 cycles
-later searches the array as the previous request left it, so two requests can
-neither miss each other's context nor claim the same free context.
+The reorder contexts are flops. A request searches them in F3, the results
+are registered, and the update is written at the end of F4. The next
+request's F3 is the cycle after that F4, so two requests can neither miss each
+other's context nor claim the same free context. The contexts' granule total
+follows one cycle after a write, and the search adds the step still pending.
+The search uses the contexts of way 1 when the key matches in way 1 and those
+of way 0 otherwise.
 
 Lookup and allocation
 ~~~~~~~~~~~~~~~~~~~~~
 
 A request hits a way whose entry is valid, holds its key and has not expired.
-On a miss it allocates an invalid way. An expired entry found by a lookup is
-timed out in that slot, and the request then treats that way as unusable. If
-neither way is usable the fragment is dropped (no entry). A new entry starts
-with next offset 0 and an empty chain.
+On a miss it allocates an invalid way, way 0 first. An expired entry found by
+a lookup is timed out in that slot and stays unusable for the request, so a
+miss allocates only a way that was already invalid. A lookup times out at
+most one expired way, way 0 first, so that a slot adds at most two jobs. The
+sweep times out both ways of its set. If neither way is a hit or invalid the
+fragment is dropped (no entry). A new entry starts with next offset 0 and an
+empty chain.
+
+The entry of a hit or an allocation is written whatever the outcome, with the
+key and the current time. A fragment dropped as a duplicate therefore restarts
+its flow's timer, and a fragment dropped for no context on a miss leaves its
+new entry allocated.
 
 For a hit or a new entry the fragment is compared with the flow's state:
 
@@ -309,25 +451,31 @@ For a hit or a new entry the fragment is compared with the flow's state:
 * beyond the next offset it is out of order. It is merged with an adjacent
   context of the flow, joining two contexts if it fills the gap between them,
   or it takes a free context.
-* below the next offset, or overlapping data the flow already holds, it is a
-  duplicate and is dropped.
+* below the next offset it is a duplicate and is dropped.
 
-Data held in contexts is capped at 128 granules, half the buffer, and a
-fragment is added to a context (new or merged) only if the contexts stay within
-the cap and at least 24 granules stay free afterwards. Otherwise it is dropped
-(no context). The second condition keeps out-of-order data from taking the last
-free granules while in-order chains wait for an append that could never be
-written.
+A fragment is also a duplicate, in order or not, when it overlaps a context of
+its flow, when it ends beyond the start of a context that holds the last
+fragment, or when it is the last fragment (MF 0) and a context of its flow ends
+beyond its start. Data beyond a known last fragment is therefore always a
+duplicate.
+
+Data held in contexts is capped at 128 granules, half the buffer. A fragment
+is added to a context (new, appended, prepended or joining two) only if the
+contexts stay within the cap and the free count, which no longer includes the
+fragment's own granules, is at least 24. Otherwise it is dropped (no context).
+The second condition keeps out-of-order data from taking the last free
+granules while in-order chains wait for an append that could never be written.
 
 A context holds its flow (way and set), an orphan flag, the start and end
 offsets, whether it holds the last fragment, the head and tail granules with
-the head range, the granule count, the bytes and the payload sum. When an entry
-is freed (complete delivery, or timeout found by the sweep or by a lookup), the
-same F4 marks every live context of that way and set as an orphan, and a
-request matches only contexts that are not orphans. An allocation stamp is not
-used, because a context could outlive a stamp's wrap and be taken over by a
-new flow. A reaper releases orphans one at a time through release jobs when the
-job queue has room.
+the head range, the granule count, the bytes and the payload sum. When a
+timeout frees an entry, found by the sweep or by a lookup, the same F4 marks
+every live context of that way and set as an orphan, and a request matches
+only contexts that are not orphans. A completed entry leaves no context
+behind, because data beyond the last fragment is refused as a duplicate. An
+allocation stamp is not used, because a context could outlive a stamp's wrap
+and be taken over by a new flow. A reaper releases orphans one at a time
+through release jobs when the job queue has room.
 
 Delivery rules
 ~~~~~~~~~~~~~~
@@ -349,7 +497,7 @@ The fourth applies when the entry expires.
    * - pending bytes reach 16 KB (16,384)
      - partial (16 KB)
      - all pending bytes delivered, entry kept with an empty chain
-   * - fewer than 24 granules free after the append
+   * - fewer than 24 granules free, the fragment's own already taken
      - partial (pressure)
      - all pending bytes delivered, entry kept with an empty chain
    * - the entry expires (lookup or sweep)
@@ -373,31 +521,42 @@ offset 0.
 A frame is dropped when it is malformed or errored, when it finds no free
 granule, or, for a fragment, when it finds no usable entry, duplicates or
 overlaps data its flow holds, or cannot be placed in a context. Each drop is
-counted once, under its reason, and the frame's granules are released. A
+counted once, under its reason, and the frame's granules are released. A frame
+that is malformed and also ran out of granules counts as malformed. A
 datagram that loses a fragment is delivered up to the gap by the 16 KB,
 pressure or timeout rules, and the data beyond the gap is released at the
 timeout.
 
 Frames that are not fragments (unfragmented IPv4 and non-IPv4 frames) pass
-through F0 to F6 without table access and become delivery jobs in F6, so they
-keep their arrival order with the other jobs. Dropped frames become release
-jobs. Jobs enter the queue in F6 order and leave it in that order. A job is
-passed to the readout only while the link-write queue is empty, so every link
-of its chain has been written before it is walked.
+through the loop without table access, and their delivery jobs enter the
+queue in F6, so they keep their arrival order with the other jobs. Dropped
+frames become release jobs. A slot's first job enters the queue in F6. A
+second job, which only a timeout in the same slot produces, enters in F7, and
+the timeout's delivery is the first of the two. Jobs leave the queue in the
+order they entered. Every job, delivery or release, is passed to the readout
+only while the link-write queue is empty, so every link of its chain has been
+written before it is walked.
 
 Readout
 ~~~~~~~
 
-The readout walks a chain with one link read per granule after the head, at
-most one every 2 cycles, and reads the payload beats through the bank arbiter.
-It packs the granule ranges into 32-byte beats, so the parser never shifts
+The readout takes one job at a time and walks its chain with one link read in
+flight. The read of the next link is issued in the cycle in which the previous
+entry returns, so the walk takes 3 cycles per granule, the link read latency,
+and stays ahead of the payload reads of a full granule. The next job is taken
+once the walk has reached the tail. The payload beats are read through the
+bank arbiter, up to one per cycle, and a 3-beat landing buffer takes the beats
+in flight when the output stalls. The readout packs the granule ranges into 32-byte beats, so the parser never shifts
 data. For a rewritten delivery it sets the IPv4 total length to IHL x 4 plus
 the payload bytes, sets MF and the offset, and updates the header checksum
 incrementally. These fields lie in bytes 16 to 25 (20 to 29 with a VLAN tag),
-which are in the first beat. The completion descriptor goes on
-``dma_rx_tuser`` with the last beat.
+which are in the first beat. The bits of the fragment field other than MF
+and the offset (the reserved flag and DF) are kept. The completion descriptor
+goes on ``dma_rx_tuser`` with the last beat. A granule is released once its
+payload beats have been read and the walk has read its link. A release job
+reads no payload and releases each granule as the walk reaches it.
 
-The readout must start the first payload read of a job in the cycle after the
+The readout starts the first payload read of a job in the cycle after the
 last read of the previous job. A stream of 60-byte unfragmented frames makes
 one 2-beat job every 2 cycles, and a single idle cycle between jobs would cut
 the readout to two thirds of the input rate.
@@ -406,14 +565,16 @@ Timeout
 -------
 
 The coarse time ``now`` advances once every ``TIMER_TICK`` core cycles. Each
-entry records ``now`` at the last request that hit it, and it has expired when
-``now`` minus that stamp, modulo 512 (9 bits), reaches ``TIMEOUT`` ticks.
-Expiry therefore falls between (TIMEOUT - 1) x TIMER_TICK + 1 and
+entry records ``now`` at the last request that hit or allocated it, and it has
+expired when ``now`` minus that time, modulo 512 (9 bits), reaches
+``TIMEOUT`` ticks. Expiry therefore falls between (TIMEOUT - 1) x TIMER_TICK + 1 and
 TIMEOUT x TIMER_TICK cycles after the last hit. With the reset values (1024
 cycles, 200 ticks) that is at most 204,800 cycles, 200.7 us at 980 ps.
 
 Expired entries are found by lookups and by the sweep, which reads both ways
-of one set in every slot that carries no request. Idle, the sweep visits every
+of one set in every slot that carries no request. A lookup times out at most
+one way and the sweep both. Sweeps, like requests, start only when the job
+queue has room. Idle, the sweep visits every
 set once per 256 slots (512 cycles). Under traffic it gets only the free
 slots, and the bound on timeout delivery rests on the line rate.
 
@@ -427,7 +588,7 @@ least 41.6% are free. With 40% free the sweep covers all 256 sets within
 timed out within 1,280 cycles of its expiry at any traffic up to the line
 rate.
 
-The 9-bit stamp leaves room for this. ``TIMEOUT`` is at most 255 and a tick is
+The 9-bit time leaves room for this. ``TIMEOUT`` is at most 255 and a tick is
 at least 64 cycles, so an expired entry stays recognizable for at least
 (512 - 255) x 64 = 16,448 cycles, far longer than one sweep. Only input above
 the line rate (minimum frames at one beat per cycle) for longer than that could
@@ -442,15 +603,32 @@ The host sends each datagram on ``dma_tx`` with its 96-bit descriptor on
 out of step. Each of the 64 templates holds 64 bytes of Ethernet, IPv4 and UDP
 header, bytes 0 to 31 in the first template bank and 32 to 63 in the second,
 at row equal to the template index. The segmenter reads both banks in the same
-cycle, once per datagram, and builds every frame of the datagram from that
-copy.
+cycle, once per datagram, into a 512-bit template register, and builds every
+frame of the datagram from that copy. It then writes the identification, the
+UDP length and the UDP checksum into the copy.
+
+The template register is also the read register of the template port. A
+template read (``TEMPLATE_CONTROL`` bit 9) loads it and passes it to the
+staging buffer, so a read waits until the last fragment of the current
+datagram has sent its second beat, and a pending read goes ahead of the next
+datagram's fetch. A commit (bit 8) writes both banks from the staging buffer
+in one cycle that carries no fetch, and needs the register only as it stands.
+Before a datagram is accepted its descriptor is checked, the datagram waits
+for its template's valid bit, and the template's header is parsed. A datagram
+with a bad descriptor is rejected without waiting for the valid bit.
 
 The MSS counts the IPv4 payload of a fragment, UDP header included in the
 first. The first fragment carries the UDP header and MSS - 8 data bytes, each
 later fragment MSS data bytes and the last the remainder. Fragment k (k >= 1)
 starts at offset k x MSS bytes. A datagram that fits one MSS goes out as one
 unfragmented frame. Every frame gets its own total length, flags, offset and
-header checksum, and the identification from the descriptor. The UDP header,
+header checksum, and the identification from the descriptor. The reserved
+flag and DF are sent as 0. The header checksum is computed in full for every
+frame and the template's own checksum field is not used. The sum of the
+template's IPv4 header words other than total length, identification,
+flags and offset, and checksum is formed once per datagram together with the
+new identification, and each frame adds its total length and its flags and
+offset. The UDP header,
 with its length rewritten to 8 plus the datagram length and the checksum from
 the descriptor, appears in the first fragment only.
 
@@ -466,6 +644,17 @@ The output, not the input, limits the transmit rate. A 1514-byte frame takes
 48 beats, 252.3 bits per cycle, 257.5 Gb/s at 980 ps. The 200 Gb/s goal allows
 1514 x 8 / 200 / 0.98 = 61.8 cycles per frame, so up to 13 idle cycles per
 full-size frame remain for header insertion and template fetch.
+
+A generator prepares one fragment record (lengths, flags and offset, header
+checksum, beat counts) at a time, one ahead of the beat sequencer. A record
+takes 4 cycles of work, and the next one starts only after the sequencer has
+taken the previous one, so records follow at most one every 5 cycles. Frames
+shorter than 5 beats therefore leave idle cycles on ``mac_tx``. At the
+smallest MSS, 16, every frame is 50 bytes (2 beats) long and one leaves every
+5 cycles. A datagram's setup (descriptor checks,
+template read, header parse and checksum base) takes about 11 cycles before
+its first record, and the template read of the next datagram waits until the
+last fragment of the current one has sent its second beat.
 
 Memory map and access budget
 ----------------------------
@@ -494,7 +683,7 @@ Memory map and access budget
      - 1
      - link entry per granule (next granule, its range and start bank, 24 of
        32 bits)
-     - 0.5 write + 0.5 read, slotted
+     - 1, a queued write or a readout read
    * - ``fakeram7_256x32``
      - 1
      - free-pointer ring, four 8-bit pointers per word, 64 words used
@@ -507,19 +696,24 @@ Memory map and access budget
 The macros have no write mask, so every write replaces a whole word. A link
 entry is written once, when the successor of its granule is known, and it
 holds the successor's range. A flow or context keeps the range of its own
-head. The worst case for the link memory is a stream of minimum-size
-fragments. One link write and one readout link read per fragment then fill it
-exactly, which is why writes take the even cycles, reads the odd cycles, and
-the readout walks at most one granule every 2 cycles. The second link write of
-a gap fill waits in the link-write queue. Queued writes have priority over
-readout link reads and also use the read slots that the readout leaves idle,
-so gap fills slow delivery rather than the input.
+head. Link writes come from the parser (one for each granule of a frame after
+its first) and from the flow table in F6 (up to two in one slot), and enter an
+8-entry link-write queue, up to three in one cycle. The queue writes one entry
+in every cycle in which it is not empty. A readout link read is granted only
+in a cycle in which the queue is empty, and the readout waits for the grant.
+Since every job also waits for an empty queue, a chain is complete before it
+is walked, and gap fills slow delivery rather than the input. With one read in
+flight the readout walks one granule every 3 cycles, so the link memory is
+never asked for more than one access per cycle.
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read
 and one write per 8 cycles, 0.25 accesses per cycle. After reset granules 0 to
 255 are handed out from a counter first, so the ring needs no initialization
-pass and the parser is never held after reset.
+pass and the buffer manager never holds the parser after reset. Free granules
+reach the parser through an 8-entry prefetch FIFO. A released granule goes
+straight into it when it has room, and otherwise into a 4-entry staging
+register that is written to the ring as one word when full.
 
 Every macro input is launched from a flop placed at the macro, and every macro
 output is registered with at most one mux ahead of the flop. The macros' only
@@ -606,7 +800,8 @@ that B0 needs only small fixes within the ECO limit of 5% of the cells.
 Every port is registered with no logic between the pin and its flop, except
 the reset gating of the stream handshakes. Each AXI4-Stream interface has a
 two-entry skid buffer. A ``tready`` input drives only the load enables of its
-output register and skid buffer, through a buffer tree, and a ``tready``
+output register and skid buffer and the skid buffer's counters, through a
+buffer tree, and a ``tready``
 output comes from a flop. The port budgets leave the following inside the
 block.
 
@@ -686,7 +881,9 @@ flow and sign-off count it. With about 7,400 um2 of standard cells (50,000
 cells at 0.148 um2), the core is (19,200 + 7,400) / 0.52 = 51,150 um2. At 3:1
 that is 391.7 um by 130.6 um, rounded up to 392 um by 131 um (51.8%). The
 standard-cell area and with it the outline are recomputed from the first
-synthesis.
+synthesis. That synthesis has about 15,500 um2 of standard cells, about twice
+the planned figure, and the flow sizes the core from the synthesized area at
+the same utilization.
 
 From west to east the strip holds the following columns.
 
@@ -800,7 +997,8 @@ A0 signs off at 980 ps with its netlist frozen, and both revisions ship. B0 is
 a sequence of ECO rounds on A0's routed database. RTL, logic, macro placement,
 clock tree and pins stay as they are. A round may resize cells, swap threshold
 voltage within the 28% SLVT cap, and add or move buffers. All rounds together
-touch at most 5% of the cells (2,500 at 50,000). Each round is a script on the
+touch at most 5% of the cells (2,500 at the planned 50,000, about 5,270 at
+the first synthesis's 105,396). Each round is a script on the
 routed database, is proved equivalent to A0, and is signed off again with the
 same limits, a frozen table, a period goal of 943 ps and a receive goal of
 271 Gb/s. Each round records its WNS, TNS and cells touched.
