@@ -53,4 +53,28 @@ paths: $(OUT)/4_place.odb
 	CLK_PERIOD=943 $(OPENROAD) flow/report_paths.tcl
 
 image: $(OUT)/4_place.odb
-	$(OPENROAD) flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
+
+# verification
+.PHONY: model cases bench function check
+
+model:
+	bash model/murphi/run.sh
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/foe.toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+function:
+	signoff run signoff/foe.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+# the test command: function checks, the flow through placement and the checks on the placed database
+check:
+	python3 scripts/run_checks.py \
+	  "function=$(MAKE) function" \
+	  "place=$(MAKE) place" \
+	  "early=$(MAKE) early" \
+	  "floorplan=$(MAKE) check-floorplan" \
+	  "floorplan-selftest=$(MAKE) check-floorplan-selftest"
