@@ -1,0 +1,51 @@
+# foe: UDP/IPv4 fragment reassembly and segmentation offload engine
+
+`foe` is one port's fragment engine of a 200GbE server NIC. On receive it
+reassembles IPv4 fragments into whole datagrams and hands them to host DMA; on
+transmit it cuts host datagrams of up to 64 KB into MTU-sized IPv4 fragments
+from stored header templates. It is one flat ASAP7 block with 12 SRAM macros,
+placed twice on the chip, and is closed at 980 ps (A0, 1.02 GHz) before a
+timing ECO takes it to 943 ps (B0, 1.06 GHz).
+
+![placed layout](runs/place-1.png)
+
+The specification is in [doc/](doc/index.rst): the block and its floorplan
+(`doc/specification.rst`), every port, register and descriptor
+(`doc/interface.rst`), integration notes, the protocol models, the test plan
+and the review table.
+
+## Status
+
+The figures below come from commit FIGURES_COMMIT. The RTL, testbench, models,
+constraints and the flow through placement are in place. Clock tree, routing,
+GDS, the whole sign-off run and the B0 ECO are not done yet, so the design is
+not signed off.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, A0 | 980 ps at SS | placed WNS PLACED_WNS ps, TNS PLACED_TNS ps | runs/place-1 |
+| core clock, B0 | 943 ps at SS | placed WNS PLACED_WNS_B0 ps (same placement) | runs/place-1 |
+| receive throughput | at least 261 Gb/s | 261.2 Gb/s | bench run test=workload |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | bench run test=workload |
+| size | about 50,000 cells | SYNTH_CELLS cells after synthesis, PLACED_CELLS placed | runs/synth-1, runs/place-1 |
+| starting utilization | 52% over cells and macros | PLACED_UTIL | runs/place-1 |
+| outline | 3:1 strip | OUTLINE | runs/place-1 |
+| hold at FF, static IR drop, SLVT share, scan chains | see the specification | not measured yet | |
+
+## Building
+
+Tools that the project needs: `signoff` (the sign-off command, installed on
+the machine), Yosys with `read_slang`, OpenROAD, Verilator, Python 3, and the
+ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The
+Murphi models need Debian's `rumur`.
+
+| command | what it does |
+|---|---|
+| `make check` | the test command: lock, design, bench and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its self-test |
+| `make bench` | the twelve bench runs through `signoff` |
+| `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
+| `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+
+`build/` may be a link to a cache folder; every stage restarts from the saved
+database of the stage before it.
