@@ -190,12 +190,16 @@ The four streams follow AXI4-Stream with the following rules.
 * Once the block raises ``tvalid`` it holds the beat until ``tready``, except
   in a core reset, which drops the beat (see Resets).
 * ``mac_rx_tready``, ``dma_tx_tready``, ``dma_rx_tvalid`` and ``mac_tx_tvalid``
-  are low from the assertion of ``rst_n``, without a clock edge, until at
-  least the first cycle after the internal reset is released.
-* ``mac_rx_tready`` is otherwise low only for one cycle after a frame of one
-  beat, and while the job queue is full because deliveries are held up (host
-  back-pressure on ``dma_rx``). A full buffer never lowers it, and frames are
-  dropped instead.
+  are low from the assertion of ``rst_n``, without a clock edge, until the
+  internal reset is released. ``mac_rx_tready`` rises in the first cycle after
+  the release, and the other three stay low at least that cycle.
+* ``mac_rx_tready`` is otherwise low for about one cycle when a frame of one
+  beat follows directly on the last beat of another frame, while the flow table
+  holds a request back because the job queue lacks room for the jobs of the
+  slots in flight (16 entries, two reserved for each slot), which happens when
+  deliveries are held up by host back-pressure on ``dma_rx``, and during the
+  256 cycles after a core reset while the flow table clears its entries. A
+  full buffer never lowers it, and frames are dropped instead.
 * ``dma_tx_tready`` is low while the segmenter cannot take data, which
   includes fragment header insertion, back-pressure on ``mac_tx`` and a
   datagram waiting for its template to become valid.
@@ -260,11 +264,24 @@ reassembled, not UDP alone.
      - nonzero
      - reassembled
 
-A datagram is identified by source address, destination address,
-identification and protocol. The block holds at most 512 datagrams at once, two
-candidate entries for each key. The hash functions are not part of the
-interface, so a fragment can find both of its entries taken when three or more
-datagrams are open. With at most two open it never can.
+A datagram is identified by its 88-bit key, which holds the source address in
+bits [87:56], the destination address in bits [55:24], the identification in
+bits [23:8] and the protocol in bits [7:0]. The block holds at most 512
+datagrams in two ways of 256 entries. Key byte i (bits [8i+7:8i], i from 0 to
+10) gives the two candidate sets of the key.
+
+* The way 0 set is the XOR of the 11 key bytes.
+* The way 1 set is the XOR of the 11 key bytes after byte i is rotated left by
+  i mod 8 bits.
+
+A fragment belongs to the datagram whose entry at one of these two places holds
+its key and has not expired. Otherwise it starts a new datagram, which takes
+the way 0 entry if that entry is free, else the way 1 entry if that one is
+free, and else is dropped as no entry. An entry is taken from the first
+fragment of its datagram until the datagram completes or times out. An expired
+entry found by the fragment itself is timed out but stays taken for that
+fragment. The flow index {way, set} of the entry is reported in the descriptor
+of every delivery of the datagram.
 
 Fragment outcomes
 ~~~~~~~~~~~~~~~~~
@@ -272,7 +289,7 @@ Fragment outcomes
 Each fragment is compared with the data its datagram already holds. The next
 offset is the end of the datagram's in-order data (0 for a new datagram). The
 contexts are the out-of-order runs, of which the block holds
-``REORDER_CONTEXTS`` (12, or another value from 8 to 16 fixed at synthesis)
+``REORDER_CONTEXTS`` (8 in this block, the RTL accepts 8 to 16)
 for all datagrams together.
 
 .. list-table::
@@ -288,20 +305,24 @@ for all datagrams together.
      - joined to that context (to both, if it fills the gap between two)
    * - offset beyond the next offset, not adjacent, a context free
      - placed in a new context
-   * - offset below the next offset, or any byte overlapping held data
+   * - offset below the next offset, any byte overlapping held data, data
+       beyond the start of a held last fragment, or a last fragment (MF 0)
+       while held data ends beyond its start
      - dropped, ``RX_DROP_DUPLICATE``
    * - out of order and no free context, or contexts would hold more than 128
-       granules, or fewer than 24 granules would stay free
+       granules, or fewer than 24 granules are free with the fragment's own
+       already taken (the datagram's entry is still opened or its timer
+       restarted)
      - dropped, ``RX_DROP_NO_CONTEXT``
-   * - both candidate entries valid and unexpired for other datagrams
+   * - a new datagram whose two candidate entries are both taken
      - dropped, ``RX_DROP_NO_ENTRY``
    * - no free granule while the frame is written (any frame)
      - dropped, ``RX_DROP_NO_BUFFER``
 
 A granule holds 128 bytes and the buffer has 256 of them. A frame of n bytes
 takes ceil(n / 128) granules. A dropped frame is not delivered, and its
-granules return to the free ring. A frame that runs out of granules counts as
-no buffer even if it is also malformed. Every frame counts once in
+granules return to the free ring. A frame that is malformed counts as
+malformed even if it also ran out of granules. Every frame counts once in
 ``RX_FRAMES`` and at most once in one drop counter.
 
 A datagram that loses a fragment cannot complete. Its in-order data is
@@ -331,7 +352,7 @@ is met after an append, tested in this order.
        the datagram stays open.
    * - 4
      - partial, pressure
-     - fewer than 24 granules are free after the append. All pending bytes are
+     - fewer than 24 granules are free, the fragment's own granules already taken. All pending bytes are
        delivered and the datagram stays open.
    * - 5
      - timed out
@@ -407,8 +428,9 @@ last fragment that reached it, which is between (TIMEOUT - 1) x TIMER_TICK + 1
 and TIMEOUT x TIMER_TICK cycles after that fragment. Its timeout is handled
 within 512 cycles of expiry when no frames arrive, and within 1,280 cycles at
 any input up to the 200 Gb/s line rate. A fragment that reaches an expired
-datagram first times it out and is then handled as a fragment of a new
-datagram that may not take the expired entry.
+datagram is handled as a fragment of a new datagram that may not take the
+expired entry. A lookup times out at most one expired entry, way 0 first, and
+another is timed out by a later lookup or by the sweep.
 
 Transmit
 --------
@@ -448,20 +470,20 @@ Templates
 A template is 64 bytes in wire order: an Ethernet header (14 bytes, or 18 with
 one 0x8100 tag at bytes 12 and 13), an IPv4 header of IHL x 4 bytes and a
 UDP header of 8 bytes. Its header length is H = L2 + IHL x 4 + 8.
-The template must hold a valid IPv4 header checksum for its stored header. A
-datagram waits, with ``dma_tx_tready`` low after its first beat, until its
+The template's IPv4 header checksum field is not used, because the block
+computes each frame's checksum from the header as sent. A datagram waits, with
+``dma_tx_tready`` low once its first two beats have been taken, until its
 template's valid bit is set, and then reads the template once, so all its
 frames use the same copy.
 
 Rejection
 ~~~~~~~~~
 
-Once its template is valid, a datagram is rejected when any of the following
-holds.
+A datagram whose length is 0 or above 65,507, or whose MSS is below 16 or not a
+multiple of 8, is rejected at once, whether its template is valid or not. Once
+its template is valid, it is also rejected when any of the following holds.
 
-* The length is 0, or above 65,535 - IHL x 4 - 8 (65,507 for a template
-  without IPv4 options).
-* The MSS is below 16 or not a multiple of 8.
+* The length is above 65,535 - IHL x 4 - 8.
 * The largest frame, L2 + IHL x 4 + MSS, exceeds 1518 bytes.
 * The template's header length H exceeds 64 bytes.
 
@@ -648,7 +670,9 @@ Templates are written by filling the staging buffer and then writing
 ``TEMPLATE_CONTROL`` with the index and bit 8, which copies all 64 bytes into
 the template in one core cycle. A read of a template writes the index with
 bit 9 and then reads the staging buffer. Busy is 1 from the command until it
-is done. A staging or control write issued while busy is 1 is held (its access
+is done. A load waits only for the datagram that holds a template copy at the
+time of the command, which keeps the copy until it starts its last frame, and
+goes ahead of the template fetch of every later datagram. A staging or control write issued while busy is 1 is held (its access
 completes later) and then carried out. When the block has been idle since
 reset, ``FREE_GRANULES`` reads 256 and ``CONTEXTS_IN_USE`` reads 0, and both
 return to those values once every datagram has been delivered or has timed
@@ -675,7 +699,8 @@ Resets
    * - ``rst_n`` rises
      - The internal reset is released on the second or third ``clk`` rising
        edge. The
-       stream handshake outputs stay low for at least the cycle after that.
+       ``dma_tx_tready``, ``dma_rx_tvalid`` and ``mac_tx_tvalid`` stay low for
+       at least the cycle after that, and ``mac_rx_tready`` rises in it.
        Every register, counter and queue is at its reset value, all templates
        are invalid (their contents are kept), and the first beat on each input
        stream is taken as the start of a frame or datagram.
@@ -694,6 +719,11 @@ Resets
      - The APB front end leaves reset on the second or third ``pclk`` rising
        edge. An access that begins in the first cycle after ``presetn`` rises
        is held with ``apb_pready`` low until then, and completes normally.
+
+With ``scan_mode`` at 1 (test only) each internal reset follows its port
+directly. ``presetn`` low then holds the APB front end in reset at once, so
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` stay 0 and no access
+completes until ``presetn`` rises.
 
 Concurrent requests
 -------------------

@@ -78,7 +78,8 @@ for the total length, MF, offset and checksum, which must be rewritten and
 valid. A piece that reaches the datagram's end must have status 0 and MF 0,
 and any other piece must have MF 1. A status 3 piece must hold at least 16,384
 payload bytes, and a status 4 or 5 piece fewer. Pieces of one datagram must
-carry one flow index. The payload sum in the descriptor is compared with the
+carry one flow index, and where the model knows which entry the datagram took
+it must be exactly that way and set. The payload sum in the descriptor is compared with the
 sum of the delivered payload, where 0x0000 and 0xFFFF are taken as equal.
 
 The model records, for each datagram, how close every pressure or reserve
@@ -184,11 +185,15 @@ Runs
      - 64 KB datagrams with fragments out of order around each 16 KB point,
        contexts near the cap with the buffer near full, the pressure, reserve,
        cap and 16 KB thresholds at exactly one granule or eight bytes either
-       side, timeouts, the counterexamples M2, M4 and P7, 320 open datagrams,
+       side, timeouts, the counterexamples M2, M4 and P7, datagrams whose
+       keys place two in way 1 at sets that differ only in bit 6 and a third
+       on two taken entries, in-order appends in way 1 that end at offsets with
+       bit 5 of the 8-byte unit set, a way 1 datagram with 48 pending bytes
+       timed out by the sweep, 320 open datagrams,
        and last two 64 KB datagrams interleaved at the line rate
      - exact pieces where fixed, reassembly otherwise, no drop under pressure,
        timeout bounds, at least 257 of the 320 datagrams complete, free
-       granules back to 256
+       granules back to 256, exact flow index, no-entry drops
      - R2, R4, R18, R20, S1
    * - ``backpressure``
      - a buffer filled while the host holds ``dma_rx_tready`` low, then 2 and
@@ -209,9 +214,11 @@ Runs
      - every register and field, read-only and unmapped addresses, ignored
        address bits, template staging, commit and read-back, counter clears,
        counters read during traffic, a template rewritten while datagrams use
-       it, the smallest timer tick
-     - read values, ``apb_pslverr``, old or new template per datagram, timeout
-       bounds
+       it, a template load issued during 40 back-to-back datagrams, the
+       smallest timer tick
+     - read values, ``apb_pslverr``, old or new template per datagram, the
+       loaded staging words, at most half the 40 datagrams sent when the load
+       ends, timeout bounds
      - S6
    * - ``core_reset``
      - core resets in mid-traffic on all four streams, with host and MAC
@@ -226,9 +233,11 @@ Runs
    * - ``apb_reset``
      - APB resets in mid-traffic, mid-read and mid-write, an access in the
        first cycle after each release, a 300 ps core reset pulse during an
-       access
+       access, an APB reset with ``scan_mode`` at 1 and a read offered
+       throughout
      - abandoned write taken once or not at all, no replayed write,
-       configuration, counters and traffic untouched
+       configuration, counters and traffic untouched, no access completed in
+       the scan-mode reset
      - R8, R22, S3
    * - ``random +seed=1``
      - a random mix of every kind of frame, datagram order, transmit
@@ -240,15 +249,17 @@ Runs
 Limits
 ------
 
-The hash functions are not part of the interface, so every run keeps at most
-two datagrams open, where no fragment can find both entries taken, except where
-a model case asks for three. The model cases that need datagrams sharing a set
-(M6, P2, P3) are approximated. M6 reuses one key, which selects the same set in
-both ways, and P2 and P3 repeat their pattern over 100 and 60 groups of keys. The
-exceptions are the 320 open datagrams of ``large``, checked by reassembly and
-by a lower bound on completions, and the first section of ``backpressure``. The
-flow index in the descriptor is checked only for being the same across the
-pieces of one datagram.
+The model places every new datagram in its way 0 or way 1 entry by the set
+functions of the interface, and drops it as no entry when both are taken. It
+loses track of the table where an entry may or may not have been taken (a
+first fragment dropped for lack of a context) and where drops that it cannot
+place happen (the 320 open datagrams of ``large``, the first section of
+``backpressure``, the uncertain part of ``core_reset``), and regains it at the
+next flush or core reset, after which every entry is free. Datagrams started
+in between have their flow index checked only for being the same across their
+pieces. The model cases that need datagrams sharing a set (M6, P2, P3) are
+approximated. M6 reuses one key, which selects the same set in both ways, and
+P2 and P3 repeat their pattern over 100 and 60 groups of keys.
 
 The model delivers a job at the moment it is queued, while the readout walks
 at most one granule every 2 cycles and frees granules only as it walks. Back to

@@ -136,6 +136,7 @@ class Frame:
         self.outcome = None
         self.exact_bytes = 0
         self.granules = 0
+        self.flow = None
 
     def wire(self):
         return (self.header + pattern_bytes(self.seed, self.offset, self.payload_bytes)
@@ -194,6 +195,25 @@ def parse_frame(data, faults=0):
             "key": key, "payload_start": l2 + ihl * 4}
 
 
+def flow_sets(key):
+    """Candidate sets of a key: way 0 folds the eleven key bytes, way 1
+    rotates byte i left by i mod 8 bits before folding."""
+    source, destination, ident, protocol = key
+    value = (source << 56) | (destination << 24) | (ident << 8) | protocol
+    set0 = 0
+    set1 = 0
+    for i in range(11):
+        byte = (value >> (8 * i)) & 0xFF
+        turn = i % 8
+        set0 ^= byte
+        set1 ^= ((byte << turn) | (byte >> (8 - turn))) & 0xFF
+    return set0, set1
+
+
+def flow_index(way, table_set):
+    return (way << 8) | table_set
+
+
 def granules_for(stored):
     return max(1, (stored + GRANULE_BYTES - 1) // GRANULE_BYTES)
 
@@ -218,11 +238,12 @@ class Context:
 
 
 class Entry:
-    def __init__(self, key, uncertain=False):
+    def __init__(self, key, uncertain=False, flow=None):
         self.key = key
         self.next_offset = 0
         self.chain = []
         self.uncertain = uncertain
+        self.flow = flow
 
     def pending_bytes(self):
         return sum(p.length for p in self.chain)
@@ -251,6 +272,8 @@ class RxModel:
 
     def reset(self):
         self.entries = {}
+        self.slots = {}
+        self.table_known = True
         self.contexts = []
         self.deliveries = []
         self.counters = {name: 0 for name, _ in COUNTERS if name.startswith("RX")}
@@ -308,14 +331,55 @@ class RxModel:
         frame.outcome = outcome
         return outcome
 
+    # table ways: a slot holds the key of its datagram, or MAYBE where an
+    # entry may or may not have been taken
+    MAYBE = "maybe"
+
+    def _place(self, key):
+        """Flow index of a new datagram, None where the model cannot tell,
+        or "full" when both candidate entries are taken."""
+        if not self.table_known:
+            return None
+        set0, set1 = flow_sets(key)
+        first = self.slots.get((0, set0))
+        second = self.slots.get((1, set1))
+        if first is None:
+            return flow_index(0, set0)
+        if first is self.MAYBE or second is self.MAYBE:
+            self.table_known = False
+            return None
+        if second is None:
+            return flow_index(1, set1)
+        return "full"
+
+    def _hold_slot(self, entry, holder):
+        if entry.flow is None or not self.table_known:
+            return
+        slot = (entry.flow >> 8, entry.flow & 0xFF)
+        if holder is None:
+            self.slots.pop(slot, None)
+        else:
+            self.slots[slot] = holder
+
+    def _settle_entry(self, entry):
+        if entry.uncertain:
+            entry.uncertain = False
+            self._hold_slot(entry, entry.key)
+
     def _fragment(self, frame, info):
+        frame.flow = None
         key = info["key"]
         piece = Piece(frame, info["offset"], info["payload"], frame.granules,
                       info["mf"] == 0)
         entry = self.entries.get(key)
         if entry is None:
-            entry = Entry(key)
+            flow = self._place(key)
+            if flow == "full":
+                return self._drop(frame, "RX_DROP_NO_ENTRY", "no_entry")
+            entry = Entry(key, flow=flow)
             self.entries[key] = entry
+            self._hold_slot(entry, key)
+        frame.flow = entry.flow
         flow_contexts = [c for c in self.contexts if c.key == key]
         start = piece.offset
         end = piece.offset + piece.length
@@ -357,10 +421,10 @@ class RxModel:
                 after.start = start
                 after.granules += piece.granules
             frame.outcome = "parked"
-            entry.uncertain = False
+            self._settle_entry(entry)
             return frame.outcome
 
-        entry.uncertain = False
+        self._settle_entry(entry)
         entry.chain.append(piece)
         entry.next_offset = end
         complete = piece.last
@@ -376,6 +440,7 @@ class RxModel:
             for c in [c for c in self.contexts if c.key == key]:
                 self.ambiguous.append(("context left behind the last fragment", frame.index))
                 self.contexts.remove(c)
+            self._hold_slot(entry, None)
             del self.entries[key]
             frame.outcome = "complete"
             return frame.outcome
@@ -395,6 +460,7 @@ class RxModel:
         if not entry.chain and entry.next_offset == 0 and \
                 not any(c.key == entry.key for c in self.contexts):
             entry.uncertain = True
+            self._hold_slot(entry, self.MAYBE)
 
     def expire_all(self):
         """Every open flow times out (the bench waits past the timeout)."""
@@ -407,6 +473,8 @@ class RxModel:
                 self._deliver(STATUS_TIMEOUT, key, entry.chain, None)
             del self.entries[key]
         self.contexts = []
+        self.slots = {}
+        self.table_known = True
 
 
 # transmit

@@ -29,7 +29,7 @@ OP = {
     "EXPECT_QUIET": 0x13, "WAIT_DELIVERIES": 0x14, "WAIT_APB": 0x15, "END": 0x16,
     "WAIT_SENT": 0x17, "WAIT_RX_BEAT": 0x18,
     "WAIT_DMA_RX_MID": 0x1A, "WAIT_MAC_TX_MID": 0x1B, "MIN_COMPLETE": 0x1C,
-    "SNAPSHOT": 0x1D, "RX_STALL_CHECK": 0x1E,
+    "SNAPSHOT": 0x1D, "RX_STALL_CHECK": 0x1E, "SCAN_APB_RESET": 0x1F,
 }
 
 # apb command flags
@@ -63,6 +63,7 @@ DG_ALLOW_PRESSURE = 0x04
 DG_ALLOW_TIMEOUT = 0x08
 
 QUIET = 200
+LOAD_DATAGRAMS = 40
 WAIT_LIMIT = 400000
 
 TIMER_TICK = 0x004
@@ -206,6 +207,8 @@ class Case:
             frame.index = len(self.frames)
             self.frames.append(frame)
             if self.uncertain:
+                # drops that the model cannot place leave the table unknown until a flush
+                self.rx.table_known = False
                 frame.optional = True
                 if frame.datagram is not None:
                     frame.datagram.uncertain = True
@@ -475,6 +478,10 @@ class Case:
                     0xFFFFFFFF if dg.previous is None else dg.previous]
             body += [f.offset | (f.index << 16) for f in candidates]
             body += pieces
+            # flow index where the model placed every fragment that reached the table
+            flows = {f.flow for f in dg.frames if f.outcome in ("linked", "parked", "complete")}
+            known = len(flows) == 1 and None not in flows
+            body.append(flows.pop() if known else 0xFFFFFFFF)
             record(TAG_DGRAM, body)
         for record_tx in self.txds:
             word = record_tx["descriptor"].word()
@@ -1108,6 +1115,13 @@ def run_large(case):
     case.read(FREE_GRANULES)
     case.read(CONTEXTS_IN_USE)
 
+    # Flow table ways. X and Y hold the way-0 entries, so A and B go to way 1
+    # at sets that differ only in bit 6, C finds both of its entries taken and
+    # is dropped, and the 296-byte fragments of A and B end at offsets with
+    # bit 5 of the 8-byte unit set. F then lands in way 1 at X's set, so one
+    # sweep slot times out X and F together.
+    ways_flows(case)
+
     # more than 256 open flows: two-fragment datagrams, all first fragments first
     flows = []
     for n in range(320):
@@ -1141,6 +1155,64 @@ def run_large(case):
         frames += [fa, fb]
     case.send(frames)
     case.end_checks()
+
+
+def find_source(rng, taken, destination, ident, wanted):
+    # a new source address whose key's two sets meet the condition
+    while True:
+        source = rng.randrange(1 << 32)
+        if source not in taken and wanted(*ref.flow_sets((source, destination, ident, 17))):
+            taken.add(source)
+            return source
+
+
+def ways_flows(case):
+    # destinations with bit 31 set, which enters the way-1 set through a rotated byte
+    destination = 0xC0A80102
+    ident = 0x5A01
+
+    def sets(source):
+        return ref.flow_sets((source, destination, ident, 17))
+
+    rng = random.Random(0x5A01)
+    taken = set()
+    x_source = find_source(rng, taken, destination, ident, lambda s0, s1: True)
+    x_set = sets(x_source)[0]
+    a_source = find_source(rng, taken, destination, ident,
+                           lambda s0, s1: s0 == x_set and not s1 & 0x40)
+    a_set = sets(a_source)[1]
+    b_source = find_source(rng, taken, destination, ident,
+                           lambda s0, s1: s1 == a_set | 0x40 and s0 != x_set)
+    y_set = sets(b_source)[0]
+    y_source = find_source(rng, taken, destination, ident,
+                           lambda s0, s1: s0 == y_set and s1 not in (a_set, a_set | 0x40))
+    c_source = find_source(rng, taken, destination, ident,
+                           lambda s0, s1: s0 == x_set and s1 == a_set)
+    f_source = find_source(rng, taken, destination, ident,
+                           lambda s0, s1: s0 == x_set and s1 == x_set)
+    size = 296
+    x = case.datagram(size * 4, source=x_source, destination=destination, ident=ident)
+    y = case.datagram(size * 4, source=y_source, destination=destination, ident=ident)
+    a = case.datagram(size * 4, source=a_source, destination=destination, ident=ident)
+    b = case.datagram(size * 4, source=b_source, destination=destination, ident=ident)
+    c = case.datagram(size * 4, source=c_source, destination=destination, ident=ident)
+    pa = a.split(size)
+    pb = b.split(size)
+    case.send([x.fragment(0, size), y.fragment(0, size), pa[0], pb[0], c.fragment(0, size)])
+    case.settle()
+    case.read(0x110)
+    case.read(CONTEXTS_IN_USE)
+    case.send([pa[1], pb[1], pa[2], pb[2], pa[3], pb[3]])
+    case.settle()
+    case.read(FREE_GRANULES)
+
+    # F holds 48 pending bytes in way 1 when the flush times it out
+    f = case.datagram(96, source=f_source, destination=destination, ident=ident)
+    case.send([f.fragment(0, 24), f.fragment(24, 24)])
+    case.settle()
+    case.flush()
+    case.read(0x11C)
+    case.read(FREE_GRANULES)
 
 
 def run_backpressure(case):
@@ -1230,6 +1302,19 @@ def run_backpressure(case):
     case.cmd("HOST_READY", READY_ALWAYS, 0)
     case.cmd("MAC_TX_READY", READY_ALWAYS, 0)
     case.checkpoint()
+
+    # 300 two-beat frames, then 300 three-beat frames, five times over at the full
+    # bus rate with the host always ready: bank conflicts must not build a backlog
+    case.settle()
+    case.cmd("RX_STALL_CHECK", 1)
+    for _ in range(5):
+        case.send([case.unfragmented(26) for _ in range(300)])
+        case.send([case.unfragmented(50) for _ in range(300)])
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.settle()
+    case.read(0x10C)
+    case.read(FREE_GRANULES)
     case.end_checks()
 
 
@@ -1450,6 +1535,21 @@ def run_apb(case):
         case.tx(7, 900, 256)
     case.settle()
 
+    # A template load goes ahead of the next datagram's template fetch, so
+    # back-to-back datagrams hold it off for one datagram at most. Their short
+    # last fragments let the next descriptor wait for the template already.
+    sent_before = case.regs.counter("TX_DATAGRAMS")
+    for n in range(LOAD_DATAGRAMS):
+        case.tx(9, 1464 + 8 * (1 + n % 3), 1472)
+    case.send_tx_batch()
+    case.cmd("WAIT_CYCLES", 100)
+    case.write(CONTROL, 10 | 0x200)
+    case.cmd("APB_POLL", CONTROL, 0x80000000, 0, 2000)
+    case.read_range(0x120, sent_before, sent_before + LOAD_DATAGRAMS // 2)
+    for w in range(16):
+        case.read(TEMPLATE_DATA + 4 * w)
+    case.settle()
+
     # the timer tick acts as at least 64 cycles
     case.write(TIMER_TICK, 1)
     case.write(TIMEOUT, 8)
@@ -1614,6 +1714,12 @@ def run_apb_reset(case):
     case.set_valid(mask)
     case.settle()
     case.check_counters()
+
+    # in scan mode the apb reset follows presetn directly
+    case.cmd("SCAN_APB_RESET", 20)
+    case.read(0x000)
+    case.read(TIMER_TICK)
+    case.settle()
 
     # apb reset while idle, then at once an access
     case.cmd("APB_RESET_ASSERT")

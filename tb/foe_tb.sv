@@ -46,6 +46,7 @@ module foe_tb;
   localparam int OP_MIN_COMPLETE = 'h1C;
   localparam int OP_SNAPSHOT = 'h1D;
   localparam int OP_RX_STALL_CHECK = 'h1E;
+  localparam int OP_SCAN_APB_RESET = 'h1F;
 
   localparam int EXPECT_ERROR = 32'h100;
   localparam int ALLOW_ERROR = 32'h200;
@@ -345,6 +346,11 @@ module foe_tb;
 
   function automatic logic [31:0] d_piece_trigger(input int d, input int k);
     return cm[dgram_at[d] + 10 + d_candidates(d) + 2 * k + 1];
+  endfunction
+
+  // flow index {way, set} from the model, all ones where it is not known
+  function automatic logic [31:0] d_flow(input int d);
+    return cm[dgram_at[d] + 10 + d_candidates(d) + 2 * d_piece_count(d)];
   endfunction
 
   // transmit records
@@ -958,6 +964,9 @@ module foe_tb;
     flow = int'(user[56:48]);
     if (dgram_pieces[d] > 0 && flow != dgram_flow[d])
       fail($sformatf("datagram %0d flow index changed from %0d to %0d", d, dgram_flow[d], flow));
+    if (d_flow(d) != 32'hFFFFFFFF && flow != int'(d_flow(d)))
+      fail($sformatf("datagram %0d piece at %0d has flow index way %0d set %0d, expected way %0d set %0d",
+                     d, offset, flow / 256, flow % 256, d_flow(d) / 256, d_flow(d) % 256));
     sum = buffer_sum(header, payload);
     if (!same_sum(user[79:64], sum))
       fail($sformatf("datagram %0d piece at %0d descriptor checksum %04x, expected %04x", d, offset, user[79:64], sum));
@@ -1559,6 +1568,33 @@ module foe_tb;
         @(posedge clk);
       end
       OP_RX_STALL_CHECK: stall_check = c_word(c, 1) != 0;
+      OP_SCAN_APB_RESET: begin
+        // with scan_mode set the APB reset follows presetn, so a read offered
+        // while presetn is low must never complete
+        wait_apb_idle();
+        @(negedge pclk);
+        scan_mode = 1'b1;
+        @(negedge pclk);
+        presetn = 1'b0;
+        apb_paddr = 12'h000;
+        apb_pwrite = 1'b0;
+        apb_psel = 1'b1;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        repeat (int'(c_word(c, 1))) begin
+          @(posedge pclk);
+          if (apb_pready || apb_pslverr || apb_prdata != 0)
+            fail("apb access completed in scan mode while presetn was low");
+        end
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        presetn = 1'b1;
+        // the synchronizer stages clear before scan_mode returns to 0
+        repeat (4) @(negedge pclk);
+        scan_mode = 1'b0;
+        repeat (2) @(negedge pclk);
+      end
       OP_CHECKPOINT: checkpoint(int'(c_word(c, 1)), int'(c_word(c, 2)), int'(c_word(c, 3)));
       OP_WINDOW_START: window_on = 1'b1;
       OP_FIGURES: print_figures();
