@@ -198,9 +198,13 @@ Runs
    * - ``backpressure``
      - a buffer filled while the host holds ``dma_rx_tready`` low, then 2 and
        3-beat frame phases and transmit traffic under random back-pressure on
-       ``dma_rx`` and ``mac_tx``
+       ``dma_rx`` and ``mac_tx``, then 300 two-beat and 300 three-beat
+       unfragmented frames five times over at one beat per cycle with the host
+       ready
      - no-buffer drops, reassembly of what was kept, free granules after the
-       timeout, exact pieces and frames under back-pressure
+       timeout, exact pieces and frames under back-pressure, and in the last
+       section no drop and ``mac_rx_tready`` never low (it fails when every
+       granule starts in bank 0)
      - R7, S4
    * - ``tx_corners``
      - every header length with its largest MSS and 8 more, MSS 16 to 128,

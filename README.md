@@ -17,12 +17,12 @@ and the review table.
 ## Status
 
 The figures below come from commit 52435ee, whose RTL is that of 702d1fc.
-Closed: the RTL at full size, the twelve bench runs with both throughput goals,
+Closed: the RTL at full size, the twelve bench runs with both throughput goals
+and 29 of 30 drawn mutants caught,
 both Murphi models, the constraints of both modes, and the flow through
 placement with the placed-timing goal of the stage (WNS within 49 ps of 980 ps).
 Open: the cell count is about twice the planned 50,000 even with the fewest
-reorder contexts (runs/synth-1), the mutant score stands in `signoff/pending`
-until the bench catches enough, no register bank uses a clock gate yet, and
+reorder contexts (runs/synth-1), no register bank uses a clock gate yet, and
 the scan chains, clock tree, routing, GDS, the whole sign-off run and the B0
 ECO are not done. The design is not signed off.
 
