@@ -78,3 +78,12 @@ check:
 	  "early=$(MAKE) early" \
 	  "floorplan=$(MAKE) check-floorplan" \
 	  "floorplan-selftest=$(MAKE) check-floorplan-selftest"
+
+# four-state reset check in Icarus, and its check on planted faults
+.PHONY: xcheck xcheck-selftest
+
+xcheck:
+	bash scripts/xcheck.sh
+
+xcheck-selftest:
+	bash scripts/xcheck_selftest.sh

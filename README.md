@@ -50,6 +50,7 @@ Murphi models need Debian's `rumur`.
 | `make bench` | the twelve bench runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make xcheck` | four-state simulation in Icarus: no control output unknown after reset (fails today on the two `tlast` outputs, listed in `signoff/pending`), and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; every stage restarts from the saved
