@@ -133,7 +133,7 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
      - serious
      - Stages are budgeted at 725 ps of logic and wire at B0, and A0 repairs
        with about 35 ps of setup margin.
-     - ``runs/place-1`` (placed timing at SS), the B0 ECO round records
+     - ``runs/place-1`` and ``runs/place-2`` (placed timing at SS), the B0 ECO round records
    * - R14
      - A ``tready`` input that only enters a flop halves the stream rate
        (130 Gb/s at A0).
