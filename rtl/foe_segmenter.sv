@@ -239,7 +239,13 @@ module foe_segmenter (
         SETUP_READ: setup_state <= SETUP_PARSE;
         SETUP_PARSE: setup_state <= SETUP_DECIDE;
         SETUP_DECIDE: setup_state <= SETUP_START;
-        SETUP_START: setup_state <= hdr_bad ? SETUP_IDLE : SETUP_SUM1;
+        SETUP_START: begin
+          if (hdr_bad) begin
+            setup_state <= SETUP_IDLE;
+          end else begin
+            setup_state <= SETUP_SUM1;
+          end
+        end
         SETUP_SUM1: setup_state <= SETUP_SUM2;
         SETUP_SUM2: setup_state <= SETUP_IDLE;
         default: setup_state <= SETUP_IDLE;
@@ -333,10 +339,14 @@ module foe_segmenter (
 
   always_ff @(posedge clk) begin
     if (setup_state == SETUP_START) begin
-      sum_partial <= level4;
+      for (int k = 0; k < 5; k++) begin
+        sum_partial[k] <= level4[k];
+      end
     end
     if (setup_state == SETUP_SUM1) begin
-      sum_pair <= level7;
+      for (int k = 0; k < 2; k++) begin
+        sum_pair[k] <= level7[k];
+      end
     end
     if (setup_state == SETUP_SUM2) begin
       sum_base <= sum_pair[0] + sum_pair[1];
@@ -373,8 +383,10 @@ module foe_segmenter (
       mem_we <= !fetch_issue && tpl_issue && tpl_write;
       case (tpl_state)
         TPL_IDLE: begin
-          if (tpl_issue) begin
-            tpl_state <= tpl_write ? TPL_WRITE : TPL_READ;
+          if (tpl_issue && tpl_write) begin
+            tpl_state <= TPL_WRITE;
+          end else if (tpl_issue) begin
+            tpl_state <= TPL_READ;
           end
         end
         TPL_WRITE: begin
@@ -489,8 +501,10 @@ module foe_segmenter (
         FEED_STREAM: begin
           if (feed_produce) begin
             feed_beat <= feed_beat + 11'd1;
-            if (head_last) begin
-              feed_state <= feed_at_last ? FEED_FIRST : FEED_FILL;
+            if (head_last && feed_at_last) begin
+              feed_state <= FEED_FIRST;
+            end else if (head_last) begin
+              feed_state <= FEED_FILL;
             end else if (feed_at_last) begin
               feed_state <= FEED_DISCARD;
             end
@@ -889,8 +903,15 @@ module foe_segmenter (
   end
 
   always_ff @(posedge clk) begin
-    if (slot_move) begin
+    if (reset) begin
+      stage_end <= 1'b0;
+    end else if (slot_move) begin
       stage_end <= slot_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_move) begin
       stage_high <= slot_index == 2'd1;
       stage_datagram_last <= slot_datagram_last;
       stage_last_fragment <= slot_last_fragment;
@@ -975,17 +996,32 @@ module foe_segmenter (
       if (out_from_skid) begin
         mac_tx_tdata <= skid_data[skid_read_ptr];
         mac_tx_tkeep <= skid_keep[skid_read_ptr];
-        mac_tx_tlast <= skid_last[skid_read_ptr];
       end else begin
         mac_tx_tdata <= beat_data;
         mac_tx_tkeep <= stage_keep;
-        mac_tx_tlast <= stage_end;
       end
     end
     if (skid_write) begin
       skid_data[skid_write_ptr] <= beat_data;
       skid_keep[skid_write_ptr] <= stage_keep;
-      skid_last[skid_write_ptr] <= stage_end;
+    end
+  end
+
+  // tlast is defined from reset on, valid or not
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mac_tx_tlast <= 1'b0;
+      skid_last[0] <= 1'b0;
+      skid_last[1] <= 1'b0;
+    end else begin
+      if (out_load && out_from_skid) begin
+        mac_tx_tlast <= skid_last[skid_read_ptr];
+      end else if (out_load) begin
+        mac_tx_tlast <= stage_end;
+      end
+      if (skid_write) begin
+        skid_last[skid_write_ptr] <= stage_end;
+      end
     end
   end
 

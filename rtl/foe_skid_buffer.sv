@@ -1,5 +1,6 @@
 module foe_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -19,6 +20,8 @@ module foe_skid_buffer #(
   logic out_load;
   logic from_entries;
   logic to_entries;
+  logic out_take;
+  logic [WIDTH-1:0] out_next;
 
   // in_ready is registered from the entry count alone, so out_ready reaches only load enables and counters
   assign push = in_valid && in_ready;
@@ -32,12 +35,16 @@ module foe_skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (count != 2'd0) begin
-        out_data <= entries[read_pointer];
-      end else if (push) begin
-        out_data <= in_data;
+  assign out_take = out_load && (count != 2'd0 || push);
+  assign out_next = count != 2'd0 ? entries[read_pointer] : in_data;
+
+  // output bits in RESET_MASK are cleared by reset, so they are never unknown
+  for (genvar i = 0; i < WIDTH; i++) begin : g_out
+    always_ff @(posedge clk) begin
+      if (reset && RESET_MASK[i]) begin
+        out_data[i] <= 1'b0;
+      end else if (out_take) begin
+        out_data[i] <= out_next[i];
       end
     end
   end

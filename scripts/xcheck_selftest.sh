@@ -26,8 +26,7 @@ run_mutant() {
   grep -vxF "$line" "$copy/$file" > "$copy/edited.sv"
   mv "$copy/edited.sv" "$copy/$file"
 
-  # tlast is left out here so that the planted fault is the first one found
-  XCHECK_PLUSARGS=+axi_tlast scripts/xcheck.sh "$copy" "$copy/run" > "$copy/xcheck.log" 2>&1
+  scripts/xcheck.sh "$copy" "$copy/run" > "$copy/xcheck.log" 2>&1
   local status=$?
   echo "$name: xcheck exit $status, $(grep -m1 "^XCHECK \(PASS\|FAIL\)" "$copy/xcheck.log" || echo "no verdict")"
   [ $status -eq 1 ] || fail "$name: xcheck did not fail"
@@ -40,4 +39,10 @@ run_mutant pslverr rtl/foe_apb_bridge.sv "      apb_pslverr <= 1'b0;" apb_pslver
 # receive skid count, which sets mac_rx_tready after the release
 run_mutant skid_count rtl/foe_rx_parser.sv "      skid_count <= 2'd0;" mac_rx_tready
 
-echo "xcheck failed on both mutants, as it must"
+# transmit tlast, seen before the first frame
+run_mutant mac_tx_tlast rtl/foe_segmenter.sv "      mac_tx_tlast <= 1'b0;" mac_tx_tlast
+
+# receive tlast, through the reset mask of the output skid buffer
+run_mutant dma_rx_tlast rtl/foe_readout.sv "    mask.last = 1'b1;" dma_rx_tlast
+
+echo "xcheck failed on every mutant, as it must"

@@ -146,13 +146,6 @@ module foe_xcheck_tb;
     end
   end
 
-  // every control output is checked, tlast too; +axi_tlast checks tlast only with tvalid high
-  bit strict_tlast;
-  bit mac_tx_tlast_noted = 1'b0;
-  bit dma_rx_tlast_noted = 1'b0;
-
-  initial strict_tlast = !$test$plusargs("axi_tlast");
-
   // cycle 0 is the first clk edge after rst_n rises
   always @(posedge clk) begin
     cycle++;
@@ -174,16 +167,8 @@ module foe_xcheck_tb;
       if ($isunknown(apb_pready)) fail("apb_pready");
       if ($isunknown(apb_pslverr)) fail("apb_pslverr");
       if ($isunknown(apb_prdata)) fail("apb_prdata");
-      if ($isunknown(mac_tx_tlast) && (mac_tx_tvalid || strict_tlast)) fail("mac_tx_tlast");
-      if ($isunknown(dma_rx_tlast) && (dma_rx_tvalid || strict_tlast)) fail("dma_rx_tlast");
-      if ($isunknown(mac_tx_tlast) && !mac_tx_tlast_noted) begin
-        mac_tx_tlast_noted = 1'b1;
-        $display("XCHECK NOTE mac_tx_tlast unknown while mac_tx_tvalid is low, first at cycle %0d", cycle);
-      end
-      if ($isunknown(dma_rx_tlast) && !dma_rx_tlast_noted) begin
-        dma_rx_tlast_noted = 1'b1;
-        $display("XCHECK NOTE dma_rx_tlast unknown while dma_rx_tvalid is low, first at cycle %0d", cycle);
-      end
+      if ($isunknown(mac_tx_tlast)) fail("mac_tx_tlast");
+      if ($isunknown(dma_rx_tlast)) fail("dma_rx_tlast");
       if ($isunknown(scan_out)) fail("scan_out");
     end
   end
