@@ -152,7 +152,9 @@ module foe_apb_regs (
 
   // read data and response
   logic [31:0] read_value;
-  logic [31:0] counters [COUNTERS];
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic [COUNTERS-1:0] low_all_ones;
   logic [15:0] timer_tick_reg;
   logic [7:0]  timeout_reg;
   logic [31:0] staging [16];
@@ -175,7 +177,7 @@ module foe_apb_regs (
         if (is_template_data) begin
           read_value = staging[data_select];
         end else if (counter_mapped) begin
-          read_value = counters[counter_select];
+          read_value = {count_high[counter_select], count_low[counter_select]};
         end
       end
     endcase
@@ -290,14 +292,24 @@ module foe_apb_regs (
   end
 
   // an event in the clearing cycle counts after the clear
+  // the high half takes the carry from a registered all-ones flag of the low half,
+  // so no adder spans the 32 bits
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
       if (reset) begin
-        counters[k] <= 32'h0;
+        count_low[k] <= 16'h0;
+        count_high[k] <= 16'h0;
+        low_all_ones[k] <= 1'b0;
       end else if (clear[k]) begin
-        counters[k] <= {31'h0, events[k]};
+        count_low[k] <= {15'h0, events[k]};
+        count_high[k] <= 16'h0;
+        low_all_ones[k] <= 1'b0;
       end else if (events[k]) begin
-        counters[k] <= counters[k] + 32'd1;
+        count_low[k] <= count_low[k] + 16'd1;
+        low_all_ones[k] <= count_low[k] == 16'hfffe;
+        if (low_all_ones[k]) begin
+          count_high[k] <= count_high[k] + 16'd1;
+        end
       end
     end
   end

@@ -521,8 +521,12 @@ module foe_flow_table
     entry_t      newest;
     entry_t      held;
     entry_t      stored;
-    logic [15:0] raw_bytes;
-    logic [15:0] raw_csum;
+    logic [15:0] forward_bytes;
+    logic [15:0] held_bytes;
+    logic [15:0] stored_bytes;
+    logic [15:0] forward_csum;
+    logic [15:0] held_csum;
+    logic [15:0] stored_csum;
     logic        cleared;
 
     assign held = held_entry[w];
@@ -535,12 +539,32 @@ module foe_flow_table
     assign f3_below[w] = {1'b0, f3_slot.offset} < newest.next_offset;
     assign f3_age[w] = now - newest.last_activity;
 
-    // the sums start from the uncleared F5 copy and the clear is applied after the adders
-    assign raw_bytes = f3_from_f5[w] ? (w ? f5_raw1.pending_bytes : f5_raw0.pending_bytes) : (f3_from_held[w] ? held.pending_bytes : stored.pending_bytes);
-    assign raw_csum = f3_from_f5[w] ? (w ? f5_raw1.pending_csum : f5_raw0.pending_csum) : (f3_from_held[w] ? held.pending_csum : stored.pending_csum);
+    // one adder per source, fed from flops, with the forwarding select after them
+    // the F5 sums start from the uncleared copy, so the clear is applied last
+    assign forward_bytes = (w ? f5_raw1.pending_bytes : f5_raw0.pending_bytes) + f3_slot.length;
+    assign held_bytes = held.pending_bytes + f3_slot.length;
+    assign stored_bytes = stored.pending_bytes + f3_slot.length;
+    assign forward_csum = ones_add(w ? f5_raw1.pending_csum : f5_raw0.pending_csum, f3_slot.csum);
+    assign held_csum = ones_add(held.pending_csum, f3_slot.csum);
+    assign stored_csum = ones_add(stored.pending_csum, f3_slot.csum);
     assign cleared = f3_from_f5[w] & (f5_deliver[w] | f5_free[w]);
-    assign f3_sum[w] = cleared ? f3_slot.length : raw_bytes + f3_slot.length;
-    assign f3_csum[w] = cleared ? f3_slot.csum : ones_add(raw_csum, f3_slot.csum);
+
+    always_comb begin
+      if (cleared) begin
+        f3_sum[w] = f3_slot.length;
+        f3_csum[w] = f3_slot.csum;
+      end else if (f3_from_f5[w]) begin
+        f3_sum[w] = forward_bytes;
+        f3_csum[w] = forward_csum;
+      end else if (f3_from_held[w]) begin
+        f3_sum[w] = held_bytes;
+        f3_csum[w] = held_csum;
+      end else begin
+        f3_sum[w] = stored_bytes;
+        f3_csum[w] = stored_csum;
+      end
+    end
+
     assign f3_oversize[w] = f3_sum[w] >= 16'(PARTIAL_BYTES);
   end
 
@@ -752,9 +776,10 @@ module foe_flow_table
   assign candidate_csum = f4_key_equal[1] ? f4_csum1 : f4_csum0;
   assign gap_sum = candidate_sum + ctx_prepend_bytes;
   assign gap_csum = ones_add(candidate_csum, ctx_prepend_csum);
-  assign park_bytes = (ctx_append_found ? ctx_append_bytes : 16'd0) + f4_slot.length + (ctx_prepend_found ? ctx_prepend_bytes : 16'd0);
-  assign park_csum = ones_add3(ctx_append_found ? ctx_append_csum : 16'd0, f4_slot.csum, ctx_prepend_found ? ctx_prepend_csum : 16'd0);
-  assign park_granules = (ctx_append_found ? ctx_append_granules : 8'd0) + 8'(f4_slot.granules) + (ctx_prepend_found ? ctx_prepend_granules : 8'd0);
+  // a context pick that found nothing is all zeros, so the sums need no found gate
+  assign park_bytes = ctx_append_bytes + f4_slot.length + ctx_prepend_bytes;
+  assign park_csum = ones_add3(ctx_append_csum, f4_slot.csum, ctx_prepend_csum);
+  assign park_granules = ctx_append_granules + 8'(f4_slot.granules) + ctx_prepend_granules;
 
   for (genvar w = 0; w < 2; w++) begin : g_outcome
     entry_t      entry;

@@ -58,6 +58,7 @@ module foe_readout
   // per payload read, travels with the data
   typedef struct packed {
     logic [2:0] job;
+    logic vlan;
     logic first;
     logic last;
     logic emit;
@@ -265,6 +266,9 @@ module foe_readout
   logic release_held;
   logic release_tail;
   read_t read_info;
+  // verilator lint_off UNUSEDSIGNAL
+  rewrite_t current_delivery;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign read_first = current.job_head && beat == current.range.start[6:5];
   assign read_last = current.tail && beat == current.range.last[6:5];
@@ -274,8 +278,11 @@ module foe_readout
   assign fill_before = read_first ? 5'd0 : fill;
   assign fill_sum = {1'b0, fill_before} + read_count;
 
+  assign current_delivery = rewrites[current_job];
+
   always_comb begin
     read_info.job = current_job;
+    read_info.vlan = current_delivery.vlan;
     read_info.first = read_first;
     read_info.last = read_last;
     read_info.emit = fill_sum[5] || read_last;
@@ -420,42 +427,50 @@ module foe_readout
   end
 
   // header rewrite, old fields and carry-save sum
+  // the beat's own terms are summed for each source ahead of the select, the adjust term last
+  // ones' complement addition is order-free and gives 0x0000 only when every term is zero,
+  // so the checksum does not change
   rewrite_t source_delivery;
-  logic [7:0] source_byte [12];
   logic [3:0] old_ihl;
-  logic [15:0] old_length;
-  logic [15:0] old_fragment;
-  logic [15:0] old_checksum;
-  logic [15:0] term [5];
-  logic [15:0] sum_a [3];
-  logic [15:0] carry_a [3];
+  logic [1:0] old_flags;
+  logic [31:0] landing_terms;
+  logic [31:0] read_terms;
+  logic [15:0] beat_sum;
+  logic [15:0] beat_carry;
+  logic [15:0] sum_a;
+  logic [15:0] carry_a;
 
   function automatic logic [15:0] around(input logic [15:0] value);
     return {value[14:0], value[15]};
   endfunction
 
-  assign source_delivery = rewrites[source_info.job];
-
-  always_comb begin
+  // {carry, sum} of the old checksum, length, fragment word and header length
+  function automatic logic [31:0] header_terms(input logic [255:0] data, input logic vlan);
+    logic [7:0] field [12];
+    logic [15:0] term [4];
+    logic [15:0] sum;
+    logic [15:0] carry;
     for (int i = 0; i < 12; i++) begin
-      source_byte[i] = source_delivery.vlan ? source_data[(18+i)*8 +: 8] : source_data[(14+i)*8 +: 8];
+      field[i] = vlan ? data[(18+i)*8 +: 8] : data[(14+i)*8 +: 8];
     end
-    old_ihl = source_byte[0][3:0];
-    old_length = {source_byte[2], source_byte[3]};
-    old_fragment = {source_byte[6], source_byte[7]};
-    old_checksum = {source_byte[10], source_byte[11]};
-    term[0] = ~old_checksum;
-    term[1] = ~old_length;
-    term[2] = {10'd0, old_ihl, 2'b00};
-    term[3] = source_delivery.adjust;
-    term[4] = {2'b11, ~old_fragment[13:0]};
-    sum_a[0] = term[0] ^ term[1] ^ term[2];
-    carry_a[0] = around((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2]));
-    sum_a[1] = sum_a[0] ^ carry_a[0] ^ term[3];
-    carry_a[1] = around((sum_a[0] & carry_a[0]) | (sum_a[0] & term[3]) | (carry_a[0] & term[3]));
-    sum_a[2] = sum_a[1] ^ carry_a[1] ^ term[4];
-    carry_a[2] = around((sum_a[1] & carry_a[1]) | (sum_a[1] & term[4]) | (carry_a[1] & term[4]));
-  end
+    term[0] = ~{field[10], field[11]};
+    term[1] = ~{field[2], field[3]};
+    term[2] = {2'b11, ~field[6][5:0], ~field[7]};
+    term[3] = {10'd0, field[0][3:0], 2'b00};
+    sum = term[0] ^ term[1] ^ term[2];
+    carry = around((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2]));
+    return {around((sum & carry) | (sum & term[3]) | (carry & term[3])), sum ^ carry ^ term[3]};
+  endfunction
+
+  assign source_delivery = rewrites[source_info.job];
+  assign landing_terms = header_terms(landing_data[landing_read], source_info.vlan);
+  assign read_terms = header_terms(pr_data, source_info.vlan);
+  assign {beat_carry, beat_sum} = landing_count != 2'd0 ? landing_terms : read_terms;
+  assign old_ihl = source_info.vlan ? source_data[18*8 +: 4] : source_data[14*8 +: 4];
+  assign old_flags = source_info.vlan ? source_data[24*8+6 +: 2] : source_data[20*8+6 +: 2];
+  assign sum_a = beat_sum ^ beat_carry ^ source_delivery.adjust;
+  assign carry_a = around((beat_sum & beat_carry) | (beat_sum & source_delivery.adjust) |
+                          (beat_carry & source_delivery.adjust));
 
   logic aligned_valid;
   logic [255:0] aligned_data;
@@ -495,11 +510,11 @@ module foe_readout
       aligned_fill <= source_info.fill;
       aligned_count <= source_info.count;
       aligned_total <= source_info.total;
-      aligned_sum <= sum_a[2];
-      aligned_carry <= carry_a[2];
+      aligned_sum <= sum_a;
+      aligned_carry <= carry_a;
       aligned_ihl <= old_ihl;
       aligned_payload_bytes <= source_delivery.payload_bytes;
-      aligned_fragment <= {old_fragment[15:14], source_delivery.mf, source_delivery.fragment_offset};
+      aligned_fragment <= {old_flags, source_delivery.mf, source_delivery.fragment_offset};
       aligned_rewrite <= source_info.first && source_delivery.rewrite;
       aligned_vlan <= source_delivery.vlan;
     end
@@ -603,8 +618,19 @@ module foe_readout
   end
 
   // output register and skid buffer
+  // tlast alone is reset
+  function automatic out_beat_t last_only();
+    out_beat_t mask;
+    mask = '0;
+    mask.last = 1'b1;
+    return mask;
+  endfunction
+
+  localparam out_beat_t OUT_RESET_MASK = last_only();
+
   foe_skid_buffer #(
-    .WIDTH ($bits(out_beat_t))
+    .WIDTH      ($bits(out_beat_t)),
+    .RESET_MASK (OUT_RESET_MASK)
   ) output_skid (
     .clk       (clk),
     .reset     (reset),
