@@ -48,8 +48,9 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
-testbench, so each file holds only headers, seeds, offsets and lengths. The
-twelve files hold about 1.4 MB.
+testbench, so each file holds only headers, seeds, offsets and lengths. A
+frame that is dropped can be offered many times from one record. The twelve
+files hold about 2 MB.
 
 Checker
 -------
@@ -121,6 +122,14 @@ The following rules are checked in every cycle of every run.
   ``pclk`` edge of an APB reset, ``apb_pready`` is high only in an access
   phase, and ``apb_prdata`` is 0 whenever ``apb_pslverr`` is set.
 
+Where a run marks a stall window, the host is ready throughout and
+``mac_rx_tready`` may be low only within 3 cycles after a frame of one beat
+was taken. Over the whole window it may be low for at most as many cycles as
+one-beat frames were taken, since each costs the block one cycle. Where a run
+marks a pace window, with the MAC ready throughout, each frame on ``mac_tx``
+after the first of its datagram must begin exactly the given number of cycles
+after the one before.
+
 A core reset resets the testbench's neighbour models as the integration rule
 requires. The drivers drop the frame and datagram in progress and their
 queues, the receivers discard the cut delivery and frame, and every datagram
@@ -153,7 +162,8 @@ Runs
    * - ``frames``
      - unfragmented frames of every length class, padding, zero payload,
        VLAN, IPv4 options, non-IPv4 types, every malformed case, errored and
-       bad-``tkeep`` frames, one-beat runts, small fragmented datagrams
+       bad-``tkeep`` frames, one-beat runts, frames of 2,100 and 9,000 bytes
+       (past the 64 beats that the parser counts), small fragmented datagrams
      - byte for byte delivery, delivery headers from the fragment at each
        piece's start, drop counters
      - R1
@@ -161,18 +171,20 @@ Runs
      - back-to-back 60-byte fragments of one and two datagrams, gap fills,
        middle fragment last, two datagrams parking back to back, 2, 3 and
        4-beat fragments mixed, 400 back-to-back 60-byte frames, the
-       counterexamples P1 to P3 of the pipeline model, with the block settling
-       between these scenarios
+       counterexamples P1 to P3 of the pipeline model, 100 one-beat runts
+       each right behind a frame and three back to back, with the block
+       settling between these scenarios
      - exact pieces and order, ``mac_rx_tready`` never low during the 60-byte
-       burst
+       burst and low for one cycle per runt at most
      - R5, R6, R15, R21, S2
    * - ``reorder``
      - every reorder context taken by one datagram, a new datagram finding none,
        gap fills merging contexts one by one, a 32 KB datagram sent last
-       fragment first, two datagrams parking back to back, the counterexamples
+       fragment first, two datagrams parking back to back, a timeout that
+       orphans three contexts of one datagram at once, the counterexamples
        M3, M5 and M6 of the message model and P4 to P6 of the pipeline model
-     - contexts in use, drops at the context cap, free granules, completion
-       after retransmission
+     - contexts in use, drops at the context cap, free granules (each orphan
+       released once), completion after retransmission
      - R3, R5, R6, R23, S2
    * - ``duplicates``
      - repeated, overlapping and bridging fragments in order and out of
@@ -210,16 +222,18 @@ Runs
      - every header length with its largest MSS and 8 more, MSS 16 to 128,
        lengths around one frame, the largest datagram and one byte over, with
        and without IPv4 options, a template longer than 64 bytes, short
-       datagrams, early and late ``tlast``, a datagram waiting for its template
+       datagrams, early and late ``tlast``, a datagram waiting for its
+       template, two long datagrams at MSS 16
      - every frame byte for byte, rejections, transmit counters, no frame
-       before the template is valid
+       before the template is valid, one 2-beat frame every 5 cycles at MSS
+       16
      - R10, R11, R19, R24, S5, S6
    * - ``apb``
      - every register and field, read-only and unmapped addresses, ignored
        address bits, template staging, commit and read-back, counter clears,
        counters read during traffic, a template rewritten while datagrams use
-       it, a template load issued during 40 back-to-back datagrams, the
-       smallest timer tick
+       it, a template load issued during 40 back-to-back datagrams, 65,538
+       runts that carry two counters past 16 bits, the smallest timer tick
      - read values, ``apb_pslverr``, old or new template per datagram, the
        loaded staging words, at most half the 40 datagrams sent when the load
        ends, timeout bounds
@@ -227,21 +241,22 @@ Runs
    * - ``core_reset``
      - core resets in mid-traffic on all four streams, with host and MAC
        back-pressure, with parked contexts and with APB accesses in flight
-       and during the reset, stream beats in the first cycle after each
-       release, and an APB access that begins as ``rst_n`` rises, so that its
-       setup phase falls on the first ``pclk`` edge after the release
+       and during the reset, one while an access waits for the core side,
+       stream beats in the first cycle after each release, and an APB access
+       that begins as ``rst_n`` rises, so that its setup phase falls on the
+       first ``pclk`` edge after the release
      - gated handshakes, ``apb_pslverr`` during and just after the reset,
        register reset values with no replayed write, traffic and counters
        after the release
      - R8, R9, S3
    * - ``apb_reset``
-     - APB resets in mid-traffic, mid-read and mid-write, an access in the
-       first cycle after each release, a 300 ps core reset pulse during an
-       access, an APB reset with ``scan_mode`` at 1 and a read offered
-       throughout
-     - abandoned write taken once or not at all, no replayed write,
-       configuration, counters and traffic untouched, no access completed in
-       the scan-mode reset
+     - APB resets in mid-traffic, mid-read and mid-write, one while a staging
+       write is held behind a template load, an access in the first cycle
+       after each release, a 300 ps core reset pulse during an access, an APB
+       reset with ``scan_mode`` at 1 and a read offered throughout
+     - abandoned write taken once or not at all (also behind the load), no
+       replayed write, configuration, counters and traffic untouched, no
+       access completed in the scan-mode reset
      - R8, R22, S3
    * - ``random +seed=1``
      - a random mix of every kind of frame, datagram order, transmit
@@ -249,6 +264,90 @@ Runs
        input spaced to half the line rate while the host holds off
      - all of the above
      - none
+
+Coverage
+--------
+
+Line and branch coverage is measured over the twelve runs together with
+``signoff run signoff/foe.toml --only coverage``, which counts every line and
+both arms of every ``if`` and ``?:`` and every case item of the RTL. The runs
+reach 99.95% of the lines (1,989 of 1,990) and 99.32% of the branches (872 of
+878). The six points that are not reached cannot be reached from any input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Module
+     - Point
+     - Reason
+   * - ``foe_flow_table``
+     - ``timer_tick`` below 64
+     - ``foe_apb_regs`` already passes a ``TIMER_TICK`` below 64 on as 64
+   * - ``foe_flow_table``
+     - ``timeout`` of 0
+     - ``foe_apb_regs`` already passes a ``TIMEOUT`` of 0 on as 1
+   * - ``foe_readout``
+     - carry of the header adjustment sum
+     - a delivery holds fewer than 32,768 payload bytes, and MF with the
+       offset in 8-byte units adds at most 16,383, so the sum stays below
+       65,536
+   * - ``foe_segmenter``
+     - default arm of the setup state machine
+     - 9 of its 16 codes are used and no transition leads to the others
+   * - ``foe_segmenter``
+     - generator waiting for the checksum base
+     - the generator reaches its checksum step three cycles after
+       ``SETUP_START``, when the setup has left ``SETUP_SUM2``, and the next
+       datagram reaches ``SETUP_START`` only after the last header beat of
+       the previous one, when the generator is idle
+   * - ``foe_segmenter``
+     - no header bytes in the second beat of a frame
+     - a template with IHL below 5 is rejected, so every frame header is at
+       least 34 bytes long
+
+With these points excluded both figures are 100%.
+
+Mutants
+-------
+
+``signoff run signoff/foe.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic, and a mutant is caught when a run fails
+or hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 24 16
+
+   * - Draw
+     - Caught
+     - Proved equivalent, replaced
+     - Set aside by rule, replaced
+     - Survived
+   * - all modules
+     - 29 of 30
+     - 1
+     - 1
+     - 1
+   * - control logic
+     - 20 of 20
+     - 0
+     - 0
+     - 0
+
+The reaper mutant that releases an orphan context twice when several are
+orphaned at once is caught by the three-context timeout of ``reorder``. The
+parser mutant that keeps ``mac_rx_tready`` low for a second cycle after each
+one-beat frame is caught by the stall window with runts in ``min_frames``.
+
+One mutant survives. It lets the segmenter issue the template fetch of the
+next datagram in the last cycle of a template read instead of the cycle
+after, which only moves that datagram's first frame one cycle earlier. The
+interface gives no exact setup time, so no test of the ports can tell the
+difference. The mutant set aside loads the generator's VLAN flag in every
+cycle instead of at the start of each datagram. The flag's source changes only
+when the next datagram's header is parsed, after the generator has finished,
+so it changes no output either.
 
 Limits
 ------

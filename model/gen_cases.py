@@ -30,6 +30,7 @@ OP = {
     "WAIT_SENT": 0x17, "WAIT_RX_BEAT": 0x18,
     "WAIT_DMA_RX_MID": 0x1A, "WAIT_MAC_TX_MID": 0x1B, "MIN_COMPLETE": 0x1C,
     "SNAPSHOT": 0x1D, "RX_STALL_CHECK": 0x1E, "SCAN_APB_RESET": 0x1F,
+    "WAIT_APB_ACCESS": 0x20, "SEND_RX_REPEAT": 0x21, "TX_PACE_CHECK": 0x22,
 }
 
 # apb command flags
@@ -222,6 +223,16 @@ class Case:
                     frame.datagram.closed = True
         assert not self.rx.ambiguous, self.rx.ambiguous
         self.cmd("SEND_RX", first, len(frames))
+
+    def send_repeated(self, frames, times):
+        # dropped frames offered many times over from one record each
+        first = len(self.frames)
+        for frame in frames:
+            frame.index = len(self.frames)
+            self.frames.append(frame)
+            for _ in range(times):
+                assert self.rx.receive(frame) == "malformed"
+        self.cmd("SEND_RX_REPEAT", first, len(frames), times)
 
     def _late_fragment(self, frame):
         # a fragment after its datagram closed opens a new datagram of the same key;
@@ -660,6 +671,8 @@ def run_frames(case):
     bad.append(case.raw(eth + ip(payload_bytes=1485), 1485))
     bad.append(case.raw(ref.ethernet_header(ethertype=0x0806), 1505))
     bad.append(case.raw(ref.ethernet_header(ethertype=0x0806), 1986))
+    bad.append(case.raw(ref.ethernet_header(ethertype=0x0806), 2100))
+    bad.append(case.raw(eth + ip(payload_bytes=8980), 8980))
     bad.append(case.raw(eth + ip(payload_bytes=25), 25))
     bad.append(case.raw(eth + ip(payload_bytes=0, total_length=20)[:18], 0))
     bad.append(case.raw(ref.ethernet_header(ethertype=0x0806), 6))
@@ -750,6 +763,18 @@ def run_min_frames(case):
     case.cmd("RX_STALL_CHECK", 1)
     case.send([case.unfragmented(26) for _ in range(300)])
     case.send([case.non_ipv4(60) for _ in range(100)])
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    # a one-beat runt right behind the last beat of a frame costs one cycle, no more
+    case.settle()
+    case.cmd("RX_STALL_CHECK", 1)
+    frames = []
+    for n in range(100):
+        runt = case.raw(ref.ethernet_header(ethertype=0x0806), 10 + n % 8)
+        frames += [case.unfragmented(26), case.non_ipv4(60), runt]
+    frames += [case.unfragmented(26), case.raw(ref.ethernet_header(ethertype=0x0806), 4),
+               case.raw(ref.ethernet_header(ethertype=0x0806), 12), case.unfragmented(26)]
+    case.send(frames)
     case.cmd("WAIT_SENT", WAIT_LIMIT)
     case.cmd("RX_STALL_CHECK", 0)
     # minimum unfragmented frames in between fragments of one flow
@@ -872,6 +897,18 @@ def run_reorder(case, contexts):
     case.read(0x11C)
     case.read(CONTEXTS_IN_USE)
     case.send([m5.fragment(0, 1480)])
+    case.flush()
+    case.read(0x11C)
+    case.read(FREE_GRANULES)
+    case.read(CONTEXTS_IN_USE)
+
+    # one timeout orphans three contexts at once, and the reaper releases each exactly once
+    spread = case.datagram(1480 * 7, source=0x0A001109)
+    pieces = spread.split(1480)
+    case.send([pieces[2], pieces[4], pieces[6]])
+    case.settle()
+    case.read(CONTEXTS_IN_USE)
+    case.read(FREE_GRANULES)
     case.flush()
     case.read(0x11C)
     case.read(FREE_GRANULES)
@@ -1340,6 +1377,13 @@ def run_tx_corners(case):
     for mss in range(16, 136, 8):
         case.tx(0, 300, mss)
     case.tx(0, 100, 16)
+    # at MSS 16 every frame has 2 beats and one leaves every 5 cycles
+    case.settle()
+    case.cmd("TX_PACE_CHECK", 5)
+    case.tx(0, 2000, 16)
+    case.tx(1, 1000, 16)
+    case.settle()
+    case.cmd("TX_PACE_CHECK", 0)
     # each header length with its largest MSS (1514 and 1518-byte frames) and 8 more
     for index in (0, 1, 2, 3, 63, 32, 6):
         l2, ihl, header = ref.template_layout(templates[index])
@@ -1550,6 +1594,18 @@ def run_apb(case):
         case.read(TEMPLATE_DATA + 4 * w)
     case.settle()
 
+    # counters count on past 65,535
+    case.write(0x100, 0)
+    case.write(0x108, 0)
+    runts = [case.raw(ref.ethernet_header(ethertype=0x0806), 10),
+             case.raw(ref.ethernet_header(ethertype=0x0806), 2)]
+    case.send_repeated(runts, 32769)
+    case.settle()
+    case.read(0x100)
+    case.read(0x108)
+    case.write(0x108, 0)
+    case.read(0x108)
+
     # the timer tick acts as at least 64 cycles
     case.write(TIMER_TICK, 1)
     case.write(TIMEOUT, 8)
@@ -1604,6 +1660,18 @@ def run_core_reset(case):
     case.settle()
     case.check_counters()
     case.read(FREE_GRANULES)
+
+    # core reset while an access waits for the core side, which ends it with pslverr
+    case.cmd("APB_READ", CONTEXTS_IN_USE, READ_EXACT, 0, 0xFFFFFFFF, flags=NO_WAIT | EXPECT_ERROR)
+    case.cmd("WAIT_APB_ACCESS", 2000)
+    case.cmd("WAIT_CYCLES", 10)
+    case.core_reset_assert(phase=370)
+    case.cmd("WAIT_APB")
+    case.cmd("WAIT_CYCLES", 30)
+    case.core_reset_release(phase=370)
+    case.read(TIMER_TICK)
+    case.set_valid(mask)
+    case.settle()
 
     # core reset with deliveries and transmit frames held by back-pressure
     case.cmd("HOST_READY", READY_RANDOM, 60)
@@ -1712,6 +1780,25 @@ def run_apb_reset(case):
     case.read(TIMER_TICK)
     case.read(VALID_LO)
     case.set_valid(mask)
+    case.settle()
+    case.check_counters()
+
+    # apb reset while a staging write waits behind a template load on the core side
+    case.tx(0, 30000, 1472)
+    case.cmd("WAIT_MAC_TX_MID", 20000)
+    case.write(CONTROL, 1 | 0x200)
+    loaded = case.regs.values[TEMPLATE_DATA + 12]
+    case.cmd("APB_WRITE", TEMPLATE_DATA + 12, 0x5EC0FFEE, flags=NO_WAIT)
+    case.cmd("WAIT_CYCLES", 60)
+    case.cmd("APB_RESET_ASSERT")
+    case.cmd("WAIT_CYCLES", 30)
+    case.cmd("APB_RESET_RELEASE")
+    # the next access waits for the abandoned write and must get its own response
+    case.read(0x000)
+    case.cmd("APB_POLL", CONTROL, 0x80000000, 0, 2000)
+    case.cmd("APB_READ", TEMPLATE_DATA + 12, READ_EITHER, loaded, 0x5EC0FFEE)
+    case.write(TEMPLATE_DATA + 12, loaded)
+    case.read(CONTROL)
     case.settle()
     case.check_counters()
 

@@ -47,6 +47,9 @@ module foe_tb;
   localparam int OP_SNAPSHOT = 'h1D;
   localparam int OP_RX_STALL_CHECK = 'h1E;
   localparam int OP_SCAN_APB_RESET = 'h1F;
+  localparam int OP_WAIT_APB_ACCESS = 'h20;
+  localparam int OP_SEND_RX_REPEAT = 'h21;
+  localparam int OP_TX_PACE_CHECK = 'h22;
 
   localparam int EXPECT_ERROR = 32'h100;
   localparam int ALLOW_ERROR = 32'h200;
@@ -430,8 +433,13 @@ module foe_tb;
   int mac_mode = 0;
   int mac_param = 0;
 
-  function automatic bit ready_next(input int mode, input int param, inout logic [31:0] lfsr);
-    lfsr = lfsr * 32'd1103515245 + 32'd12345;
+  function automatic logic [31:0] lfsr_step(input logic [31:0] lfsr);
+    return lfsr * 32'd1103515245 + 32'd12345;
+  endfunction
+
+  // the generator steps in the caller, because Verilator drops the update
+  // of an inout argument whose variable nothing else reads
+  function automatic bit ready_pick(input int mode, input int param, input logic [31:0] lfsr);
     if (mode == 0)
       return 1'b1;
     if (mode == 1)
@@ -496,19 +504,26 @@ module foe_tb;
     presetn_low_before <= !presetn;
   end
 
-  // mac_rx_tready may fall only for one cycle after a frame of one beat
+  // mac_rx_tready may fall only just after a frame of one beat, and for one
+  // cycle per such frame over a check window (back-to-back runts space the
+  // lost cycles out to every second cycle)
   bit stall_check = 1'b0;
   longint one_beat_cycle = -10;
   int stall_cycles = 0;
+  int one_beat_frames = 0;
+  int stall_base = 0;
+  int one_beat_base = 0;
 
   always @(posedge clk) begin
     if (started && rst_n && reset_check_edges == 0 && mac_rx_tvalid && !mac_rx_tready) begin
       stall_cycles <= stall_cycles + 1;
-      if (stall_check && cycle > one_beat_cycle + 2)
+      if (stall_check && cycle > one_beat_cycle + 3)
         fail("mac_rx_tready fell with the host ready and no one-beat frame");
     end
-    if (mac_rx_tvalid && mac_rx_tready && mac_rx_tlast && rx_beat == 1)
+    if (mac_rx_tvalid && mac_rx_tready && mac_rx_tlast && rx_beat == 1) begin
       one_beat_cycle <= cycle;
+      one_beat_frames <= one_beat_frames + 1;
+    end
   end
 
   // mac receive driver
@@ -1047,7 +1062,8 @@ module foe_tb;
         end
       end
     end
-    dma_rx_tready <= ready_next(host_mode, host_param, host_lfsr);
+    host_lfsr <= lfsr_step(host_lfsr);
+    dma_rx_tready <= ready_pick(host_mode, host_param, lfsr_step(host_lfsr));
   end
 
   // mac transmit side
@@ -1061,6 +1077,9 @@ module foe_tb;
   int tx_expect_pointer = 0;
   int tx_choice [];
   bit tx_new_seen = 1'b0;
+  int tx_pace = 0;
+  longint tx_last_start = -1;
+  int tx_last_dgram = -1;
 
   function automatic bit tx_frame_matches(input int x, input bit alternative, output int bad);
     int header;
@@ -1161,6 +1180,15 @@ module foe_tb;
       txo_held_keep <= mac_tx_tkeep;
       txo_held_last <= mac_tx_tlast;
       if (mac_tx_tvalid && mac_tx_tready) begin
+        // frames of one datagram leave at a fixed pace where a run asks for it
+        if (txo_length == 0 && tx_pace > 0 && tx_expect_pointer < txf_count) begin
+          if (tx_last_start >= 0 && x_dgram(tx_expect_pointer) == tx_last_dgram
+              && cycle - tx_last_start != longint'(tx_pace))
+            fail($sformatf("mac_tx frame %0d began %0d cycles after the one before, expected %0d",
+                           tx_expect_pointer, cycle - tx_last_start, tx_pace));
+          tx_last_start = cycle;
+          tx_last_dgram = x_dgram(tx_expect_pointer);
+        end
         if (!keep_is_prefix(mac_tx_tkeep, mac_tx_tlast))
           fail($sformatf("mac_tx_tkeep %08x on a %s beat", mac_tx_tkeep, mac_tx_tlast ? "last" : "middle"));
         if (txo_length + 32 > 4096)
@@ -1182,7 +1210,8 @@ module foe_tb;
         end
       end
     end
-    mac_tx_tready <= ready_next(mac_mode, mac_param, mac_lfsr);
+    mac_lfsr <= lfsr_step(mac_lfsr);
+    mac_tx_tready <= ready_pick(mac_mode, mac_param, lfsr_step(mac_lfsr));
   end
 
   // apb master
@@ -1473,6 +1502,17 @@ module foe_tb;
           rx_tail++;
         end
       end
+      OP_SEND_RX_REPEAT: begin
+        // the group is queued again and again, never more than the queue holds
+        for (int r = 0; r < int'(c_word(c, 3)); r++) begin
+          for (int k = 0; k < int'(c_word(c, 2)); k++) begin
+            while (rx_tail - rx_head >= QUEUE_DEPTH - 1)
+              @(posedge clk);
+            rx_queue[rx_tail % QUEUE_DEPTH] = int'(c_word(c, 1)) + k;
+            rx_tail++;
+          end
+        end
+      end
       OP_SEND_TX: begin
         for (int k = 0; k < int'(c_word(c, 2)); k++) begin
           tx_queue[tx_tail % QUEUE_DEPTH] = int'(c_word(c, 1)) + k;
@@ -1567,7 +1607,28 @@ module foe_tb;
         presetn = 1'b1;
         @(posedge clk);
       end
-      OP_RX_STALL_CHECK: stall_check = c_word(c, 1) != 0;
+      OP_RX_STALL_CHECK: begin
+        if (stall_check && stall_cycles - stall_base > one_beat_frames - one_beat_base)
+          fail($sformatf("mac_rx_tready was low for %0d cycles with %0d one-beat frames, at most one cycle each",
+                         stall_cycles - stall_base, one_beat_frames - one_beat_base));
+        stall_base = stall_cycles;
+        one_beat_base = one_beat_frames;
+        stall_check = c_word(c, 1) != 0;
+      end
+      OP_TX_PACE_CHECK: begin
+        tx_pace = int'(c_word(c, 1));
+        tx_last_start = -1;
+      end
+      OP_WAIT_APB_ACCESS: begin
+        longint spent;
+        spent = 0;
+        while (!(apb_psel && apb_penable)) begin
+          @(posedge clk);
+          spent++;
+          if (spent > longint'(c_word(c, 1)))
+            fail("no apb access phase began");
+        end
+      end
       OP_SCAN_APB_RESET: begin
         // with scan_mode set the APB reset follows presetn, so a read offered
         // while presetn is low must never complete
