@@ -225,6 +225,7 @@ def driver_port(net, depth=0):
 def check_scan(report, block, chains):
     flops = []
     reset_stages = []
+    latches = []
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
@@ -236,11 +237,14 @@ def check_scan(report, block, chains):
                 reset_stages.append(inst)
             else:
                 plain.append(inst.getName())
-        elif master.startswith(("DFF", "SDFL", "DHL", "DLL")):
+        elif master.startswith("DLL"):
+            latches.append(inst)
+        elif master.startswith(("DFF", "SDFL", "DHL")):
             plain.append(inst.getName())
+    # lockup latches are held to the chains by check_layout
     report.item("scan flops", not plain,
-                f"{len(flops)} SDFH, {len(reset_stages)} reset synchronizer stages with an asynchronous set"
-                + (f", not scan: {' '.join(plain[:5])}" if plain else ""))
+                f"{len(flops)} SDFH, {len(reset_stages)} reset synchronizer stages with an asynchronous set, "
+                f"{len(latches)} lockup latches" + (f", not scan: {' '.join(plain[:5])}" if plain else ""))
 
     unstitched = sum(1 for inst in flops if driver_instance(inst.findITerm("SI").getNet()) == inst.getName())
     if unstitched == len(flops):
@@ -280,6 +284,27 @@ def check_scan(report, block, chains):
                 f"{len(lengths)} chains, lengths {min(lengths)} to {max(lengths)}, {total} of {len(flops)} flops")
 
 
+def wire_layers(wire):
+    """Names of the layers that a routed wire and its vias touch."""
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers.update({via.getBottomLayer().getName(), via.getTopLayer().getName()})
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            layers.update({via.getBottomLayer().getName(), via.getTopLayer().getName()})
+        else:
+            layer = decoder.getLayer()
+            if layer is not None:
+                layers.add(layer.getName())
+        opcode = decoder.next()
+    return layers
+
+
 def check_layers(report, block, tech):
     low = tech.findRoutingLayer(block.getMinRoutingLayer()).getName()
     high = tech.findRoutingLayer(block.getMaxRoutingLayer()).getName()
@@ -292,12 +317,9 @@ def check_layers(report, block, tech):
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         wire = net.getWire()
-        if wire is None:
-            continue
-        for box in wire.getGeometry():
-            if box.getTechLayer() is not None and box.getTechLayer().getName() in SUPPLY_LAYERS:
-                signal_wires += 1
-    report.item("supply-only layers", signal_wires == 0, f"{signal_wires} signal shapes on M8 or M9")
+        if wire is not None and wire_layers(wire) & SUPPLY_LAYERS:
+            signal_wires += 1
+    report.item("supply-only layers", signal_wires == 0, f"{signal_wires} signal nets on M8 or M9")
     top_pins = []
     for name in ("VDD", "VSS"):
         bterm = block.findBTerm(name)
@@ -330,4 +352,5 @@ def main():
     print("check_floorplan: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
