@@ -6,16 +6,25 @@ export OUT THREADS
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export DESIGN_FILES
 
+VIEWS ?= build/views
+PYTHON_EXE ?= python3
+export VIEWS
+
 OPENROAD = openroad -no_splash -exit
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-selftest paths image
+.PHONY: synth floorplan pdn place scan cts grt route final early check-floorplan check-floorplan-selftest paths image
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
+scan: $(OUT)/5_scan.odb
+cts: $(OUT)/6_cts.odb
+grt: $(OUT)/7_grt.odb
+route: $(OUT)/8_route.odb
+final: $(OUT)/9_final.gds
 
 $(OUT)/1_synth.v: $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/clock_gate_map.v flow/setup.tcl flow/settings.tcl
 	mkdir -p $(OUT)
@@ -30,6 +39,42 @@ $(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 
 $(OUT)/4_place.odb: $(OUT)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl
+
+$(OUT)/5_scan.odb: $(OUT)/4_place.odb flow/scan.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
+
+$(OUT)/6_cts.odb: $(OUT)/5_scan.odb flow/cts.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
+	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl
+
+$(OUT)/7_grt.odb: $(OUT)/6_cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
+	$(OPENROAD) -log $(OUT)/grt.log flow/grt.tcl
+
+$(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
+
+$(OUT)/9_final.gds: $(OUT)/8_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) constraints/foe_func.sdc
+	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
+	$(PYTHON_EXE) flow/gds.py $(OUT)/9_final.def $(OUT)/9_final.gds
+
+# hand-off views: GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and SDC
+.PHONY: views
+views: $(VIEWS)/foe.gds $(VIEWS)/foe.lef $(VIEWS)/foe_SS.lib $(VIEWS)/foe_TT.lib $(VIEWS)/foe_FF.lib $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe.sdc
+
+$(VIEWS)/foe.gds $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe.sdc: $(OUT)/9_final.gds
+	mkdir -p $(VIEWS)
+	cp $(OUT)/9_final.gds $(VIEWS)/foe.gds
+	cp $(OUT)/9_final.v $(VIEWS)/foe.v
+	cp $(OUT)/9_final.spef $(VIEWS)/foe.spef
+	cp $(OUT)/9_final.sdc $(VIEWS)/foe.sdc
+
+$(VIEWS)/foe_TT.lib $(VIEWS)/foe.lef: $(OUT)/9_final.gds flow/views.tcl
+	VIEW_CORNER=TT $(OPENROAD) -log $(OUT)/views_TT.log flow/views.tcl
+
+$(VIEWS)/foe_SS.lib: $(OUT)/9_final.gds flow/views.tcl $(VIEWS)/foe_TT.lib
+	VIEW_CORNER=SS $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl
+
+$(VIEWS)/foe_FF.lib: $(OUT)/9_final.gds flow/views.tcl $(VIEWS)/foe_SS.lib
+	VIEW_CORNER=FF $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/foe.toml --early $(OUT)/4_place.odb --out build/signoff/early
@@ -68,7 +113,7 @@ bench:
 	signoff run signoff/foe.toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
 
 function:
-	signoff run signoff/foe.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/foe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # the test command: function checks, the flow through placement and the checks on the placed database
 check:
@@ -87,3 +132,75 @@ xcheck:
 
 xcheck-selftest:
 	bash scripts/xcheck_selftest.sh
+
+# layout, clock and scan targets on the final database and netlist
+CHECK_LAYOUT = openroad -python -exit scripts/check_layout.py
+CHECK_CLOCKS = $(OPENROAD) scripts/check_clocks.tcl
+CHECKS = build/checks
+LAYOUT_FAILURES = "slvt share" "scan coverage" "scan balance" "scan chain ends" "lockup latches" \
+  "macro orientation" "signal routing" "supply layers" "power-only layers"
+
+.PHONY: check-layout check-layout-selftest check-clocks check-clocks-selftest scan-shift scan-shift-selftest
+
+check-layout: $(OUT)/9_final.gds
+	$(CHECK_LAYOUT) $(OUT)/9_final.odb flow/settings.tcl flow/pdn.tcl
+
+# the check must fail on a copy of the final database with each target broken
+check-layout-selftest: $(OUT)/9_final.gds
+	mkdir -p $(CHECKS)
+	openroad -python -exit tests/cases/layout_corrupt.py $(OUT)/9_final.odb $(CHECKS)/layout_corrupt.odb
+	$(CHECK_LAYOUT) $(CHECKS)/layout_corrupt.odb flow/settings.tcl flow/pdn.tcl > $(CHECKS)/layout_corrupt.log; test $$? -eq 1
+	for item in $(LAYOUT_FAILURES); do \
+	  grep -q "^FAIL  $$item" $(CHECKS)/layout_corrupt.log || { echo "check_layout passed $$item on the corrupted database"; exit 1; }; \
+	done
+	@echo "check_layout failed on the corrupted database, as it must"
+
+# one session for each corner, both on the one extracted SPEF
+check-clocks: $(OUT)/9_final.gds
+	status=0; for corner in SS FF; do \
+	  DATABASE=$(OUT)/9_final.odb CORNER=$$corner SPEF=$(OUT)/9_final.spef $(CHECK_CLOCKS) || status=1; \
+	done; exit $$status
+
+# the check must fail without a clock tree, and with one port register moved down its clock branch
+check-clocks-selftest: $(OUT)/4_place.odb $(OUT)/9_final.gds
+	mkdir -p $(CHECKS)
+	DATABASE=$(OUT)/4_place.odb CORNER=SS $(CHECK_CLOCKS) > $(CHECKS)/clocks_no_tree.log; test $$? -eq 1
+	grep -q "^FAIL  insertion delay clk .*not built" $(CHECKS)/clocks_no_tree.log
+	DATABASE=$(OUT)/9_final.odb TARGET=$(CHECKS)/clock_skew_corrupt.odb $(OPENROAD) tests/cases/clock_skew_corrupt.tcl
+	DATABASE=$(CHECKS)/clock_skew_corrupt.odb CORNER=SS $(CHECK_CLOCKS) > $(CHECKS)/clocks_skew.log; test $$? -eq 1
+	grep -q "^FAIL  port skew mac_rx inputs" $(CHECKS)/clocks_skew.log
+	@echo "check_clocks failed on both bad inputs, as it must"
+
+scan-shift: $(OUT)/9_final.gds
+	python3 scripts/scan_shift.py $(OUT)/9_final.v $(CHECKS)/scan_shift
+
+# the shift must pass on the small netlist and fail on copies with two links swapped, a scan input cut
+# and a scan enable held low
+scan-shift-selftest: $(OUT)/9_final.gds
+	mkdir -p $(CHECKS)/scan_small_corrupt $(CHECKS)/scan_shift_corrupt
+	python3 scripts/scan_shift.py tests/cases/scan_chain_small.v $(CHECKS)/scan_small
+	python3 tests/cases/scan_shift_corrupt.py tests/cases/scan_chain_small.v $(CHECKS)/scan_small_corrupt/netlist.v
+	python3 scripts/scan_shift.py $(CHECKS)/scan_small_corrupt/netlist.v $(CHECKS)/scan_small_corrupt > $(CHECKS)/scan_small_corrupt.log; test $$? -eq 1
+	python3 tests/cases/scan_shift_corrupt.py $(OUT)/9_final.v $(CHECKS)/scan_shift_corrupt/netlist.v
+	python3 scripts/scan_shift.py $(CHECKS)/scan_shift_corrupt/netlist.v $(CHECKS)/scan_shift_corrupt > $(CHECKS)/scan_shift_corrupt.log; test $$? -eq 1
+	for log in $(CHECKS)/scan_small_corrupt.log $(CHECKS)/scan_shift_corrupt.log; do \
+	  grep -q "^FAIL  chain 0 .*ends on scan_out\[1\]" $$log && grep -q "^FAIL  chain 2 .*reaches 0 scan inputs" $$log \
+	    && grep -q "^FAIL  chain 3 .*simulation shows" $$log || { echo "scan_shift missed a fault in $$log"; exit 1; }; \
+	done
+	@echo "scan_shift failed on both corrupted netlists, as it must"
+
+# the whole sign-off: the flow to GDS, the hand-off views, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: $(OUT)/9_final.gds views
+	python3 scripts/run_checks.py \
+	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(THREADS)" \
+	  "floorplan=$(MAKE) check-floorplan" \
+	  "floorplan-selftest=$(MAKE) check-floorplan-selftest" \
+	  "layout=$(MAKE) check-layout" \
+	  "layout-selftest=$(MAKE) check-layout-selftest" \
+	  "clocks=$(MAKE) check-clocks" \
+	  "clocks-selftest=$(MAKE) check-clocks-selftest" \
+	  "scan-shift=$(MAKE) scan-shift" \
+	  "scan-shift-selftest=$(MAKE) scan-shift-selftest" \
+	  "xcheck=$(MAKE) xcheck" \
+	  "xcheck-selftest=$(MAKE) xcheck-selftest"

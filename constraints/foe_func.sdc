@@ -21,7 +21,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# a timing model is written without the driver, which it would count into every arc
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation
@@ -53,6 +56,16 @@ set_input_delay {*}$core_reference -max [expr {0.50 * $clk_period}] $dma_inputs
 set_input_delay {*}$core_reference -min 0 $dma_inputs
 set_output_delay {*}$core_reference -max [expr {0.50 * $clk_period}] $dma_outputs
 set_output_delay {*}$core_reference -min 0 $dma_outputs
+
+# scan ports
+# scan_in and scan_out carry no mission data while scan_en is held low, and are timed against the core clock
+# with the mac budget, so that no path from or to them is left without a bound
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_reference -max [expr {0.36 * $clk_period}] $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max [expr {0.36 * $clk_period}] $scan_outputs
+set_output_delay {*}$core_reference -min 0 $scan_outputs
 
 # apb interface
 set apb_inputs [get_ports -filter "direction == input" apb_*]

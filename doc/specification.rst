@@ -956,24 +956,65 @@ take the activity of the workload run.
 Clocking
 --------
 
-``clk`` enters on the west edge and is carried along the strip's centre line
-by a trunk, from which the leaf tree is built. The macro clock pins are taken
-off the tree builder's macro tree and hung on the register tree, so that each
-macro is clocked with the flops that launch its inputs and capture its
-outputs. The port registers must lie within the sign-off port-skew window, and
-the design holds them within 30 ps of the mean arrival (the tighter of the two
-ASAP7 figures, 5% of the period or 30 ps). ``pclk`` drives only the APB front
-end, next to the west pins. SLVT cells are at most 28% of all cells, and A0
-uses well under that, since the B0 ECO may swap cells to SLVT.
+``clk`` enters on the west edge. Its root is carried from the pin to the
+middle of the strip by a chain of buffers, which forms the trunk, and from
+there the tree builder's H-tree and sink clusters reach the registers. The tree settings and their reasons are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Setting
+     - Value
+     - Reason
+   * - tree buffers
+     - BUFx12, SLVT
+     - the shortest insertion along the 450 um strip, and so the least
+       derate on the clock paths, for about 1.2% of the cells in SLVT
+   * - leaf clusters
+     - 20 sinks within 50 um
+     - keeps the leaf slew under the kit's limit with one buffer a cluster
+   * - dummy loads
+     - none
+     - the tree builder's dummy cell has no LEF master in the database
+   * - clock wire estimate
+     - M5
+     - the tree is routed on M4 to M7, and the platform's default estimate
+       is that of the lower layers
+   * - macro clock pins
+     - nearest leaf net
+     - the tree builder would give the macros a tree of their own, clocked
+       well ahead of their flops, so they join the register tree once it is
+       built
+
+The port registers must lie within the sign-off port-skew window, and the
+design holds the registers of each interface within 30 ps of each other (the
+tighter of the two ASAP7 figures, 5% of the period or 30 ps). The insertion
+delay of ``clk`` is held to 500 ps at SS, about half the period, so that the
+derate on the clock paths stays small against the stage budget. ``pclk``
+drives only the APB front end, next to the west pins, and has a small tree of
+its own. SLVT cells are at most 28% of all cells, and A0 uses well under that,
+since the B0 ECO may swap cells to SLVT. Outside the clock tree, placement and
+repair use RVT and LVT cells only.
 
 Test
 ----
 
-The scan flops are stitched into 16 chains, whose lengths are within 10% of
-each other and whose ends lie on the west edge. A lockup latch is placed wherever a
-chain passes from one clock domain to the other, and no chain ends on the
-first stage of a synchronizer. Scan shift is simulated through every chain,
-and a four-state simulation shows no control output unknown after reset.
+Every flop but the six of the reset synchronizers, which have an asynchronous
+set, is a scan flop (SDFH). After placement the scan flops are cut into 16
+horizontal bands of equal count, and each band is one chain. A chain runs east
+through the lower half of its band and back west through the upper half, so
+that both ends lie on the west edge, next to ``scan_in`` and ``scan_out``.
+Chains whose band holds ``pclk`` flops take them as one group behind the
+nearest ``clk`` flop, between two lockup latches (DLLx1, clocked by the
+domain that launches into them), so that both scan ports stay on ``clk``
+flops. No chain ends on the first stage of a synchronizer. Since SDFH has only
+an inverted output, the shift data inverts at every flop.
+
+In shift mode ``scan_en`` and ``scan_mode`` are high, and both clocks run at
+100 MHz in phase. Scan shift is simulated through every chain of the final
+netlist, and a four-state simulation shows no control output unknown after
+reset.
 
 Protocol models
 ---------------

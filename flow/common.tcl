@@ -10,6 +10,16 @@ proc read_libraries {corner flavours} {
   }
 }
 
+# slow corner for setup, fast corner for hold, in one session from the clock tree on
+proc read_corner_libraries {flavours} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [cell_libs $corner $flavours] [macro_libs]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_physical {flavours} {
   global lef_dir macro_masters
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -63,6 +73,11 @@ proc macro_instances {} {
     }
   }
   return [lsort -command compare_names $found]
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc compare_names {a b} {

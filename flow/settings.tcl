@@ -3,8 +3,10 @@ set design_top foe
 set macro_masters {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
 
 # synthesis
-set synth_flavours {R}
+set synth_flavours {R L}
 set clock_period_ps 980
+# abc sees no wire, so it maps for the plan's logic budget of a stage rather than the whole period
+set synth_delay_ps 760
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # floorplan
@@ -26,3 +28,14 @@ set setup_margin_ps 35
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_chains 16
+
+# clock tree
+set tree_flavours {R L SL}
+set tree_buffers {BUFx12_ASAP7_75t_SL}
+set tree_cluster_size 20
+set tree_cluster_diameter_um 50
+set hold_margin_ps 20
+
+# routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -39,7 +39,7 @@ set liberty_args {}
 foreach lib [cell_libs SS $synth_flavours] {
   lappend liberty_args -liberty $lib
 }
-abc -D $clock_period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $synth_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

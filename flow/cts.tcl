@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out_dir/5_scan.odb
+# the tree's buffers are SLVT, whose LEF the earlier stages did not need
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+  read_lef -library $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
+read_corner_libraries $tree_flavours
+read_constraints $root_dir/constraints/foe_func.sdc
+
+source $platform_dir/setRC.tcl
+# clock wires are estimated on M5, where the tree is routed, in place of the platform's average
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# the tree builder puts macro clock pins on a tree of their own, clocked well ahead of their flops,
+# so they leave the clock net now and join the nearest leaf net of the register tree once it is built
+set macro_clocks {}
+foreach inst [macro_instances] {
+  set clock_pin [$inst findITerm clk]
+  lappend macro_clocks [list $inst [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+
+# one tree for each clock
+# BUFx12 in LVT from root to leaves keeps the insertion short along the 450 um strip, and clusters of
+# 20 sinks within 50 um keep the leaf slew under the kit's limit
+clock_tree_synthesis \
+  -root_buf [lindex $tree_buffers 0] \
+  -buf_list $tree_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter_um \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# macro clock pins on the nearest leaf buffer of the register tree
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[string match clknet_leaf_*_clk [[$output getNet] getName]]} {
+    lassign [center_of $inst] x y
+    lappend leaves [list [$output getNet] $x $y]
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry inst clock
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net of the clk tree found"
+  }
+  $pin connect $best
+  puts [format "cts: %s clocked from %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+write_stage 6_cts_tree
+
+# only the tree is SLVT, and repair keeps to RVT and LVT
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $root_dir/constraints/foe_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
+
+# repair against the built tree
+# scan_en is free during hold repair, so that the shift paths into the scan inputs get their buffers too
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_stage 6_cts

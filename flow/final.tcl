@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $out_dir/8_route.odb
+read_corner_libraries $tree_flavours
+set ::clock_tree_built 1
+read_constraints $root_dir/constraints/foe_func.sdc
+set_propagated_clock [all_clocks]
+
+write_db $out_dir/9_final.odb
+write_def $out_dir/9_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/9_final.v
+
+# parasitics from the platform's extraction rules, one set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_final.spef
+write_sdc -no_timestamp $out_dir/9_final.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/9_final.spef
+}
+
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
