@@ -58,14 +58,14 @@ $(OUT)/9_final.gds: $(OUT)/8_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON)
 
 # hand-off views: GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and SDC
 .PHONY: views
-views: $(VIEWS)/foe.gds $(VIEWS)/foe.lef $(VIEWS)/foe_SS.lib $(VIEWS)/foe_TT.lib $(VIEWS)/foe_FF.lib $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe.sdc
+views: $(VIEWS)/foe.gds $(VIEWS)/foe.lef $(VIEWS)/foe_SS.lib $(VIEWS)/foe_TT.lib $(VIEWS)/foe_FF.lib $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe_func.sdc
 
-$(VIEWS)/foe.gds $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe.sdc: $(OUT)/9_final.gds
+$(VIEWS)/foe.gds $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe_func.sdc: $(OUT)/9_final.gds
 	mkdir -p $(VIEWS)
 	cp $(OUT)/9_final.gds $(VIEWS)/foe.gds
 	cp $(OUT)/9_final.v $(VIEWS)/foe.v
 	cp $(OUT)/9_final.spef $(VIEWS)/foe.spef
-	cp $(OUT)/9_final.sdc $(VIEWS)/foe.sdc
+	cp $(OUT)/9_final.sdc $(VIEWS)/foe_func.sdc
 
 $(VIEWS)/foe_TT.lib $(VIEWS)/foe.lef: $(OUT)/9_final.gds flow/views.tcl
 	VIEW_CORNER=TT $(OPENROAD) -log $(OUT)/views_TT.log flow/views.tcl

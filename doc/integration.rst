@@ -161,14 +161,17 @@ is committed.
        obstructions on M1 to M7 and the supply grid on M8 and M9
    * - Liberty
      - one timing model for each corner (SS at 0.63 V and 100 C, TT, FF),
-       written one corner per tool session, from an SDC without a driving
-       cell on the clock port
+       written one corner per tool session, from an SDC without driving
+       cells on the inputs
    * - netlist
      - final gate-level Verilog, scan chains included
    * - SPEF
-     - extracted parasitics, one file per corner
+     - extracted parasitics, one file for every corner, since the kit has
+       one set of extraction rules
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the ``func`` constraints as resolved on the routed layout, with the
+       port delays referenced to a register near the mean clock arrival; the
+       ``shift`` constraints are those of ``constraints/foe_shift.sdc``
 
 Each Liberty model is written in its own session because a session with
 several corners loaded gives every model the slow clock-to-output, which hides

@@ -3,10 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $out_dir/7_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $out_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
