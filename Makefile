@@ -14,7 +14,7 @@ OPENROAD = openroad -no_splash -exit
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route final early check-floorplan check-floorplan-selftest paths image
+.PHONY: synth floorplan pdn place scan cts grt route final early check-floorplan check-floorplan-selftest paths image image-final
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -99,6 +99,9 @@ paths: $(OUT)/4_place.odb
 
 image: $(OUT)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
+
+image-final: $(OUT)/9_final.gds
+	IMAGE_STAGE=9_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 
 # verification
 .PHONY: model cases bench function check

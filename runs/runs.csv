@@ -2,3 +2,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 synth-1,synth,n/a,n/a,n/a,n/a,n/a,32846
 place-1,place,-5.04,-10.59,20.39,0.100,n/a,35400
 place-2,place,-19.16,-2963.75,20.39,0.100,n/a,35416
+a0-1,synth,n/a,n/a,n/a,n/a,n/a,32942
+a0-1,place,-14.18,-266.87,20.37,n/a,n/a,35445
+a0-1,cts,-15.61,-79.40,-3.12,n/a,n/a,36722
+a0-1,grt,-35.01,-862.57,19.95,0,n/a,36802

@@ -7,7 +7,7 @@ from stored header templates. It is one flat ASAP7 block with 12 SRAM macros,
 placed twice on the chip, and is closed at 980 ps (A0, 1.02 GHz) before a
 timing ECO takes it to 943 ps (B0, 1.06 GHz).
 
-![placed layout, placement density over the macros](runs/place-2.png)
+![placed layout of A0, placement density over the macros](runs/a0-1-place.png)
 
 The specification is in [doc/](doc/index.rst): the block and its floorplan
 (`doc/specification.rst`), every port, register and descriptor
@@ -16,42 +16,54 @@ and the review table.
 
 ## Status
 
-The figures below come from commit 52435ee, whose RTL is that of 702d1fc.
-Closed: the RTL at full size, the twelve bench runs with both throughput goals
-and 29 of 30 drawn mutants caught,
-both Murphi models, the constraints of both modes, and the flow through
-placement with the placed-timing goal of the stage (WNS within 49 ps of 980 ps).
-Open: the cell count is about twice the planned 50,000 even with the fewest
-reorder contexts (runs/synth-1), no register bank uses a clock gate yet, and
-the scan chains, clock tree, routing, GDS, the whole sign-off run and the B0
-ECO are not done. The design is not signed off.
+The RTL is frozen at commit 94e94c0. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Closed: the RTL at full size, the twelve bench runs with both throughput
+goals, coverage of 99.95% of lines and 99.32% of branches, 29 of 30 drawn
+mutants and 20 of 20 in control logic, both Murphi models, the four-state
+reset check, the constraints of both modes, and the flow from synthesis
+through scan stitching, the clock tree and global routing with no overflow
+(runs/a0-1). Open: detailed routing, GDS and the whole sign-off run of the
+A0 netlist (see runs/a0-1 for how far it got), the remaining setup miss of
+the flow table's context-append path, the cell count of about twice the
+planned 50,000 (runs/synth-1), clock gates on the enabled register banks,
+and the B0 ECO. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, A0 | 980 ps at SS | placed WNS -19.2 ps, TNS -2,964 ps (ideal clocks) | runs/place-2 |
-| core clock, B0 | 943 ps at SS | placed WNS -56.2 ps, TNS -47,266 ps (same placement) | runs/place-2 |
+| core clock, A0 | 980 ps at SS | WNS -35.0 ps, TNS -863 ps at global route (propagated clocks, estimated parasitics) | runs/a0-1 |
+| core clock, B0 | 943 ps at SS | not run on the A0 netlist | |
+| hold | at FF | +20.0 ps at global route | runs/a0-1 |
 | receive throughput | at least 261 Gb/s | 261.2 Gb/s | bench run test=workload |
 | transmit throughput | at least 200 Gb/s | 250.9 Gb/s | bench run test=workload |
-| size | about 50,000 cells | 105,396 cells after synthesis with 8 reorder contexts (108,047 with 12), 107,469 placed | runs/synth-1, runs/place-2 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53.1% placed | runs/place-2 |
+| size | about 50,000 cells | 106,465 cells after synthesis, 20,836 flops | runs/a0-1 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% after the clock tree | runs/a0-1 |
 | outline | 3:1 strip | core 447.7 x 149.0 um | runs/place-2 |
-| hold at FF, static IR drop, SLVT share, scan chains | see the specification | not measured yet | |
+| SLVT share | at most 28% of cells | about 1.2%, the clock tree buffers only | runs/cts-1 |
+| scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches | runs/scan-1 |
+| static IR drop | 2.5% per rail | not run yet | |
 
 ## Building
 
 Tools that the project needs: `signoff` (the sign-off command, installed on
-the machine), Yosys with `read_slang`, OpenROAD, Verilator, Python 3, and the
-ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The
-Murphi models need Debian's `rumur`.
+the machine), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+Python 3 with the klayout module (`$PYTHON_EXE`), and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The Murphi models need
+Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, bench and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its self-test (about 50 minutes on 8 threads, most of it placement) |
+| `make check` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its self-test (about 50 minutes on 8 threads, most of it placement) |
+| `make signoff` | the flow from synthesis to GDS, the hand-off views, the whole `signoff` run and the project's own checks, each with its self-test (scan shift, four-state reset, floorplan, layout and clock targets) |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
+| `make place`, `make route`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make bench` | the twelve bench runs through `signoff` |
-| `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make xcheck` | four-state simulation in Icarus: no control output unknown after reset (fails today on the two `tlast` outputs, listed in `signoff/pending`), and `make xcheck-selftest` on planted faults |
+| `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-`build/` may be a link to a cache folder; every stage restarts from the saved
-database of the stage before it.
+The stages are `1_synth.v`, `2_floorplan`, `3_pdn`, `4_place`, `5_scan`,
+`6_cts`, `7_grt`, `8_route` and `9_final` (database, DEF, netlist, SPEF, SDC
+and GDS). `build/` may be a link to a cache folder, and every stage restarts
+from the saved database of the stage before it.
