@@ -58,3 +58,32 @@ The first detailed route stopped at once::
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The layers now come from ``set_routing_layers`` alone.
+
+At global route the worst endpoints are the flow table's context-append
+registers, fed from the append sums in F3::
+
+    u_flow_table.ctx_append_bytes[12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1335.29 1370.30  -35.01 (VIOLATED)
+    u_flow_table.ctx_append_csum[12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1336.83 1367.16  -30.33 (VIOLATED)
+
+The project's own checks ran on the global-route database, whose netlist is
+that of the routed one but for the filler cells. ``check_layout`` passed
+every item but the routing layers, which need a routed database::
+
+    PASS  slvt share                   1253 of 122603 cells SLVT, 1.02% (limit 28%); 7543 taps, fill and decap not counted, 0.96% with them
+    PASS  scan balance                 lengths 1302 to 1303, spread 0.1% of the longest (limit 10%)
+    PASS  scan chain ends              5 synchronizer first stages found by name, none ends a chain
+    PASS  lockup latches               10 on chains, 10 in the design, 0 clock changes without one, 0 where the clock does not change, 0 pins off the clock ports
+    FAIL  signal routing               0 routed signal and clock nets, 0 with wires or vias above M7, the database is not routed
+
+``scan_shift`` on a netlist written from that database passed all 16 chains
+in Icarus (1,367 cycles, 351 s). ``check_clocks`` at SS, with placement
+parasitics and the platform's clock wire estimate, failed three items::
+
+    FAIL  insertion delay clk          20713 registers, mean 483.4 ps, min 461.1 ps, max 614.1 ps (late 657.6 ps), limit 500 ps
+    FAIL  port skew mac_rx inputs      291 registers, arrival 469.5 to 514.6 ps, spread 45.1 ps (limit 30 ps), earliest u_rx_parser.port_beat[283]$_DFF_P_, latest u_rx_parser.port_beat[176]$_DFF_P_
+    FAIL  port skew dma_rx outputs     364 registers, arrival 471.5 to 516.7 ps, spread 45.2 ps (limit 30 ps), earliest dma_rx_tdata[23]$_DFFE_PP_, latest dma_rx_tdata[89]$_DFFE_PP_
+
+The mac_tx, dma_tx and APB groups were within 13 ps. The two receive groups
+span the payload banks, where the tree's branch buffers are pushed off the
+macros (runs/cts-1), so the tree needs its branch points kept out of the
+bank columns, or the port registers their own balanced leaves.

@@ -40,8 +40,10 @@ and the B0 ECO. The design is not signed off.
 | size | about 50,000 cells | 106,465 cells after synthesis, 20,836 flops | runs/a0-1 |
 | starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% after the clock tree | runs/a0-1 |
 | outline | 3:1 strip | core 447.7 x 149.0 um | runs/place-2 |
-| SLVT share | at most 28% of cells | about 1.2%, the clock tree buffers only | runs/cts-1 |
-| scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches | runs/scan-1 |
+| SLVT share | at most 28% of cells | 1.02% (1,253 of 122,603 cells), the clock tree buffers only | runs/a0-1 |
+| scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches, every chain shifts in simulation | runs/scan-1, runs/a0-1 |
+| clock insertion (own target) | at most 500 ps at SS | mean 483 ps, max 614 ps at global route, estimated wires | runs/a0-1 |
+| port-register skew (own target) | within 30 ps per interface | 45 ps on mac_rx and dma_rx, 13 ps or less on the others, estimated wires | runs/a0-1 |
 | static IR drop | 2.5% per rail | not run yet | |
 
 ## Building
