@@ -57,7 +57,36 @@ The first detailed route stopped at once::
 
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
-The layers now come from ``set_routing_layers`` alone.
+The layers now come from ``set_routing_layers`` alone. The second detailed
+route, at 8 threads, took 40 GB of memory and cut the violations as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed
+   * - 0
+     - 35,653
+     - 56 min
+   * - 1
+     - 3,907
+     - 53 min
+   * - 2
+     - 2,174
+     - 23 min
+   * - 3
+     - 55
+     - 9 min
+   * - 4 to 12
+     - 11, 9, 9, then 4
+     - under 3 min each
+
+It was still iterating on the last 4 violations toward the limit of 64
+iterations when this record was written, so the routed database, the GDS, the
+views and the whole sign-off run of this netlist are not there yet. The route
+script writes nothing before it ends, so a stopped run starts again from the
+global-route database.
 
 At global route the worst endpoints are the flow table's context-append
 registers, fed from the append sums in F3::

@@ -20,12 +20,14 @@ The RTL is frozen at commit 94e94c0. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 Closed: the RTL at full size, the twelve bench runs with both throughput
-goals, coverage of 99.95% of lines and 99.32% of branches, 29 of 30 drawn
-mutants and 20 of 20 in control logic, both Murphi models, the four-state
+goals, coverage of 100% of lines and branches with six unreachable points
+excluded (99.95% and 99.32% without them), 29 of 30 drawn mutants and 20 of
+20 in control logic (``make function`` on commit fc9e606), both Murphi models, the four-state
 reset check, the constraints of both modes, and the flow from synthesis
 through scan stitching, the clock tree and global routing with no overflow
-(runs/a0-1). Open: detailed routing, GDS and the whole sign-off run of the
-A0 netlist (see runs/a0-1 for how far it got), the remaining setup miss of
+(runs/a0-1). Open: detailed routing, which reached 4 violations after 12
+iterations and had not ended, GDS, the hand-off views and the whole sign-off
+run of the A0 netlist (runs/a0-1), the remaining setup miss of
 the flow table's context-append path, the cell count of about twice the
 planned 50,000 (runs/synth-1), clock gates on the enabled register banks,
 and the B0 ECO. The design is not signed off.
