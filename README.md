@@ -22,7 +22,7 @@ report, a review or a failing test.
 Closed: the RTL at full size, the twelve bench runs with both throughput
 goals, coverage of 100% of lines and branches with six unreachable points
 excluded (99.95% and 99.32% without them), 29 of 30 drawn mutants and 20 of
-20 in control logic (``make function`` on commit fc9e606), both Murphi models, the four-state
+20 in control logic (`make function` on commit fc9e606), both Murphi models, the four-state
 reset check, the constraints of both modes, and the flow from synthesis
 through scan stitching, the clock tree and global routing with no overflow
 (runs/a0-1). Open: detailed routing, which reached 4 violations after 12
