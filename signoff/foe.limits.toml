@@ -93,3 +93,8 @@ min = 261.0
 [[goal]]
 figure = "bench_tx_gbps"
 min = 200.0
+
+# outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 70000.0
