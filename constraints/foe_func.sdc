@@ -58,15 +58,16 @@ set_output_delay {*}$core_reference -max [expr {0.50 * $clk_period}] $dma_output
 set_output_delay {*}$core_reference -min 0 $dma_outputs
 
 # scan ports
-# scan_in and scan_out carry no mission data while scan_en is held low. They keep the shift mode's port
-# delays against the core clock, so that the flow repairs hold on the shift paths, and every path on them
-# is bounded to one core period, which stands in for a port budget that the specification gives only in
-# shift mode
+# scan_in and scan_out carry no mission data while scan_en is held low, and the specification budgets them
+# only in shift mode. Their delays here are zero at both ends, so that the flow still repairs hold on the
+# shift paths, and every path on them is bounded to one core period. A nonzero -max delay would count the
+# reference register's clock arrival against that bound as well, which left the wire from scan_in to the
+# first flop of a chain about 180 ps.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_reference -max [expr {0.36 * $clk_period}] $scan_inputs
+set_input_delay {*}$core_reference -max 0 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max [expr {0.36 * $clk_period}] $scan_outputs
+set_output_delay {*}$core_reference -max 0 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
 set_max_delay -ignore_clock_latency -from $scan_inputs $clk_period
 set_max_delay -ignore_clock_latency -to $scan_outputs $clk_period
