@@ -141,6 +141,16 @@ Each instance has 12 SRAM macros, analysed at 40 mW in all (6 mW for each of
 the four 256x256 banks, 2 mW for each other macro), in addition to its
 standard cells.
 
+SRAM layout
+-----------
+
+The 12 SRAM macros are fakeram cells, for which the kit holds a LEF abstract
+and typical-only timing but no layout. The block's GDS places an empty cell
+under each macro's name, so the chip's integrator must merge the memories'
+own layout into those cells before the chip's DRC and LVS. The block's DRC and
+LVS see the macros only as their abstracts, and every figure that rests on the
+macros' timing or power is an estimate.
+
 Hand-off views
 --------------
 
@@ -155,7 +165,9 @@ is committed.
    * - View
      - Content
    * - GDS
-     - full layout with the standard cells and SRAM macros merged
+     - layout of the standard cells, the supply grid and the routing; each
+       SRAM macro is an empty cell of its own name at its placement, since the
+       kit gives the fakeram macros only a LEF abstract and no layout
    * - LEF
      - abstract with the outline, the pins on their edges and layers,
        obstructions on M1 to M7 and the supply grid on M8 and M9
