@@ -340,19 +340,41 @@ orphaned at once is caught by the three-context timeout of ``reorder``. The
 parser mutant that keeps ``mac_rx_tready`` low for a second cycle after each
 one-beat frame is caught by the stall window with runts in ``min_frames``.
 
-One mutant survives. It drops the load cycle of a template read from the
-condition that holds off the template fetch, so a datagram that waits behind
-the read issues its fetch in the cycle in which the read data enters the
-template register instead of the cycle after. The staging buffer still takes
-the read data in the next cycle, and the fetched template reaches the register
-only after that, so every frame, host beat and APB response keeps its value
-and order. The frames and host beats of that datagram, and the datagrams
-queued behind it, move one cycle earlier. The interface gives the setup time
-only as about 11 cycles and bounds no gap between datagrams, so no check
-written from it can tell the two designs apart. Only the ``apb`` run reaches
-a fetch that waits behind a template read. A trace of both designs over all
-twelve runs gave the same values and order at every port, with 74 frame starts
-one cycle earlier in ``apb`` and no other difference. The mutant set aside loads the generator's VLAN flag in every
+One mutant survives. It holds the term ``tpl_state == TPL_LOAD`` of
+``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a
+template read issues its template fetch in the read's load cycle, in which the
+read data enters the template register, instead of in the cycle after it. No
+value changes. The staging buffer takes the read data in the next cycle,
+together with the acknowledge, and the fetched template enters the register one
+cycle after that. The read's bank access still comes two cycles before the
+fetch's, so the read goes ahead of the fetch as the interface requires, and
+busy in ``TEMPLATE_CONTROL`` falls in the same cycle in both designs.
+
+What changes is when that datagram is sent. Its ``dma_tx_tready`` and its
+frames on ``mac_tx`` come earlier (by one cycle while the MAC is ready), and so
+do those of the datagrams queued directly behind it. Through this shift a
+counter read during traffic, a valid bit cleared as the load ends, or a
+commit that meets the fetch of a later datagram can fall on the other side of
+the event. The interface leaves all of these free. It gives a datagram's setup
+only as about 11 cycles, gives neither a duration for a template load nor a gap
+between datagrams on ``mac_tx``, lets a counter read in the cycle of an event
+return either count, leaves a datagram that has fetched its template
+unaffected by its valid bit, and lets a datagram that meets a commit use the
+old or the new template. The pace windows bound only the gaps between frames
+of one datagram. A check written from the interface therefore cannot tell the
+two designs apart, and the mutant is left as a survivor.
+
+Both designs were run through the twelve bench runs at commit 0eb7263, the
+mutant as a copy of the RTL, with a monitor bound to the ports of ``foe`` that
+is not part of the testbench. Every functional output port showed the same
+beats, descriptors and APB responses in the same order in every run, and only
+``apb`` differed in timing. In its template load during 40 back-to-back
+datagrams one datagram checks its template while the read loads the register,
+once in all twelve runs. The frames of the 37 datagrams from there on (74
+frame starts on ``mac_tx``) and 74 rises and 73 falls of ``dma_tx_tready``
+came one cycle earlier.
+
+The mutant set aside loads the generator's VLAN flag in every
 cycle instead of at the start of each datagram. The flag's source changes only
 when the next datagram's header is parsed, after the generator has finished,
 so it changes no output either.
