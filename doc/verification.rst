@@ -326,8 +326,8 @@ or hangs.
      - Survived
    * - all modules
      - 29 of 30
-     - 1
-     - 1
+     - 2
+     - 0
      - 1
    * - control logic
      - 20 of 20
@@ -374,10 +374,10 @@ once in all twelve runs. The frames of the 37 datagrams from there on (74
 frame starts on ``mac_tx``) and 74 rises and 73 falls of ``dma_tx_tready``
 came one cycle earlier.
 
-The mutant set aside loads the generator's VLAN flag in every
-cycle instead of at the start of each datagram. The flag's source changes only
-when the next datagram's header is parsed, after the generator has finished,
-so it changes no output either.
+One of the mutants proved equivalent loads the generator's VLAN flag in
+every cycle instead of at the start of each datagram. The flag's source
+changes only when the next datagram's header is parsed, after the generator
+has finished, so it changes no output.
 
 Limits
 ------
