@@ -1019,10 +1019,9 @@ In shift mode ``scan_en`` and ``scan_mode`` are high, and both clocks run at
 from ``pclk`` registers into the D pins of ``clk`` registers carry nothing
 that is captured: the shift constraints bound them to one shift period and
 leave out their hold check. In functional mode the scan ports carry no
-mission data; they keep the shift mode's port delays against ``clk``, so that
-the flow repairs hold on the shift paths, and every path on them is bounded to
-one core period, since the specification gives them a port budget only in
-shift mode. Scan shift is simulated through every chain of the final
+mission data and have no port budget. Their functional port delays are zero
+against ``clk``, so that the flow still repairs hold on the shift paths, and
+every path on them is bounded to one core period without clock latency. Scan shift is simulated through every chain of the final
 netlist, and a four-state simulation shows no control output unknown after
 reset.
 
