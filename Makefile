@@ -18,13 +18,14 @@ OPENROAD = openroad -no_splash -exit
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final early check-floorplan check-floorplan-selftest paths image image-final
+.PHONY: synth floorplan pdn gpl scan place cts grt route eco final early check-floorplan check-floorplan-selftest paths image image-final
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
-place: $(OUT)/4_place.odb
-scan: $(OUT)/5_scan.odb
+gpl: $(OUT)/4_gpl.odb
+scan: $(OUT)/4_scan.odb
+place: $(OUT)/5_place.odb
 cts: $(OUT)/6_cts.odb
 grt: $(OUT)/7_grt.odb
 route: $(OUT)/8_route.odb
@@ -45,13 +46,16 @@ $(OUT)/2_floorplan.odb: $(OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) const
 $(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(OUT)/pdn.log flow/pdn.tcl
 
-$(OUT)/4_place.odb: $(OUT)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) constraints/foe_func.sdc
-	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl
+$(OUT)/4_gpl.odb: $(OUT)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+	$(OPENROAD) -log $(OUT)/gpl.log flow/global_place.tcl
 
-$(OUT)/5_scan.odb: $(OUT)/4_place.odb flow/scan.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+$(OUT)/4_scan.odb: $(OUT)/4_gpl.odb flow/scan.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
 
-$(OUT)/6_cts.odb: $(OUT)/5_scan.odb flow/cts.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
+$(OUT)/5_place.odb: $(OUT)/4_scan.odb flow/place.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+	$(OPENROAD) -log $(OUT)/place.log flow/place.tcl
+
+$(OUT)/6_cts.odb: $(OUT)/5_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
 	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl
 
 $(OUT)/7_grt.odb: $(OUT)/6_cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
@@ -89,28 +93,28 @@ $(VIEWS)/foe_FF.lib: $(OUT)/9_final.gds flow/views.tcl $(VIEWS)/foe_SS.lib
 	VIEW_CORNER=FF $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl
 
 # early timing reads the stitched database, so that the scan ports drive their chains
-early: $(OUT)/5_scan.odb
-	signoff run signoff/foe.toml --early $(OUT)/5_scan.odb --out build/signoff/early
+early: $(OUT)/4_scan.odb
+	signoff run signoff/foe.toml --early $(OUT)/4_scan.odb --out build/signoff/early -j $(THREADS)
 
-check-floorplan: $(OUT)/4_place.odb
-	$(CHECK_FLOORPLAN) $(OUT)/4_place.odb flow/settings.tcl
+check-floorplan: $(OUT)/4_scan.odb
+	$(CHECK_FLOORPLAN) $(OUT)/4_scan.odb flow/settings.tcl
 
 # the check must fail on a corrupted placement and on corrupted settings
-check-floorplan-selftest: $(OUT)/4_place.odb
+check-floorplan-selftest: $(OUT)/4_scan.odb
 	$(OPENROAD) tests/cases/floorplan_corrupt_placement.tcl
 	$(CHECK_FLOORPLAN) $(OUT)/selftest_corrupt.odb flow/settings.tcl > $(OUT)/selftest_corrupt.log; test $$? -eq 1
 	grep -q "^FAIL  macro orientation" $(OUT)/selftest_corrupt.log
 	grep -q "^FAIL  pin sides .*mac_rx_tvalid" $(OUT)/selftest_corrupt.log
-	$(CHECK_FLOORPLAN) $(OUT)/4_place.odb tests/cases/floorplan_bad_settings.tcl > $(OUT)/selftest_settings.log; test $$? -eq 1
+	$(CHECK_FLOORPLAN) $(OUT)/4_scan.odb tests/cases/floorplan_bad_settings.tcl > $(OUT)/selftest_settings.log; test $$? -eq 1
 	grep -q "^FAIL  setting signal layers" $(OUT)/selftest_settings.log
 	grep -q "^FAIL  setting scan chains" $(OUT)/selftest_settings.log
 	@echo "check_floorplan failed on both corrupted inputs, as it must"
 
-paths: $(OUT)/4_place.odb
+paths: $(OUT)/5_place.odb
 	CLK_PERIOD=980 $(OPENROAD) flow/report_paths.tcl
 	CLK_PERIOD=943 $(OPENROAD) flow/report_paths.tcl
 
-image: $(OUT)/4_place.odb
+image: $(OUT)/5_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 
 image-final: $(OUT)/9_final.gds
@@ -131,11 +135,12 @@ bench:
 function:
 	signoff run signoff/foe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# the test command: function checks, the flow through placement and the checks on the placed database
+# the test command: function checks beside the flow through global placement and scan, then the checks
+# on the stitched database
 check:
 	python3 scripts/run_checks.py \
-	  "function=$(MAKE) function" \
-	  "place=$(MAKE) place" \
+	  "function=$(MAKE) function" :: \
+	  "scan=$(MAKE) scan" \
 	  "early=$(MAKE) early" \
 	  "floorplan=$(MAKE) check-floorplan" \
 	  "floorplan-selftest=$(MAKE) check-floorplan-selftest"
@@ -178,9 +183,9 @@ check-clocks: $(OUT)/9_final.gds
 	done; exit $$status
 
 # the check must fail without a clock tree, and with one port register moved down its clock branch
-check-clocks-selftest: $(OUT)/4_place.odb $(OUT)/9_final.gds
+check-clocks-selftest: $(OUT)/5_place.odb $(OUT)/9_final.gds
 	mkdir -p $(CHECKS)
-	DATABASE=$(OUT)/4_place.odb CORNER=SS $(CHECK_CLOCKS) > $(CHECKS)/clocks_no_tree.log; test $$? -eq 1
+	DATABASE=$(OUT)/5_place.odb CORNER=SS $(CHECK_CLOCKS) > $(CHECKS)/clocks_no_tree.log; test $$? -eq 1
 	grep -q "^FAIL  insertion delay clk .*not built" $(CHECKS)/clocks_no_tree.log
 	DATABASE=$(OUT)/9_final.odb TARGET=$(CHECKS)/clock_skew_corrupt.odb $(OPENROAD) tests/cases/clock_skew_corrupt.tcl
 	DATABASE=$(CHECKS)/clock_skew_corrupt.odb CORNER=SS $(CHECK_CLOCKS) > $(CHECKS)/clocks_skew.log; test $$? -eq 1

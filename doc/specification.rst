@@ -1004,8 +1004,9 @@ Test
 ----
 
 Every flop but the six of the reset synchronizers, which have an asynchronous
-set, is a scan flop (SDFH). After placement the scan flops are cut into 16
-horizontal bands of equal count, and each band is one chain. A chain runs east
+set, is a scan flop (SDFH). After global placement the scan flops are cut
+into 16 horizontal bands of equal count, and each band is one chain. Timing
+repair and detailed placement follow, so they see the shift paths. A chain runs east
 through the lower half of its band and back west through the upper half, so
 that both ends lie on the west edge, next to ``scan_in`` and ``scan_out``.
 Chains whose band holds ``pclk`` flops take them as one group behind the

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $out_dir/5_scan.odb
+read_db $out_dir/5_place.odb
 # the tree's buffers are SLVT, whose LEF the earlier stages did not need
 if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
   read_lef -library $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -1,34 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries $place_corner $place_flavours
-read_db $out_dir/3_pdn.odb
+read_db $out_dir/4_scan.odb
 read_constraints $root_dir/constraints/foe_func.sdc
 check_constraints
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
-# one tie cell for each constant pin, ahead of buffer removal, which would leave one tie driving several
-foreach {cell pin} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
-  set library [get_name [get_property [get_lib_cells */$cell] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$pin
-}
-
-# synthesis buffers are rebuilt by the placement-aware repair
-remove_buffers
-
-# port buffers, and one for each scan control, which buffer_ports leaves out under case analysis
-buffer_ports -inputs -outputs
-foreach port {scan_en scan_mode} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_tree
-}
-
-# pins follow a first placement that ignores them
-global_placement -skip_io -density $place_density
-place_ports
-
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 
@@ -59,4 +38,4 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
-write_stage 4_place
+write_stage 5_place

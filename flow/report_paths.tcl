@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries $place_corner $place_flavours
-read_db $out_dir/4_place.odb
+read_db $out_dir/5_place.odb
 read_constraints $root_dir/constraints/foe_func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

@@ -2,12 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 # the libraries and constraints are read after stitching, since every connection made with a timing graph
 # in place costs an incremental update
-read_db $out_dir/4_place.odb
+read_db $out_dir/4_gpl.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# scan flops by clock domain, from the ideal clock nets of the placed design
+# scan flops by clock domain, from the ideal clock nets of the globally placed design
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -148,10 +148,12 @@ puts "scan: $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mat
 read_libraries $place_corner $place_flavours
 read_constraints $root_dir/constraints/foe_func.sdc
 
+# legalized ahead of repair too, since global placement leaves cells inside the macro keep-outs
 global_connect
 detailed_placement
 check_placement
 check_supplies
+check_macros
 
 # the shift paths exist in the functional mode too, held by scan_en
 check_constraints
@@ -160,4 +162,4 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-write_stage 5_scan
+write_stage 4_scan

@@ -1,4 +1,4 @@
-read_db $::env(OUT)/4_place.odb
+read_db $::env(OUT)/4_scan.odb
 set block [ord::get_db_block]
 
 # one macro turned to R90

@@ -73,18 +73,19 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan check with its self-test (about 50 minutes on 8 threads, most of it placement) |
+| `make check` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan check with its self-test on the stitched database (about 13 minutes on 4 threads, most of it the flow) |
 | `make signoff` | the flow from synthesis to GDS, the hand-off views, the whole `signoff` run and the project's own checks side by side, each check with its self-test (scan shift, four-state reset, floorplan, layout and clock targets) and its log in `build/logs/checks/`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
-| `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
+| `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The stages are `1_synth.v`, `2_floorplan`, `3_pdn`, `4_place`, `5_scan`,
-`6_cts`, `7_grt`, `8_route` and `9_final` (database, DEF, netlist, SPEF, SDC
-and GDS). `make eco` writes `8_eco` from `8_route`: it repairs slew, setup and
+The stages are `1_synth.v`, `2_floorplan`, `3_pdn`, `4_gpl` (global
+placement), `4_scan` (scan chains stitched by location), `5_place` (repair and
+detailed placement), `6_cts`, `7_grt`, `8_route` and `9_final` (database, DEF,
+netlist, SPEF, SDC and GDS). `make eco` writes `8_eco` from `8_route`: it repairs slew, setup and
 hold on the extracted routed database, legalizes only the new and resized
 cells and routes their nets again. It is not yet in the chain to GDS, since
 its detailed route ran out of memory on the a0-2 database (runs/a0-3). `build/` may be a link to a cache folder, and every stage restarts
