@@ -64,11 +64,11 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/foe_f
 $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
-# not yet in the chain to GDS: its detailed route ran out of memory on a0-2's database (runs/a0-3)
-$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+# threshold-voltage swaps on the unfilled routed database, which route writes beside 8_route
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 
-$(OUT)/9_final.gds: $(OUT)/8_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) constraints/foe_func.sdc
+$(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
 	$(PYTHON_EXE) flow/gds.py $(OUT)/9_final.def $(OUT)/9_final.gds
 
@@ -209,6 +209,28 @@ scan-shift-selftest: $(OUT)/9_final.gds
 	    && grep -q "^FAIL  chain 3 .*simulation shows" $$log || { echo "scan_shift missed a fault in $$log"; exit 1; }; \
 	done
 	@echo "scan_shift failed on both corrupted netlists, as it must"
+
+# setup slack at SS by unit, at the A0 and B0 periods
+.PHONY: setup-report setup-report-selftest
+
+setup-report: $(OUT)/9_final.gds
+	mkdir -p $(CHECKS)
+	DATABASE=$(OUT)/9_final.odb SPEF=$(OUT)/9_final.spef REPORT=$(CHECKS)/setup_by_unit.txt \
+	  $(OPENROAD) scripts/setup_by_unit.tcl
+
+# the report must fail without a database, and on an SDC whose period no longer follows CLK_PERIOD
+setup-report-selftest: $(OUT)/9_final.gds
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/missing.odb
+	DATABASE=$(CHECKS)/missing.odb SPEF=$(OUT)/9_final.spef REPORT=$(CHECKS)/setup_missing.txt \
+	  $(OPENROAD) scripts/setup_by_unit.tcl > $(CHECKS)/setup_missing.log 2>&1; test $$? -eq 1
+	grep -q "missing.odb does not exist" $(CHECKS)/setup_missing.log
+	sed -f tests/cases/sdc_fixed_period.sed constraints/foe_func.sdc > $(CHECKS)/foe_func_fixed_period.sdc
+	SDC=$(CHECKS)/foe_func_fixed_period.sdc DATABASE=$(OUT)/9_final.odb SPEF=$(OUT)/9_final.spef \
+	  REPORT=$(CHECKS)/setup_fixed_period.txt $(OPENROAD) scripts/setup_by_unit.tcl > $(CHECKS)/setup_fixed_period.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "clk has a period of 980.* at 943 ps" $(CHECKS)/setup_fixed_period.log
+	@echo "setup_by_unit failed on both bad inputs, as it must"
 
 # the whole sign-off: the flow to GDS, the hand-off views, then the sign-off command and the
 # project's own checks side by side in three chains (the own checks at CHECK_THREADS each)

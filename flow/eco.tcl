@@ -3,92 +3,156 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $out_dir/8_route_unfilled.odb
 read_corner_libraries $tree_flavours
 set ::clock_tree_built 1
-read_constraints $root_dir/constraints/foe_func.sdc
-set_propagated_clock [all_clocks]
+# repair_timing wants wire values even where every net is extracted
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
 
-set block [ord::get_db_block]
+# swaps stay between R and L, the flavours of A0, and scan flops may take their L twins here
+set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] *_ASAP7_75t_SL]
 
-# timing from the extracted routed database, each corner reading its own copy
+# parasitics of the routed wires, one extraction read at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco_routed.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/eco_routed.spef
 }
-puts "eco: before"
+
+# the port budgets count from the mean clock arrival, which moves with the extracted clock wires, so
+# the constraints are read after the parasitics, in the order that sign-off reads them
+read_constraints $root_dir/constraints/foe_func.sdc
+set_propagated_clock [all_clocks]
+
+proc timing_figures {} {
+  return [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints; hold WNS %.1f ps" \
+    [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] \
+    [sta::endpoint_violation_count max] [sta::worst_slack -min -corner FF]]
+}
+
+proc flavour_of {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return ""
+  }
+  return $flavour
+}
+
+proc masters_by_instance {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set figures_before [timing_figures]
+puts "eco: before: $figures_before"
+report_check_types -max_slew -max_capacitance -violators
+
+# setup: threshold-voltage swaps only
+# every other move of repair_timing changes a footprint or a connection, which this stage cannot
+# route, so each is switched off and the result is checked swap by swap
+set masters_before [masters_by_instance]
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+set masters_after [masters_by_instance]
+if {[dict size $masters_after] != [dict size $masters_before]} {
+  error "eco: repair_timing changed the instance count from [dict size $masters_before] to [dict size $masters_after]"
+}
+
+set db [ord::get_db]
+set swaps {}
+dict for {name master} $masters_after {
+  set original [dict get $masters_before $name]
+  if {$master eq $original} {
+    continue
+  }
+  if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $original {}] || [flavour_of $master] eq "SL"
+      || [[$db findMaster $master] getWidth] != [[$db findMaster $original] getWidth]} {
+    error "eco: $name changed from $original to $master, which is not a swap between R and L"
+  }
+  lappend swaps [list setup $name $original $master]
+}
+puts "eco: after setup swaps: [timing_figures]"
+
+# hold: slower twins on the data paths of the misses
+# an L cell goes back to R only where the endpoint's hold slack improves and the cell still meets setup,
+# and scan_en is left free meanwhile, so that the shift paths are repaired too, as at global route
+unset_case_analysis [get_ports scan_en]
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -corner FF -slack_max $eco_hold_margin_ps \
+                    -group_path_count $eco_hold_endpoints -endpoint_path_count 1] {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [$pin instance]
+    }
+  }
+  lappend misses [list [$path_end pin] $cells]
+}
+puts "eco: [llength $misses] hold endpoints under the $eco_hold_margin_ps ps margin"
+
+foreach miss $misses {
+  lassign $miss endpoint cells
+  foreach cell $cells {
+    set hold_slack [get_property $endpoint slack_min]
+    if {$hold_slack >= $eco_hold_margin_ps} {
+      break
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[flavour_of $master] ne "L"} {
+      continue
+    }
+    set twin [regsub {_L$} $master _R]
+    if {[$db findMaster $twin] eq "NULL"} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $twin]
+    set setup_slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction == output"] {
+      get_property $pin slack_max
+    }]]
+    if {[get_property $endpoint slack_min] > $hold_slack && $setup_slack >= 0} {
+      lappend swaps [list hold [$inst getName] $master $twin]
+    } else {
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
+set figures_after [timing_figures]
+puts "eco: before: $figures_before"
+puts "eco: after:  $figures_after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
-proc placement_of {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# swap list and counts
+set counts [dict create]
+set file [open $out_dir/eco_swaps.txt w]
+foreach swap $swaps {
+  lassign $swap step name from to
+  puts $file "$step $name $from $to"
+  dict incr counts "$step [flavour_of $from]->[flavour_of $to]"
 }
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [placement_of $inst]
-}
-
-# repairs with the routed wires as they stand
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin_ps
-set_case_analysis 0 [get_ports scan_en]
-
-# only new and resized cells move in legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [placement_of $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+close $file
+foreach kind {{setup R->L} {hold L->R}} {
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind 0
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+dict for {kind count} $counts {
+  puts "eco: $kind swaps: $count"
 }
-check_placement
+puts "eco: wrote $out_dir/eco_swaps.txt"
 
-# every net on a new, resized or moved cell is routed again
-set touched_cells 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [placement_of $inst]} {
-    continue
-  }
-  incr touched_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $touched_cells cells added, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rpt
-
-detailed_route \
-  -output_drc $out_dir/eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-write_stage 8_eco_unfilled
-
+# fill exactly as after routing
 set fillers {}
 foreach flavour {R L SL} {
   foreach cell $filler_cells {
@@ -101,3 +165,6 @@ check_placement
 check_supplies
 
 write_stage 8_eco
+
+set setup_report $out_dir/8_eco_setup_by_unit.txt
+source $root_dir/scripts/setup_by_unit.tcl

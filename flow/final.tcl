@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $out_dir/8_route.odb
+read_db $out_dir/8_eco.odb
 read_corner_libraries $tree_flavours
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/foe_func.sdc
@@ -27,3 +27,6 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
+
+set setup_report $out_dir/9_final_setup_by_unit.txt
+source $root_dir/scripts/setup_by_unit.tcl

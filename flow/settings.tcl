@@ -54,4 +54,4 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 # eco on the routed database
 set eco_setup_margin_ps 10
 set eco_hold_margin_ps 10
-set eco_slew_margin_pct 10
+set eco_hold_endpoints 100

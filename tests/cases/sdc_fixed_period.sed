@@ -1,0 +1,1 @@
+/CLK_PERIOD/,/^}/d

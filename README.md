@@ -77,6 +77,7 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make signoff` | the flow from synthesis to GDS, the hand-off views, the whole `signoff` run and the project's own checks side by side, each check with its self-test (scan shift, four-state reset, floorplan, layout and clock targets) and its log in `build/logs/checks/`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
+| `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
@@ -84,9 +85,21 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 
 The stages are `1_synth.v`, `2_floorplan`, `3_pdn`, `4_gpl` (global
 placement), `4_scan` (scan chains stitched by location), `5_place` (repair and
-detailed placement), `6_cts`, `7_grt`, `8_route` and `9_final` (database, DEF,
-netlist, SPEF, SDC and GDS). `make eco` writes `8_eco` from `8_route`: it repairs slew, setup and
-hold on the extracted routed database, legalizes only the new and resized
-cells and routes their nets again. It is not yet in the chain to GDS, since
-its detailed route ran out of memory on the a0-2 database (runs/a0-3). `build/` may be a link to a cache folder, and every stage restarts
-from the saved database of the stage before it.
+detailed placement), `6_cts`, `7_grt`, `8_route`, `8_eco` and `9_final`
+(database, DEF, netlist, SPEF, SDC and GDS). `build/` may be a link to a cache
+folder, and every stage restarts from the saved database of the stage before
+it.
+
+The ECO stage changes threshold voltages only, so nothing is placed or routed
+again. It reads the routed database that the route stage saves before fill,
+extracts it and reads the parasitics at SS and FF. Setup is repaired by
+swapping R cells for their L twins (`repair_timing -sequence vt_swap`). SLVT
+is left out of these swaps as the reserve for B0. Hold is then repaired by taking L cells on the
+failing paths back to R, and a swap is kept only if the endpoint's hold slack
+improves and the cell still meets setup. The stage stops if the repair made
+any change other than a swap. It fills the rows as the route stage does,
+writes `8_eco` for the final stage and lists every swap in `eco_swaps.txt`.
+Repairs that add buffers are not made here, since the incremental detailed
+route they need ran out of memory on the a0-2 database (runs/a0-3). The ECO
+and final stages also write setup slack at SS by unit at 980 and 943 ps
+(`8_eco_setup_by_unit.txt`, `9_final_setup_by_unit.txt`).
