@@ -2,9 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $out_dir/8_eco.odb
 read_corner_libraries $tree_flavours
-set ::clock_tree_built 1
-read_constraints $root_dir/constraints/foe_func.sdc
-set_propagated_clock [all_clocks]
 
 write_db $out_dir/9_final.odb
 write_def $out_dir/9_final.def
@@ -14,10 +11,16 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/9_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/9_final.spef
-write_sdc -no_timestamp $out_dir/9_final.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/9_final.spef
 }
+
+# the port delays count from the mean clock arrival as timed when the constraints are read, so they
+# are read after the parasitics, as sign-off reads them
+set ::clock_tree_built 1
+read_constraints $root_dir/constraints/foe_func.sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $out_dir/9_final.sdc
 
 report_design_area
 report_clock_skew
