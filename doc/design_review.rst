@@ -310,3 +310,17 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        previous entry returns (3 cycles a granule).
      - ``bench run test=large`` (interleaved large datagrams at the full bus
        rate, no drop)
+   * - R26
+     - The routed A0 database (runs/a0-2) missed setup at 980 ps by 36.7 ps
+       at ``access_rdata``. In one cycle the read path decoded the address,
+       chose among the configuration and status registers, 16 staging words
+       and 12 counters, and loaded ``access_rdata``.
+     - serious
+     - The address decode is registered in the cycle after the bridge hands
+       over the access, which always comes before the access is carried
+       out. A read loads three group values (configuration and status,
+       staging buffer, counters) in the cycle of the access and merges them
+       into ``access_rdata`` in the next, and the acknowledge to the bridge
+       is delayed by one cycle to match.
+     - ``bench run test=apb``, ``bench run test=apb_reset``, ``bench run
+       test=core_reset``, and the next whole run

@@ -122,6 +122,14 @@ a request. In the core domain a write to the template staging buffer or to
 ``TEMPLATE_CONTROL`` waits while a template command is in progress, and every
 other access is carried out at once.
 
+The core side registers the decoded address in the cycle after it takes the
+request, which is never later than the cycle before the access is carried
+out. A read takes its value from the registers in the cycle in which it is
+carried out, in three groups (configuration and status, staging buffer,
+counters) that are merged in the next cycle, and the bridge gets the answer
+one cycle after that. The handshake waits for the answer, so these cycles
+only lengthen the access.
+
 A reset of one domain alone has the following effect.
 
 .. list-table::

@@ -97,6 +97,8 @@ module foe_apb_regs (
   logic writable;
   logic readable;
   logic touches_template;
+  logic [7:0] register_hit;
+  logic [15:0] staging_hit;
 
   assign is_template_data = access_addr[9:4] == PAGE_TEMPLATE_DATA;
   assign is_counter = access_addr[9:4] == PAGE_COUNTERS;
@@ -130,6 +132,38 @@ module foe_apb_regs (
 
   assign touches_template = is_template_data || access_addr == ADDR_TEMPLATE_CONTROL;
 
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      register_hit[r] = access_addr == 10'(r);
+    end
+    for (int w = 0; w < 16; w++) begin
+      staging_hit[w] = is_template_data && data_select == 4'(w);
+    end
+  end
+
+  // the address is held from access_valid until the access is done, and the
+  // access is carried out one cycle after access_valid at the earliest, so the
+  // decode is registered then and adds no cycle
+  logic        select_writable;
+  logic        select_readable;
+  logic        select_template;
+  logic [7:0]  select_register;
+  logic [15:0] select_staging;
+  logic        select_counter_mapped;
+  logic [3:0]  select_counter;
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      select_writable <= writable;
+      select_readable <= readable;
+      select_template <= touches_template;
+      select_register <= register_hit;
+      select_staging <= staging_hit;
+      select_counter_mapped <= counter_mapped;
+      select_counter <= counter_select;
+    end
+  end
+
   // access sequencing
   // a staging or control write waits until a template command in progress is done,
   // to keep the staging buffer stable for the segmenter
@@ -147,11 +181,10 @@ module foe_apb_regs (
     end
   end
 
-  assign perform = waiting && !(tpl_req && access_write && touches_template);
-  assign perform_write = perform && access_write && writable;
+  assign perform = waiting && !(tpl_req && access_write && select_template);
+  assign perform_write = perform && access_write && select_writable;
 
   // read data and response
-  logic [31:0] read_value;
   logic [15:0] count_low [COUNTERS];
   logic [15:0] count_high [COUNTERS];
   logic [COUNTERS-1:0] low_all_ones;
@@ -161,40 +194,61 @@ module foe_apb_regs (
   logic [5:0]  last_index;
   logic [8:0]  free_count_reg;
   logic [4:0]  contexts_reg;
+  logic [31:0] register_value [8];
+  logic [31:0] register_pick;
+  logic [31:0] staging_pick;
+  logic [31:0] counter_pick;
+
+  assign register_value[ADDR_ID[2:0]] = ID_VALUE;
+  assign register_value[ADDR_TIMER_TICK[2:0]] = {16'h0, timer_tick_reg};
+  assign register_value[ADDR_TIMEOUT[2:0]] = {24'h0, timeout_reg};
+  assign register_value[ADDR_TEMPLATE_VALID_LO[2:0]] = template_valid[31:0];
+  assign register_value[ADDR_TEMPLATE_VALID_HI[2:0]] = template_valid[63:32];
+  assign register_value[ADDR_TEMPLATE_CONTROL[2:0]] = {tpl_req, 25'h0, last_index};
+  assign register_value[ADDR_FREE_GRANULES[2:0]] = {23'h0, free_count_reg};
+  assign register_value[ADDR_CONTEXTS_IN_USE[2:0]] = {27'h0, contexts_reg};
 
   always_comb begin
-    read_value = 32'h0;
-    case (access_addr)
-      ADDR_ID: read_value = ID_VALUE;
-      ADDR_TIMER_TICK: read_value = {16'h0, timer_tick_reg};
-      ADDR_TIMEOUT: read_value = {24'h0, timeout_reg};
-      ADDR_TEMPLATE_VALID_LO: read_value = template_valid[31:0];
-      ADDR_TEMPLATE_VALID_HI: read_value = template_valid[63:32];
-      ADDR_TEMPLATE_CONTROL: read_value = {tpl_req, 25'h0, last_index};
-      ADDR_FREE_GRANULES: read_value = {23'h0, free_count_reg};
-      ADDR_CONTEXTS_IN_USE: read_value = {27'h0, contexts_reg};
-      default: begin
-        if (is_template_data) begin
-          read_value = staging[data_select];
-        end else if (counter_mapped) begin
-          read_value = {count_high[counter_select], count_low[counter_select]};
-        end
-      end
-    endcase
+    register_pick = 32'h0;
+    for (int r = 0; r < 8; r++) begin
+      register_pick = register_pick | (register_value[r] & {32{select_register[r]}});
+    end
+    staging_pick = 32'h0;
+    for (int w = 0; w < 16; w++) begin
+      staging_pick = staging_pick | (staging[w] & {32{select_staging[w]}});
+    end
+    counter_pick = select_counter_mapped ? {count_high[select_counter], count_low[select_counter]} : 32'h0;
   end
+
+  // the read value is taken in three groups in the cycle of the access and
+  // merged in the next, so the acknowledge to the bridge comes one cycle later
+  logic        answer;
+  logic [31:0] register_read;
+  logic [31:0] staging_read;
+  logic [31:0] counter_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      answer <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= perform;
+      answer <= perform;
+      access_done <= answer;
     end
   end
 
   always_ff @(posedge clk) begin
     if (perform) begin
-      access_error <= access_write ? !writable : !readable;
-      access_rdata <= access_write ? 32'h0 : read_value;
+      access_error <= access_write ? !select_writable : !select_readable;
+      register_read <= register_pick;
+      staging_read <= staging_pick;
+      counter_read <= counter_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      access_rdata <= access_write ? 32'h0 : register_read | staging_read | counter_read;
     end
   end
 
@@ -205,13 +259,18 @@ module foe_apb_regs (
       timeout_reg <= 8'd200;
       template_valid <= 64'h0;
     end else if (perform_write) begin
-      case (access_addr)
-        ADDR_TIMER_TICK: timer_tick_reg <= access_wdata[15:0];
-        ADDR_TIMEOUT: timeout_reg <= access_wdata[7:0];
-        ADDR_TEMPLATE_VALID_LO: template_valid[31:0] <= access_wdata;
-        ADDR_TEMPLATE_VALID_HI: template_valid[63:32] <= access_wdata;
-        default: ;
-      endcase
+      if (select_register[ADDR_TIMER_TICK[2:0]]) begin
+        timer_tick_reg <= access_wdata[15:0];
+      end
+      if (select_register[ADDR_TIMEOUT[2:0]]) begin
+        timeout_reg <= access_wdata[7:0];
+      end
+      if (select_register[ADDR_TEMPLATE_VALID_LO[2:0]]) begin
+        template_valid[31:0] <= access_wdata;
+      end
+      if (select_register[ADDR_TEMPLATE_VALID_HI[2:0]]) begin
+        template_valid[63:32] <= access_wdata;
+      end
     end
   end
 
@@ -224,7 +283,7 @@ module foe_apb_regs (
   // template commands
   logic control_write;
 
-  assign control_write = perform_write && access_addr == ADDR_TEMPLATE_CONTROL;
+  assign control_write = perform_write && select_register[ADDR_TEMPLATE_CONTROL[2:0]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -253,7 +312,7 @@ module foe_apb_regs (
         staging[w] <= 32'h0;
       end else if (load_staging) begin
         staging[w] <= tpl_rdata[32*w +: 32];
-      end else if (perform_write && is_template_data && data_select == 4'(w)) begin
+      end else if (perform_write && select_staging[w]) begin
         staging[w] <= access_wdata;
       end
     end
@@ -287,7 +346,7 @@ module foe_apb_regs (
 
   always_comb begin
     for (int k = 0; k < COUNTERS; k++) begin
-      clear[k] = perform_write && is_counter && counter_select == 4'(k);
+      clear[k] = perform_write && select_counter_mapped && select_counter == 4'(k);
     end
   end
 
