@@ -324,3 +324,17 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        is delayed by one cycle to match.
      - ``bench run test=apb``, ``bench run test=apb_reset``, ``bench run
        test=core_reset``, and the next whole run
+   * - R27
+     - The routed A0 database (runs/a0-2) missed setup at 980 ps by 16.0 ps
+       at ``ctx_append_bytes``. The path ran from the forwarding select
+       through the 88-bit key compare of way 1, whose result chooses the
+       contexts of way 1 or way 0, and then through the context pick into
+       the search result registers.
+     - serious
+     - The key is compared with each forwarding source and the select takes
+       the results. The search picks the candidates of both ways from the
+       context flops, and the key compare of way 1 selects between them just
+       ahead of the result registers. Every context is read and written in
+       the same cycle as before.
+     - ``bench run test=reorder``, ``bench run test=large``, and the next
+       whole run

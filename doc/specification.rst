@@ -396,8 +396,9 @@ the rest of the 256 cycles once the parser's next request is ready.
      - macro outputs registered next to the macros. The way and set matches
        against the requests 2 and 4 cycles ahead are registered here too.
    * - F3
-     - forwarding select, 88-bit key compare, offset tests, age, pending byte
-       and payload sums. Reorder context search, with its results registered.
+     - 88-bit key compare and pending byte and payload sums for each source,
+       forwarding select, offset tests, age. Reorder context search for both
+       ways, with the result of the matching way registered.
    * - F4
      - expiry, hit, allocation and outcome for each way, selection of the
        used way, link writes and jobs formed. Reorder contexts written at the
@@ -419,11 +420,13 @@ sources: the F5 entry of the request 2 cycles ahead, the held write-back of
 the request 4 cycles ahead, and the macro data. The held write-back is the
 macro write-data register, which keeps its value after the write. The sources
 are matched on way and set index before the key compare. Since those matches
-are known in F2, F3 holds a three-way select of the 192-bit entry, the compare
-and the sums. The sums start from the F5 copy before its clear, and the clear
-after a delivery is applied after the adders. A request for the same flow 2
-cycles behind another therefore sees the update, and two fragments of one flow
-can arrive back to back at the minimum frame size.
+are known in F2, F3 holds a three-way select of the 192-bit entry. The key is
+compared and the sums are added for each source, and the select then takes
+the results, so that neither waits for the select. The sums start from the F5
+copy before its clear, and the clear after a delivery is applied after the
+adders. A request for the same flow 2 cycles behind another therefore sees the
+update, and two fragments of one flow can arrive back to back at the minimum
+frame size.
 
 The reorder contexts are flops. A request searches them in F3, the results
 are registered, and the update is written at the end of F4. The next
@@ -431,7 +434,9 @@ request's F3 is the cycle after that F4, so two requests can neither miss each
 other's context nor claim the same free context. The contexts' granule total
 follows one cycle after a write, and the search adds the step still pending.
 The search uses the contexts of way 1 when the key matches in way 1 and those
-of way 0 otherwise.
+of way 0 otherwise. Both ways' candidates are searched and picked from the
+flops, and the key compare of way 1, the latest signal of the stage, selects
+between the two results just ahead of the result registers.
 
 Lookup and allocation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -527,6 +527,9 @@ module foe_flow_table
     logic [15:0] forward_csum;
     logic [15:0] held_csum;
     logic [15:0] stored_csum;
+    logic        forward_equal;
+    logic        held_equal;
+    logic        stored_equal;
     logic        cleared;
 
     assign held = held_entry[w];
@@ -534,7 +537,12 @@ module foe_flow_table
     assign newest = f3_from_f5[w] ? f5_entry[w] : (f3_from_held[w] ? held : stored);
     assign f3_entry[w] = newest;
 
-    assign f3_key_equal[w] = newest.valid & (newest.key == f3_slot.key);
+    // one key compare per source, with the forwarding select after them, because way 1's
+    // result chooses the context search results within this cycle
+    assign forward_equal = (w ? f5_raw1.valid : f5_raw0.valid) & ((w ? f5_raw1.key : f5_raw0.key) == f3_slot.key);
+    assign held_equal = held.valid & (held.key == f3_slot.key);
+    assign stored_equal = stored.valid & (stored.key == f3_slot.key);
+    assign f3_key_equal[w] = f3_from_f5[w] ? forward_equal : (f3_from_held[w] ? held_equal : stored_equal);
     assign f3_in_order[w] = {1'b0, f3_slot.offset} == newest.next_offset;
     assign f3_below[w] = {1'b0, f3_slot.offset} < newest.next_offset;
     assign f3_age[w] = now - newest.last_activity;

@@ -153,26 +153,36 @@ module foe_reorder_contexts
     end
   end
 
-  // candidates of the flow whose key matched, the way is known late in the search stage
-  logic [CONTEXTS-1:0] match;
-  logic [CONTEXTS-1:0] append_hit;
-  logic [CONTEXTS-1:0] prepend_hit;
+  // candidates of both ways, since the way is known only late in the search stage and selects last
+  logic [CONTEXTS-1:0] way_match [2];
+  logic [CONTEXTS-1:0] append_hit [2];
+  logic [CONTEXTS-1:0] prepend_hit [2];
+  logic [1:0]          way_conflict;
   logic [CONTEXTS-1:0] first_idle;
-  context_t append_pick;
-  context_t prepend_pick;
+  context_t append_pick [2];
+  context_t prepend_pick [2];
+  context_t append_result;
+  context_t prepend_result;
 
-  assign match = search_way ? match1 : match0;
-  assign append_hit = match & adjacent_end;
-  assign prepend_hit = match & adjacent_start;
+  assign way_match[0] = match0;
+  assign way_match[1] = match1;
 
   always_comb begin
-    append_pick = '0;
-    prepend_pick = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      append_pick = append_pick | (contexts[c] & {$bits(context_t){append_hit[c]}});
-      prepend_pick = prepend_pick | (contexts[c] & {$bits(context_t){prepend_hit[c]}});
+    for (int w = 0; w < 2; w++) begin
+      append_hit[w] = way_match[w] & adjacent_end;
+      prepend_hit[w] = way_match[w] & adjacent_start;
+      way_conflict[w] = |(way_match[w] & overlap);
+      append_pick[w] = '0;
+      prepend_pick[w] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        append_pick[w] = append_pick[w] | (contexts[c] & {$bits(context_t){append_hit[w][c]}});
+        prepend_pick[w] = prepend_pick[w] | (contexts[c] & {$bits(context_t){prepend_hit[w][c]}});
+      end
     end
   end
+
+  assign append_result = append_pick[search_way];
+  assign prepend_result = prepend_pick[search_way];
 
   always_comb begin
     first_idle = '0;
@@ -189,23 +199,23 @@ module foe_reorder_contexts
     if (search_valid) begin
       flow_match0 <= match0;
       flow_match1 <= match1;
-      conflict <= |(match & overlap);
-      append_found <= |append_hit;
-      append_select <= append_hit;
-      append_bytes <= append_pick.bytes;
-      append_csum <= append_pick.csum;
-      append_granules <= append_pick.granules;
-      append_tail <= append_pick.tail;
-      prepend_found <= |prepend_hit;
-      prepend_select <= prepend_hit;
-      prepend_bytes <= prepend_pick.bytes;
-      prepend_csum <= prepend_pick.csum;
-      prepend_granules <= prepend_pick.granules;
-      prepend_head <= prepend_pick.head;
-      prepend_range <= prepend_pick.head_range;
-      prepend_tail <= prepend_pick.tail;
-      prepend_end <= prepend_pick.stop;
-      prepend_last <= prepend_pick.last;
+      conflict <= way_conflict[search_way];
+      append_found <= |append_hit[search_way];
+      append_select <= append_hit[search_way];
+      append_bytes <= append_result.bytes;
+      append_csum <= append_result.csum;
+      append_granules <= append_result.granules;
+      append_tail <= append_result.tail;
+      prepend_found <= |prepend_hit[search_way];
+      prepend_select <= prepend_hit[search_way];
+      prepend_bytes <= prepend_result.bytes;
+      prepend_csum <= prepend_result.csum;
+      prepend_granules <= prepend_result.granules;
+      prepend_head <= prepend_result.head;
+      prepend_range <= prepend_result.head_range;
+      prepend_tail <= prepend_result.tail;
+      prepend_end <= prepend_result.stop;
+      prepend_last <= prepend_result.last;
       free_found <= |idle;
       free_select <= first_idle;
       over_cap <= (granule_total + 9'(pending_added) + 9'(search_granules)) > 9'(CONTEXT_GRANULE_CAP);
