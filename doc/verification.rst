@@ -49,7 +49,7 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The twelve
+frame that is dropped can be offered many times from one record. The thirteen
 files hold about 2 MB.
 
 Checker
@@ -143,6 +143,12 @@ after 2,000,000 core cycles, and every wait has its own limit. The plusarg
 
 Runs
 ----
+
+The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
+``apb_held`` is an extra run of the same testbench, listed in
+``signoff/foe.toml``. The sign-off coverage and mutants checks run it with the
+twelve, but the bench check (``make bench``) and the checks of a release do
+not.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +264,16 @@ Runs
        replayed write, configuration, counters and traffic untouched, no
        access completed in the scan-mode reset
      - R8, R22, S3
+   * - ``apb_held``
+     - a staging write and then a commit, each issued while a template load
+       waits for a datagram that is held mid-frame by ``mac_tx_tready`` low,
+       and each followed at once by reads of ``TEMPLATE_CONTROL``, an
+       unmapped address and the staging buffer, then a datagram on the
+       committed template
+     - busy 0 and the index of the held write in the read after it, the
+       loaded and the written staging words, ``apb_pslverr`` on the unmapped
+       reads, the committed template in every frame, transmit counters
+     - R26
    * - ``random +seed=1``
      - a random mix of every kind of frame, datagram order, transmit
        descriptor and ready pattern, with at most two datagrams open and the
@@ -268,11 +284,11 @@ Runs
 Coverage
 --------
 
-Line and branch coverage is measured over the twelve runs together with
+Line and branch coverage is measured over the thirteen runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
-both arms of every ``if`` and ``?:`` and every case item of the RTL. The runs
-reach 99.95% of the lines (1,989 of 1,990) and 99.32% of the branches (872 of
-878). The six points that are not reached cannot be reached from any input.
+both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
+places below cannot be reached from any input and are excluded in
+``signoff/foe.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +322,9 @@ reach 99.95% of the lines (1,989 of 1,990) and 99.32% of the branches (872 of
      - a template with IHL below 5 is rejected, so every frame header is at
        least 34 bytes long
 
-With these points excluded both figures are 100%.
+With these places excluded, ``signoff run signoff/foe.toml --only
+lock,design,bench,coverage`` reports 100% of the lines (2,002) and of the
+branches (865), and the same for the twelve runs of ``design.json`` alone.
 
 Mutants
 -------
@@ -326,7 +344,7 @@ or hangs.
      - Survived
    * - all modules
      - 29 of 30
-     - 2
+     - 0
      - 0
      - 1
    * - control logic
@@ -335,10 +353,30 @@ or hangs.
      - 0
      - 0
 
-The reaper mutant that releases an orphan context twice when several are
-orphaned at once is caught by the three-context timeout of ``reorder``. The
-parser mutant that keeps ``mac_rx_tready`` low for a second cycle after each
-one-beat frame is caught by the stall window with runts in ``min_frames``.
+The figures are those of ``signoff run signoff/foe.toml --only
+lock,design,bench,mutants``. The reaper mutant that releases an orphan context
+twice when several are orphaned at once is caught by the three-context timeout
+of ``reorder``. The parser mutant that keeps ``mac_rx_tready`` low for a second
+cycle after each one-beat frame is caught by the stall window with runts in
+``min_frames``.
+
+The mutant that inverts the ``answer`` register of ``foe_apb_regs`` keeps
+``access_done`` high in nearly every cycle, so the bridge acknowledges an
+access in the cycle in which it starts and reloads ``response_rdata`` and
+``response_error`` until the ``pclk`` side samples them. With ``pclk`` at 10 ns
+and ``clk`` at 980 ps the read value is there more than ten core cycles before
+that sample, and every ordinary access returns the right data and
+``apb_pslverr``. A run with ``clk`` much slower than ``pclk`` would show the
+stale values, but the specification gives only these two periods, and no run
+leaves them. The mutant is seen where an access waits in the core domain. A
+staging or control write held behind a template load completes at once, and
+the next access replaces it before it is carried out. In ``apb_held`` the load
+waits for a datagram that the MAC holds mid-frame, and the read of
+``TEMPLATE_CONTROL`` after the held write returns busy 1 instead of 0 (after
+the held commit, also the load's index instead of the commit's). Either half
+of the run fails on the mutant alone. At a release, where only the runs of
+``design.json`` count, this mutant stands as a survivor and the control draw
+is 19 of 20.
 
 One mutant survives. It holds the term ``tpl_state == TPL_LOAD`` of
 ``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a
@@ -373,11 +411,6 @@ datagrams one datagram checks its template while the read loads the register,
 once in all twelve runs. The frames of the 37 datagrams from there on (74
 frame starts on ``mac_tx``) and 74 rises and 73 falls of ``dma_tx_tready``
 came one cycle earlier.
-
-One of the mutants proved equivalent loads the generator's VLAN flag in
-every cycle instead of at the start of each datagram. The flag's source
-changes only when the next datagram's header is parsed, after the generator
-has finished, so it changes no output.
 
 Limits
 ------

@@ -1825,6 +1825,49 @@ def run_apb_reset(case):
     case.end_checks()
 
 
+def run_apb_held(case):
+    first = template_bytes(ttl=45)
+    case.write_template(0, first)
+    case.set_valid(1)
+
+    # a staging write behind a load that a stalled datagram holds off
+    # the write completes only after the load, so the reads queued behind it
+    # find busy at 0 and the written word
+    marked = 0x5EC0FFEE
+    case.tx(0, 6000, 1472)
+    case.cmd("WAIT_MAC_TX_MID", 2000)
+    case.cmd("MAC_TX_READY", READY_NEVER, 0)
+    case.write(TEMPLATE_DATA + 8, 0)
+    case.write(CONTROL, 0x200)
+    case.write(TEMPLATE_DATA + 12, marked, flags=NO_WAIT)
+    case.read_expect(CONTROL, 0, 0x8000003F, flags=NO_WAIT)
+    case.read(0x020, flags=NO_WAIT)
+    case.read(TEMPLATE_DATA + 12, flags=NO_WAIT)
+    case.read(TEMPLATE_DATA + 8, flags=NO_WAIT)
+    case.cmd("WAIT_CYCLES", 400)
+    case.cmd("MAC_TX_READY", READY_ALWAYS, 0)
+    case.cmd("WAIT_APB")
+    case.settle()
+
+    # a commit behind a load, then a datagram on the committed template
+    case.tx(0, 6000, 1472)
+    case.cmd("WAIT_MAC_TX_MID", 2000)
+    case.cmd("MAC_TX_READY", READY_NEVER, 0)
+    case.write(CONTROL, 0x200)
+    case.write(CONTROL, 1 | 0x100, flags=NO_WAIT)
+    case.read_expect(CONTROL, 1, 0x3F, flags=NO_WAIT)
+    case.read(0x130, flags=NO_WAIT)
+    case.read(TEMPLATE_DATA + 12, flags=NO_WAIT)
+    case.cmd("WAIT_CYCLES", 400)
+    case.cmd("MAC_TX_READY", READY_ALWAYS, 0)
+    case.cmd("WAIT_APB")
+    case.cmd("APB_POLL", CONTROL, 0x80000000, 0, 2000)
+    case.set_valid(3)
+    case.tx(1, 2000, 800)
+    case.settle()
+    case.check_counters(skip=[name for name, _ in ref.COUNTERS if name.startswith("RX")])
+
+
 def run_random(case):
     prologue(case)
     rng = case.random
@@ -1942,6 +1985,7 @@ RUNS = {
     "apb": run_apb,
     "core_reset": run_core_reset,
     "apb_reset": run_apb_reset,
+    "apb_held": run_apb_held,
     "random_seed1": run_random,
 }
 

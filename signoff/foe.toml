@@ -7,6 +7,12 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/9_final.odb"
 gds = "build/flow/9_final.gds"
 
+# bench runs beyond the twelve of design.json
+[[extra_bench]]
+top = "foe_tb"
+files = ["tb/foe_tb.sv"]
+plusargs = ["+test=apb_held"]
+
 # functional mode
 [[mode]]
 name = "func"
