@@ -323,7 +323,7 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        into ``access_rdata`` in the next, and the acknowledge to the bridge
        is delayed by one cycle to match.
      - ``bench run test=apb``, ``bench run test=apb_reset``, ``bench run
-       test=core_reset``, and the next whole run
+       test=core_reset``, the extra run ``apb_held``, and the next whole run
    * - R27
      - The routed A0 database (runs/a0-2) missed setup at 980 ps by 16.0 ps
        at ``ctx_append_bytes``. The path ran from the forwarding select

@@ -78,7 +78,7 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
-| `make bench` | the twelve bench runs through `signoff` |
+| `make bench` | the twelve bench runs of `design.json` through `signoff` (the extra run `apb_held` runs in the coverage and mutants checks) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
