@@ -338,3 +338,17 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        the same cycle as before.
      - ``bench run test=reorder``, ``bench run test=large``, and the next
        whole run
+     - At global route of the A0 netlist the readout's output registers
+       missed setup at SS by 26 ps from ``dma_rx_tready``. The port budget
+       leaves about 370 ps inside the block, and the input passed three gates
+       of load-enable logic, a buffer tree to 364 flops and three levels of
+       data selection before each output flop.
+     - moderate
+     - ``dma_rx_tready`` enters three one-hot output selects, each in its last
+       gate beside terms from registers, and every output bit is chosen in
+       one and-or gate among the incoming beat, the oldest entry and the held
+       value, so the input passes one gate before its buffer trees and one
+       after them. The entries are written on every accepted beat and no
+       longer depend on ``dma_rx_tready``.
+     - Every bench run, ``bench run test=backpressure`` (random back-pressure
+       on ``dma_rx``), the next whole run for timing

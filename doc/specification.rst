@@ -814,9 +814,19 @@ Every port is registered with no logic between the pin and its flop, except
 the reset gating of the stream handshakes. Each AXI4-Stream interface has a
 two-entry skid buffer. A ``tready`` input drives only the load enables of its
 output register and skid buffer and the skid buffer's counters, through a
-buffer tree, and a ``tready``
-output comes from a flop. The port budgets leave the following inside the
-block.
+buffer tree, and a ``tready`` output comes from a flop.
+
+The ``dma_*`` ports have the smallest budget inside the block, so the
+readout's skid buffer is built for a short ``dma_rx_tready`` path. Three
+one-hot selects choose each output bit among the incoming beat, the oldest
+entry and the held value, in one and-or gate. ``dma_rx_tready`` enters each
+select in its last gate, beside terms formed from registers and the incoming
+valid, and the selects are kept in a level of hierarchy of their own so that
+synthesis does not merge them into the data logic. The entry at the write
+pointer is free whenever a beat arrives, so it is written on every accepted
+beat, and the entries do not depend on ``dma_rx_tready``.
+
+The port budgets leave the following inside the block.
 
 .. list-table::
    :header-rows: 1
