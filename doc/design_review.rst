@@ -338,6 +338,7 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        the same cycle as before.
      - ``bench run test=reorder``, ``bench run test=large``, and the next
        whole run
+   * - R28
      - At global route of the A0 netlist the readout's output registers
        missed setup at SS by 26 ps from ``dma_rx_tready``. The port budget
        leaves about 370 ps inside the block, and the input passed three gates
