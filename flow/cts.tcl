@@ -163,6 +163,8 @@ foreach {pattern direction} {mac_rx_* input mac_tx_* output dma_rx_* output dma_
     $pattern [dict size $leaves] $spread $swaps [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 
+# the swaps leave the estimated parasitics out of date, which repair refuses (EST-0104)
+estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
