@@ -10,6 +10,11 @@ set_wire_rc -clock -layer M5
 # swaps stay between R and L, the flavours of A0, and scan flops may take their L twins here
 set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] *_ASAP7_75t_SL]
 
+# a swapped cell marks its nets for the global router, which crashes (signal 11 in addDirtyNet) unless
+# its grid is built, so the nets are routed globally once; the detailed wires stay as they are
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route
+
 # parasitics of the routed wires, one extraction read at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
