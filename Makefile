@@ -72,25 +72,70 @@ $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
 	$(PYTHON_EXE) flow/gds.py $(OUT)/9_final.def $(OUT)/9_final.gds
 
-# hand-off views: GDS, LEF abstract, Liberty at each corner in a session of its own, netlist, SPEF and SDC
-.PHONY: views
-views: $(VIEWS)/foe.gds $(VIEWS)/foe.lef $(VIEWS)/foe_SS.lib $(VIEWS)/foe_TT.lib $(VIEWS)/foe_FF.lib $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe_func.sdc
+# B0: timing ECO rounds on A0's routed database, each reading the round before it, then fill, the final
+# extraction and GDS; A0's build folder is only read
+B0 ?= build/b0
+B0_PERIOD = 943
+# an ECO detailed route reads the guides of every net, so each round runs alone and on few threads
+ECO_THREADS ?= 4
+B0_ROUNDS = $(B0)/round1.odb
+B0_COMMON = eco/b0_common.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 
-$(VIEWS)/foe.gds $(VIEWS)/foe.v $(VIEWS)/foe.spef $(VIEWS)/foe_func.sdc: $(OUT)/9_final.gds
-	mkdir -p $(VIEWS)
-	cp $(OUT)/9_final.gds $(VIEWS)/foe.gds
-	cp $(OUT)/9_final.v $(VIEWS)/foe.v
-	cp $(OUT)/9_final.spef $(VIEWS)/foe.spef
-	cp $(OUT)/9_final.sdc $(VIEWS)/foe_func.sdc
+.PHONY: b0 b0-bench b0-selftest
+b0: $(B0)/9_final.gds
 
-$(VIEWS)/foe_TT.lib $(VIEWS)/foe.lef: $(OUT)/9_final.gds flow/views.tcl
-	VIEW_CORNER=TT $(OPENROAD) -log $(OUT)/views_TT.log flow/views.tcl
+$(B0)/design.json: design.json eco/b0_design.py
+	mkdir -p $(B0)
+	python3 eco/b0_design.py design.json $@ $(B0_PERIOD)
 
-$(VIEWS)/foe_SS.lib: $(OUT)/9_final.gds flow/views.tcl $(VIEWS)/foe_TT.lib
-	VIEW_CORNER=SS $(OPENROAD) -log $(OUT)/views_SS.log flow/views.tcl
+# each round reads the one before it, and a new round gets a rule of its own at the end of B0_ROUNDS
+$(B0)/round1.odb: $(OUT)/8_eco.odb eco/b0_round1.tcl $(B0_COMMON)
+	mkdir -p $(B0)
+	A0_OUT=$(OUT) B0_OUT=$(B0) THREADS=$(ECO_THREADS) $(OPENROAD) -log $(B0)/round1.log eco/b0_round1.tcl
 
-$(VIEWS)/foe_FF.lib: $(OUT)/9_final.gds flow/views.tcl $(VIEWS)/foe_SS.lib
-	VIEW_CORNER=FF $(OPENROAD) -log $(OUT)/views_FF.log flow/views.tcl
+$(B0)/8_eco.odb: $(lastword $(B0_ROUNDS)) eco/b0_fill.tcl $(B0_COMMON)
+	A0_OUT=$(OUT) B0_OUT=$(B0) ROUND_DATABASE=$(lastword $(B0_ROUNDS)) $(OPENROAD) -log $(B0)/fill.log eco/b0_fill.tcl
+
+$(B0)/9_final.gds: $(B0)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+	OUT=$(B0) CLK_PERIOD=$(B0_PERIOD) $(OPENROAD) -log $(B0)/final.log flow/final.tcl
+	$(PYTHON_EXE) flow/gds.py $(B0)/9_final.def $(B0)/9_final.gds
+
+# the round's limits must stop a round over the cell budget or the SLVT cap
+b0-selftest:
+	B0_OUT=$(B0) THREADS=1 $(OPENROAD) tests/cases/eco_limits_selftest.tcl
+
+b0-bench: $(B0)/design.json
+	signoff run signoff/foe_b0.toml --only lock,design,bench --out build/signoff/foe_b0-bench -j $(THREADS) -D a0=$(OUT) -D b0=$(B0)
+
+# hand-off views of each revision: GDS, LEF abstract, Liberty at each corner in a session of its own,
+# netlist, SPEF and SDC
+VIEW_FILES = foe.gds foe.lef foe_SS.lib foe_TT.lib foe_FF.lib foe.v foe.spef foe_func.sdc
+.PHONY: views views-a0 views-b0
+views: views-a0 views-b0
+views-a0: $(addprefix $(VIEWS)/a0/,$(VIEW_FILES))
+views-b0: $(addprefix $(VIEWS)/b0/,$(VIEW_FILES))
+
+# arguments: revision, its build folder, its clock period in ps
+define revision_views
+$(VIEWS)/$(1)/foe.gds $(VIEWS)/$(1)/foe.v $(VIEWS)/$(1)/foe.spef $(VIEWS)/$(1)/foe_func.sdc &: $(2)/9_final.gds
+	mkdir -p $(VIEWS)/$(1)
+	cp $(2)/9_final.gds $(VIEWS)/$(1)/foe.gds
+	cp $(2)/9_final.v $(VIEWS)/$(1)/foe.v
+	cp $(2)/9_final.spef $(VIEWS)/$(1)/foe.spef
+	cp $(2)/9_final.sdc $(VIEWS)/$(1)/foe_func.sdc
+
+$(VIEWS)/$(1)/foe_TT.lib $(VIEWS)/$(1)/foe.lef &: $(2)/9_final.gds flow/views.tcl constraints/foe_func.sdc
+	OUT=$(2) VIEWS=$(VIEWS)/$(1) CLK_PERIOD=$(3) VIEW_CORNER=TT $(OPENROAD) -log $(2)/views_TT.log flow/views.tcl
+
+$(VIEWS)/$(1)/foe_SS.lib: $(2)/9_final.gds flow/views.tcl constraints/foe_func.sdc $(VIEWS)/$(1)/foe_TT.lib
+	OUT=$(2) VIEWS=$(VIEWS)/$(1) CLK_PERIOD=$(3) VIEW_CORNER=SS $(OPENROAD) -log $(2)/views_SS.log flow/views.tcl
+
+$(VIEWS)/$(1)/foe_FF.lib: $(2)/9_final.gds flow/views.tcl constraints/foe_func.sdc $(VIEWS)/$(1)/foe_SS.lib
+	OUT=$(2) VIEWS=$(VIEWS)/$(1) CLK_PERIOD=$(3) VIEW_CORNER=FF $(OPENROAD) -log $(2)/views_FF.log flow/views.tcl
+endef
+
+$(eval $(call revision_views,a0,$(OUT),980))
+$(eval $(call revision_views,b0,$(B0),$(B0_PERIOD)))
 
 # early timing reads the stitched database, so that the scan ports drive their chains
 early: $(OUT)/4_scan.odb
@@ -232,20 +277,40 @@ setup-report-selftest: $(OUT)/9_final.gds
 	grep -q "clk has a period of 980.* at 943 ps" $(CHECKS)/setup_fixed_period.log
 	@echo "setup_by_unit failed on both bad inputs, as it must"
 
-# the whole sign-off: the flow to GDS, the hand-off views, then the sign-off command and the
-# project's own checks side by side in three chains (the own checks at CHECK_THREADS each)
+# B0's own checks on its final database and netlist, at its period
+.PHONY: check-layout-b0 check-clocks-b0 scan-shift-b0
+
+check-layout-b0: $(B0)/9_final.gds
+	$(CHECK_LAYOUT) $(B0)/9_final.odb flow/settings.tcl flow/pdn.tcl
+
+check-clocks-b0: $(B0)/9_final.gds
+	status=0; for corner in SS FF; do \
+	  DATABASE=$(B0)/9_final.odb CORNER=$$corner SPEF=$(B0)/9_final.spef CLK_PERIOD=$(B0_PERIOD) $(CHECK_CLOCKS) || status=1; \
+	done; exit $$status
+
+scan-shift-b0: $(B0)/9_final.gds
+	python3 scripts/scan_shift.py $(B0)/9_final.v $(CHECKS)/scan_shift_b0
+
+# the whole sign-off: both revisions to GDS, their hand-off views, then the sign-off command on A0 and
+# on B0 in turn and the project's own checks side by side in three chains (the own checks at
+# CHECK_THREADS each)
 CHECK_THREADS ?= 2
 .PHONY: signoff
-signoff: $(OUT)/9_final.gds views
+signoff: $(OUT)/9_final.gds $(B0)/9_final.gds $(B0)/design.json views
 	python3 scripts/run_checks.py \
-	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" :: \
+	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	  "signoff-b0=signoff run signoff/foe_b0.toml --out build/signoff/foe_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D a0=$(OUT) -D b0=$(B0)" :: \
 	  "floorplan=$(MAKE) check-floorplan THREADS=$(CHECK_THREADS)" \
 	  "floorplan-selftest=$(MAKE) check-floorplan-selftest THREADS=$(CHECK_THREADS)" \
 	  "layout=$(MAKE) check-layout THREADS=$(CHECK_THREADS)" \
 	  "layout-selftest=$(MAKE) check-layout-selftest THREADS=$(CHECK_THREADS)" \
 	  "clocks=$(MAKE) check-clocks THREADS=$(CHECK_THREADS)" \
-	  "clocks-selftest=$(MAKE) check-clocks-selftest THREADS=$(CHECK_THREADS)" :: \
+	  "clocks-selftest=$(MAKE) check-clocks-selftest THREADS=$(CHECK_THREADS)" \
+	  "layout-b0=$(MAKE) check-layout-b0 THREADS=$(CHECK_THREADS)" \
+	  "clocks-b0=$(MAKE) check-clocks-b0 THREADS=$(CHECK_THREADS)" :: \
 	  "scan-shift=$(MAKE) scan-shift THREADS=$(CHECK_THREADS)" \
 	  "scan-shift-selftest=$(MAKE) scan-shift-selftest THREADS=$(CHECK_THREADS)" \
+	  "scan-shift-b0=$(MAKE) scan-shift-b0 THREADS=$(CHECK_THREADS)" \
+	  "eco-limits-selftest=$(MAKE) b0-selftest" \
 	  "xcheck=$(MAKE) xcheck THREADS=$(CHECK_THREADS)" \
 	  "xcheck-selftest=$(MAKE) xcheck-selftest THREADS=$(CHECK_THREADS)"

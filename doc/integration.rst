@@ -151,6 +151,55 @@ own layout into those cells before the chip's DRC and LVS. The block's DRC and
 LVS see the macros only as their abstracts, and every figure that rests on the
 macros' timing or power is an estimate.
 
+Revisions
+---------
+
+B0 is A0 closed at 943 ps by timing ECO rounds on A0's routed database. The
+rounds swap threshold voltages, resize cells and add or move buffers, and
+leave the logic, the macro placement, the clock tree and the pins as they are
+in A0. All rounds together touch at most 5% of A0's standard cells, fill and
+taps not counted, and at most 28% of the cells are SLVT. Both revisions ship,
+and the chip takes the views of the revision that it is built with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - A0
+     - B0
+   * - ``clk`` period
+     - 980 ps
+     - 943 ps
+   * - insertion delay at ``clk`` (SS, extracted)
+     - mean 363 ps, max 429 ps (runs/a0-2)
+     - from the B0 run
+   * - static IR drop, of the 2.5% per rail
+     - 1.50% (10.5 mV), an estimate (runs/a0-2)
+     - from the B0 run
+   * - port budgets
+     - the A0 column of the port timing table
+     - the B0 column of the port timing table
+   * - reset at the stream ports
+     - the rule under Resets
+     - the same rule, since the logic is A0's
+   * - SRAM layout
+     - empty fakeram cells to be merged
+     - the same cells at the same places
+   * - SLVT share
+     - 1.02% (runs/a0-2)
+     - from the B0 run
+   * - cells touched by the rounds
+     -
+     - from the B0 run
+   * - estimates
+     - every figure that rests on the fakeram timing or power
+     - the same
+
+The chip balances its clock to the insertion delay of the revision's own
+Liberty models, since B0's swaps and buffers can move the registers' clock
+arrival even though its tree is A0's.
+
 Hand-off views
 --------------
 

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] b0_common.tcl]
+set round 1
+
+# A0 as it ships, with its own swaps, and without fill, since fill follows the implant of its neighbours
+read_db $a0_dir/8_eco.odb
+remove_fillers
+read_corner_libraries $tree_flavours
+set before [logic_cells]
+
+# timing of the routed wires at 943 ps
+read_routed_timing $b0_dir/round${round}_start.spef
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set figures_before [timing_figures]
+puts "eco: round $round before: $figures_before"
+report_check_types -max_slew -max_capacitance -violators
+
+# routing state for the nets that change
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -start_incremental
+
+# SLVT is open to B0, and scan flops may take their faster twins
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
+# threshold-voltage swaps
+set snapshot [logic_cells]
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin_ps \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+expect_changes "vt swap" [changes_since $snapshot] {vt}
+lassign [slvt_share] slvt cells
+puts "eco: after vt swaps: [timing_figures], $slvt of $cells cells SLVT"
+
+# sizing
+set snapshot [logic_cells]
+repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin_ps \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+expect_changes "sizing" [changes_since $snapshot] {size vt}
+puts "eco: after sizing: [timing_figures]"
+
+# buffering: setup, then slew and capacitance, then hold
+# scan_en is left free for hold, so that the shift paths are repaired as at global route
+set snapshot [logic_cells]
+repair_timing -setup -sequence buffer -setup_margin $eco_setup_margin_ps \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+repair_design
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+expect_changes "buffering" [changes_since $snapshot] {added size vt}
+puts "eco: after buffering: [timing_figures]"
+
+# placement of the new and resized cells
+set changes [changes_since $before]
+legalise $changes
+set changes [changes_since $before]
+expect_changes "round $round" $changes {added size vt moved}
+global_connect
+check_supplies
+
+# cells touched and the SLVT share, against every round so far
+set touched [earlier_rounds $round]
+foreach change $changes {
+  dict set touched [lindex $change 0] $round
+}
+set a0_cells [a0_cell_count $round $before]
+lassign [slvt_share] slvt cells
+set kinds [dict create]
+foreach change $changes {
+  dict incr kinds [lindex $change 1]
+}
+set figures [dict create round $round a0_cells $a0_cells \
+  touched_budget [expr {int(floor($touched_limit * $a0_cells))}] \
+  touched_round [llength $changes] touched_total [dict size $touched] changes $kinds \
+  slvt_cells $slvt logic_cells $cells slvt_share [format %.4f [expr {double($slvt) / $cells}]] \
+  before $figures_before placed [timing_figures]]
+write_changes $b0_dir/round${round}_changes.txt $changes
+write_figures $b0_dir/round${round}_figures.txt $figures
+check_limits $figures
+
+# routing of the changed nets
+set nets [nets_to_route $changes]
+puts "eco: [llength $nets] nets to route again"
+destroy_wires $nets
+global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
+route_eco $b0_dir/round${round}_drc.rpt
+# extraction drops the router's patches, so the database is written first, and named as the
+# round's output only once its figures are in
+write_db $b0_dir/round${round}_routed.odb
+
+# figures on the new wires
+read_routed_timing $b0_dir/round${round}.spef
+dict set figures routed [timing_figures]
+write_figures $b0_dir/round${round}_figures.txt $figures
+puts "eco: round $round before: $figures_before"
+puts "eco: round $round after:  [dict get $figures routed]"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+file rename -force $b0_dir/round${round}_routed.odb $b0_dir/round${round}.odb

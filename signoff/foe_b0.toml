@@ -1,0 +1,164 @@
+include = "signoff/foe.limits.toml"
+design = "$b0/design.json"
+patience = 4
+
+[vars]
+a0 = "build/flow"
+b0 = "build/b0"
+
+# the netlist is A0's, since B0 changes no function
+[files]
+synth = "$a0/1_synth.v"
+odb = "$b0/9_final.odb"
+gds = "$b0/9_final.gds"
+
+# functional mode at 943 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/foe_func.sdc"]
+vars = { CLK_PERIOD = "943" }
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/foe_shift.sdc"]
+
+[frozen]
+start = "$a0/9_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill is taken out before the first round and put back after the last, so its cells are new; a cell that a round resizes and has to move is named here from the rounds' change lists"
+
+# B0 targets
+[[goal]]
+figure = "period_ns"
+max = 0.943
+
+# one 256-bit beat per cycle at 1.06 GHz
+[[goal]]
+figure = "bench_rx_gbps"
+min = 271.0
+
+[[goal]]
+figure = "bench_tx_gbps"
+min = 200.0
+
+# macros
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and with scan_en low every scan flop takes its functional input"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from pclk flops to clk flops"
+
+# reserved descriptor fields
+[[allow]]
+what = "constant_output"
+names = [
+  "dma_rx_tuser[19]", "dma_rx_tuser[20]", "dma_rx_tuser[21]", "dma_rx_tuser[22]", "dma_rx_tuser[23]", "dma_rx_tuser[24]",
+  "dma_rx_tuser[25]", "dma_rx_tuser[26]", "dma_rx_tuser[27]", "dma_rx_tuser[28]", "dma_rx_tuser[29]", "dma_rx_tuser[30]",
+  "dma_rx_tuser[31]", "dma_rx_tuser[32]", "dma_rx_tuser[33]", "dma_rx_tuser[34]", "dma_rx_tuser[57]", "dma_rx_tuser[58]",
+  "dma_rx_tuser[59]", "dma_rx_tuser[60]", "dma_rx_tuser[61]", "dma_rx_tuser[62]", "dma_rx_tuser[63]", "dma_rx_tuser[96]",
+  "dma_rx_tuser[97]", "dma_rx_tuser[98]", "dma_rx_tuser[99]", "dma_rx_tuser[100]", "dma_rx_tuser[101]", "dma_rx_tuser[102]",
+  "dma_rx_tuser[103]", "dma_rx_tuser[104]", "dma_rx_tuser[105]", "dma_rx_tuser[106]", "dma_rx_tuser[107]", "dma_rx_tuser[108]",
+  "dma_rx_tuser[109]", "dma_rx_tuser[110]", "dma_rx_tuser[111]", "dma_rx_tuser[112]", "dma_rx_tuser[113]", "dma_rx_tuser[114]",
+  "dma_rx_tuser[115]", "dma_rx_tuser[116]", "dma_rx_tuser[117]", "dma_rx_tuser[118]", "dma_rx_tuser[119]", "dma_rx_tuser[120]",
+  "dma_rx_tuser[121]", "dma_rx_tuser[122]", "dma_rx_tuser[123]", "dma_rx_tuser[124]", "dma_rx_tuser[125]", "dma_rx_tuser[126]",
+  "dma_rx_tuser[127]",
+]
+reason = "reserved bits of the completion descriptor are 0, and the payload offset is a multiple of 8, so its three low bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "dma_tx_tuser[6]", "dma_tx_tuser[7]", "dma_tx_tuser[72]", "dma_tx_tuser[73]",
+  "dma_tx_tuser[74]", "dma_tx_tuser[75]", "dma_tx_tuser[76]", "dma_tx_tuser[77]", "dma_tx_tuser[78]", "dma_tx_tuser[79]",
+  "dma_tx_tuser[80]", "dma_tx_tuser[81]", "dma_tx_tuser[82]", "dma_tx_tuser[83]", "dma_tx_tuser[84]", "dma_tx_tuser[85]",
+  "dma_tx_tuser[86]", "dma_tx_tuser[87]", "dma_tx_tuser[88]", "dma_tx_tuser[89]", "dma_tx_tuser[90]", "dma_tx_tuser[91]",
+  "dma_tx_tuser[92]", "dma_tx_tuser[93]", "dma_tx_tuser[94]", "dma_tx_tuser[95]",
+]
+reason = "the APB address is word aligned, and bits [7:6] and [95:72] of the transmit descriptor are reserved"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.bridge.ack", "u_apb_regs.bridge.request"]
+reason = "four-phase request and acknowledge between pclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.bridge.hold_addr", "u_apb_regs.bridge.hold_write", "u_apb_regs.bridge.hold_wdata"]
+reason = "the access is held while the request is high, and the core side loads it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.bridge.response_rdata", "u_apb_regs.bridge.response_error"]
+reason = "the response is held until the acknowledge falls again, and the APB side loads it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through its own synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset asserts at once and is released through its synchronizer in pclk"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "foe_flow_table"
+text = ["tick_limit <= (timer_tick < 16'd64)"]
+reason = "the register block already raises TIMER_TICK values below 64 to 64"
+
+[[coverage.exclude]]
+module = "foe_flow_table"
+text = ["timeout_limit <= (timeout == 8'd0)"]
+reason = "the register block already turns a TIMEOUT of 0 into 1"
+
+[[coverage.exclude]]
+module = "foe_readout"
+text = ["rewrite_in.adjust = adjust_sum[16]"]
+reason = "a delivery carries under 32,768 payload bytes and the offset adds at most 16,383 units, so the sum never reaches 65,536"
+
+[[coverage.exclude]]
+module = "foe_segmenter"
+text = ["default: setup_state <= SETUP_IDLE"]
+reason = "the setup state machine uses 9 of its 16 codes and no input leads to the others"
+
+[[coverage.exclude]]
+module = "foe_segmenter"
+text = ["if (!base_pending) begin"]
+reason = "the next datagram reaches SETUP_START only after the last header beat of the one before has left, when the generator is idle"
+
+[[coverage.exclude]]
+module = "foe_segmenter"
+text = ["2'd1: header_lanes = slot_header_length > 7'd32"]
+reason = "a template with IHL below 5 is rejected, so every frame header is at least 34 bytes"

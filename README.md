@@ -103,3 +103,23 @@ Repairs that add buffers are not made here, since the incremental detailed
 route they need ran out of memory on the a0-2 database (runs/a0-3). The ECO
 and final stages also write setup slack at SS by unit at 980 and 943 ps
 (`8_eco_setup_by_unit.txt`, `9_final_setup_by_unit.txt`).
+
+B0 is built by `make b0` from A0's routed database, which stays as A0's flow
+left it. The rounds in `eco/` run in order at 943 ps, the first on A0's
+`8_eco.odb` with its fill taken out and each later one on the round before it.
+A round swaps threshold voltages first (SLVT is open to B0), then resizes
+cells, then adds buffers for setup, slew and hold, moves only the new and
+resized cells, and routes their nets again. It stops with an error when all
+rounds together touch more than 5% of A0's standard cells (fill and taps not
+counted) or when SLVT cells pass 28%. Each round writes its database, its
+changed cells and its figures under `build/b0/` (`round1.odb`,
+`round1_changes.txt`, `round1_figures.txt`). The incremental detailed route
+reads the guides of every net, so the rounds run on `ECO_THREADS` (4) threads
+and must not share the machine with another route. Fill, extraction and GDS
+then follow as for A0, into `build/b0/9_final.*`. `signoff/foe_b0.toml` judges
+B0 with the same limits at 943 ps, runs the bench at that period from
+`build/b0/design.json`, compares the final netlist with A0's synthesized
+netlist for equivalence and holds the layout to A0's final database in its
+`[frozen]` table. At 943 ps the bench measures 271.44 Gb/s on receive and
+260.78 Gb/s on transmit (`make b0-bench`, against 271 and 200). No round has
+yet run on a routed database.
