@@ -154,7 +154,7 @@ macros' timing or power is an estimate.
 Revisions
 ---------
 
-B0 is A0 closed at 943 ps by timing ECO rounds on A0's routed database. The
+B0 is A0 taken to 943 ps by timing ECO rounds on A0's routed database. The
 rounds swap threshold voltages, resize cells and add or move buffers, and
 leave the logic, the macro placement, the clock tree and the pins as they are
 in A0. All rounds together touch at most 5% of A0's standard cells, fill and

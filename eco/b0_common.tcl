@@ -154,7 +154,7 @@ proc earlier_rounds {round} {
     set file [open $b0_dir/round${earlier}_changes.txt]
     foreach line [split [read $file] \n] {
       if {$line ne ""} {
-        dict set touched [lindex $line 0] $earlier
+        dict set touched [lindex [split $line " "] 0] $earlier
       }
     }
     close $file

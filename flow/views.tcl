@@ -2,16 +2,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
+# each revision's views are timed at its own period, which make passes to the constraints
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "views: CLK_PERIOD is not set"
+}
 read_db $out_dir/9_final.odb
 foreach lib [concat [cell_libs $corner $tree_flavours] [macro_libs]] {
   read_liberty $lib
 }
 set ::clock_tree_built 1
 set ::timing_model_view 1
-# each revision's views are timed at its own period, which make passes to the constraints
-if {![info exists ::env(CLK_PERIOD)]} {
-  error "views: CLK_PERIOD is not set"
-}
 read_constraints $root_dir/constraints/foe_func.sdc
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
