@@ -122,11 +122,15 @@ proc timing_figures {} {
 }
 
 # the parasitics of the routed wires at both corners, then the constraints at the B0 period
+# repair_design stopped with RSZ-0074 on a routed database, where it built a net from stored guides
+# that reach only some of its pins, so the repairs estimate what they change from placement; the
+# extracted values then replace that estimate on every routed net
 proc read_routed_timing {spef} {
   global b0_period_ps root_dir platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }

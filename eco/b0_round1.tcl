@@ -7,14 +7,6 @@ remove_fillers
 read_corner_libraries $tree_flavours
 set before [logic_cells]
 
-# timing of the routed wires at 943 ps
-read_routed_timing $b0_dir/round${round}_start.spef
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set figures_before [timing_figures]
-puts "eco: round $round before: $figures_before"
-report_check_types -max_slew -max_capacitance -violators
-
 # routing state for the nets that change
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
@@ -22,6 +14,14 @@ foreach {layer adjustment} $routing_adjustments {
 }
 set_macro_extension 2
 global_route -start_incremental
+
+# timing of the routed wires at 943 ps, with wire values for what the repairs change
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_routed_timing $b0_dir/round${round}_start.spef
+set figures_before [timing_figures]
+puts "eco: round $round before: $figures_before"
+report_check_types -max_slew -max_capacitance -violators
 
 # SLVT is open to B0, and scan flops may take their faster twins
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]

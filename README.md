@@ -121,5 +121,6 @@ B0 with the same limits at 943 ps, runs the bench at that period from
 `build/b0/design.json`, compares the final netlist with A0's synthesized
 netlist for equivalence and holds the layout to A0's final database in its
 `[frozen]` table. At 943 ps the bench measures 271.44 Gb/s on receive and
-260.78 Gb/s on transmit (`make b0-bench`, against 271 and 200). No round has
-yet run on a routed database.
+260.78 Gb/s on transmit (`make b0-bench`, against 271 and 200). Round 1 has
+not yet run through its detailed route, so B0 has no layout and no sign-off
+run yet.
