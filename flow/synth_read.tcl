@@ -9,3 +9,40 @@ hierarchy -check -top $design_top
 chtype -set foe_clock_gate t:foe_clock_gate\$*
 techmap -map $flow_dir/clock_gate_map.v
 hierarchy -check -top $design_top
+
+# generic synthesis, shared with the register names run
+# these are the steps of synth -flatten -noabc with two changes, so that every flop keeps the name of
+# its own RTL register: memory ports stay one word wide, since a widened port put four words of
+# s3_header into one row of flops named after the first word, and no flop is merged into a read port,
+# since memory_map takes it out again as an unnamed copy of the address register
+proc synth_generic {} {
+  global design_top
+
+  yosys proc
+  check
+  flatten
+  opt_expr
+  opt_clean
+  check
+  opt -nodffe -nosdff
+  fsm
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt
+  memory -nomap -nordff -nowiden
+  opt_clean
+
+  opt -fast -full
+  memory_map
+  opt -full
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
+  opt -fast
+
+  hierarchy -check -top $design_top
+  stat
+  check
+}
