@@ -128,3 +128,56 @@ before any swap. The stage then ran through::
 The hold miss is the ``scan_in[6]`` path, which has no LVT cell to swap. The
 stage's figures read the constraints after the parasitics, as sign-off does,
 so they differ from the final stage's of the same database.
+
+Partial sign-off run
+--------------------
+
+``signoff run signoff/foe.toml --only lock,routing,drc,clocks,electrical,rtl,slack``
+at 4 jobs, in the clone of commit 0eb7263, whose functional scan-port delays
+were still 36% of the period. It was stopped during its routing check, to
+free memory for the detailed route of a0-6, so routing and clocks gave no
+verdict. The checks that ended::
+
+    OPEN  rtl          5 of 6 items passed, 555 s
+    FAIL  drc          3 of 4 items passed, 2293 s
+            fail pending/rule/M4.S.2: nothing fails under the pending row foe:drc:rule/M4.S.2: remove the row
+    OPEN  electrical   11 of 13 items passed, 2396 s
+            fail slew/func/SS: 6 pins over; worst u_payload_buffer.bank_wdata[1][176]$_DFFE_PP_/SI 0.3587 ns (at most 0.32)
+    FAIL  slack        40 of 46 items passed, 2398 s
+            fail hold/func/TT: -0.003297 ns (at least 0), scan_in[6] to u_flow_table.u_contexts.g_context[0].context_reg[76]$_DFFE_PP_/SI
+            fail pending/hold/shift/SS: nothing fails under the pending row foe:slack:hold/shift/SS: remove the row
+            fail setup/func/SS: -0.017834 ns (at least 0), u_flow_table.f3_from_held[1]$_DFF_P_/QN to u_flow_table.u_contexts.prepend_csum[1]$_DFFE_PP_/D; 26 of 43772 endpoints miss, by 0.1012 ns in all
+            fail hold/func/FF: -0.006938 ns (at least 0), scan_in[6] to u_flow_table.u_contexts.g_context[0].context_reg[76]$_DFFE_PP_/SI; 7 of 43764 endpoints miss, by 0.01448 ns in all
+
+Every DRC rule passed, so the M4.S.2 markers of a0-2 are gone with the empty
+fakeram cells, and the bridge's shift-mode crossings no longer miss hold. Both
+rows are out of signoff/pending. The ``rtl`` check's 1,661 registers are traced
+to two synthesis steps in doc/verification.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - a0-2
+     - a0-5
+   * - setup at SS
+     - -36.7 ps, 25 endpoints
+     - -17.8 ps, 26 endpoints
+   * - hold at FF, func
+     - -5.8 ps
+     - -6.9 ps
+   * - hold in shift
+     - -141 ps at SS, 48 endpoints
+     - -6.9 ps at FF, scan_in paths only
+   * - pins over the slew limit
+     - 29
+     - 6
+   * - DRC markers
+     - 68 (M4.S.2)
+     - 0
+   * - router violations
+     - 4
+     - 0
+   * - detailed route
+     - 2 h 12 min, 8 threads
+     - 59 min, 6 threads

@@ -19,3 +19,11 @@ a0-3,grt,-38.81,-19350.85,19.35,0,n/a,36802
 place-3,place,-1.52,-2.17,20.48,n/a,n/a,35440
 place-5,place,-8.52,-212.21,20.39,n/a,n/a,n/a
 a0-4,cts,-162.05,-3037.17,-10.46,n/a,n/a,36700
+a0-5,place,-8.52,-212.21,20.39,n/a,n/a,35443
+a0-5,cts,-81.47,-619.17,-10.46,n/a,n/a,36729
+a0-5,grt,-66.30,-1842.67,-0.11,0,n/a,36813
+a0-5,route,n/a,n/a,n/a,0,0,36813
+a0-5,final,-17.83,-101.20,-6.94,0,0,36813
+a0-6,place,13.84,0.00,20.39,n/a,n/a,35537
+a0-6,cts,13.00,0.00,4.25,n/a,n/a,36792
+a0-6,grt,7.64,0.00,18.26,0,n/a,36854

@@ -14,50 +14,49 @@ and the review table.
 
 ## Status
 
-The RTL is frozen at commit 94e94c0. Later RTL changes need a reason from a
+The RTL was frozen at commit 94e94c0 and changed after that for three
+structural setup paths that the routed A0 databases showed (review rows R26 to
+R28): the APB read selection is registered, the flow table compares the key
+with each forwarding source, and the readout's output selects take
+`dma_rx_tready` in their last gate. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Closed: the RTL at full size, the twelve bench runs with both throughput
-goals, coverage of 100% of lines and branches with six unreachable points
-excluded (99.95% and 99.32% without them), both Murphi models, the four-state
-reset check, the constraints of both modes, and one pass of the A0 netlist from
-a clean checkout through synthesis, scan, the clock tree, routing, GDS, the
-hand-off views and the whole `signoff` run in both modes at SS, TT and FF
-(runs/a0-2, figures in runs/signoff.csv). In that run 21 checks passed,
-among them bench, coverage, mutants (29 of 30 and 20 of 20), equiv, gatesim,
-lvs, crossings, grid, power and ir, and the own layout check and the scan
-shift simulation of all 16 chains passed on the final database and netlist.
+Closed: the RTL at full size, the twelve bench runs and the extra run
+`apb_held` with both throughput goals, coverage of 100% of lines and branches
+with six unreachable points excluded, mutants (29 of 30 and 20 of 20, the one
+survivor argued in doc/verification.rst), both Murphi models, the four-state
+reset check, the constraints of both modes, and the whole `signoff` run of
+a0-2 in both modes at SS, TT and FF (runs/a0-2, figures in
+runs/signoff.csv), in which 21 checks passed, among them equiv, gatesim, lvs,
+crossings, grid, power and ir. a0-5 (the a0-2 netlist with the later flow
+fixes) routed with 0 router violations, and its sign-off checks of drc and
+shift-mode hold passed (runs/a0-5).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
-setup at SS (WNS -36.7 ps after extraction), one hold miss of 5.8 ps at FF on
-a scan input, hold in shift mode on the APB bridge's functional crossings, 29
-pins over the slew limit, 15 clock pins over the 60 ps clock slew at TT, the
-functional budgets of the scan ports, the M4 spacing faults that the DRC deck
-and the router report, the RTL comparison of `signoff rtl`, the mac_rx port
-skew at SS (30.9 ps against the own 30 ps), the cell count of about twice the
-planned 50,000, clock gates on the enabled register banks, and the B0 ECO.
-Fixes for the RTL names, the DRC and router spacing faults, the shift-mode
-hold, the functional bounds of the scan ports, the clock slew at the macro
-clock pins and the routed slew are committed and have not yet been through a
-whole run (the early run on the stitched database of a0-2 passes the
-constraint checks with them), and the ECO
-stage for setup, hold and slew does not yet finish (runs/a0-3). The design is not signed off.
+setup at SS (-17.8 ps in a0-5), hold on the scan_in paths into the first flop
+of a chain (-6.9 ps at FF in a0-5), 6 pins over the slew limit, the clock slew
+at TT and the sdc items (not yet measured since a0-2), the RTL comparison of
+`signoff rtl` (fixed in synthesis, not yet through a whole run), the cell
+count of about twice the planned 50,000, clock gates on the enabled register
+banks, and the B0 rounds, which have not yet run on a routed A0 database. No
+whole `make signoff` has run since a0-2, so A0 is not signed off, and the
+design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, A0 | 980 ps at SS | WNS -36.7 ps, TNS -159 ps, 25 of 43,776 endpoints (`signoff` slack, func, extracted) | runs/a0-2 |
+| core clock, A0 | 980 ps at SS | WNS -17.8 ps, TNS -101 ps, 26 of 43,772 endpoints (`signoff` slack, func, extracted); a0-6 met 7.6 ps at global route | runs/a0-5, runs/a0-6 |
 | core clock, B0 | 943 ps at SS | not run on the A0 netlist | |
-| hold | every mode and corner | func: -5.8 ps at FF on one scan input; shift: -141 ps at SS on 48 functional D pins of the APB bridge's crossings | runs/a0-2 |
+| hold | every mode and corner | -6.9 ps at FF and -3.3 ps at TT in both modes, on scan_in paths into the first flop of a chain; the bridge's shift-mode crossings pass | runs/a0-5 |
 | receive throughput | at least 261 Gb/s | 261.2 Gb/s | bench run test=workload |
 | transmit throughput | at least 200 Gb/s | 250.9 Gb/s | bench run test=workload |
-| size | about 50,000 cells | 106,465 cells after synthesis, 20,836 flops | runs/a0-2 |
+| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 113,210 with the synthesis that keeps every RTL register (commit 90e8b33, not yet through a whole run) | runs/a0-6 |
 | starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | runs/a0-2 |
 | outline | 3:1 strip | core 447.7 x 149.0 um | runs/place-2 |
 | SLVT share | at most 28% of cells | 1.02% (1,253 of 122,603 cells), the clock tree buffers only | runs/a0-2 |
 | scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-2 |
-| clock insertion (own target) | at most 500 ps at SS | mean 363 ps, max 429 ps, extracted | runs/a0-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 30.9 ps and dma_rx 29.8 ps at SS, 13.2 ps or less on the others, extracted; `signoff` clocks passes its own port-skew window | runs/a0-2 |
-| routing | no overflow, DRC clean | no overflow; 4 router spacing violations where stacked macros abut; DRC deck: 68 M4 spacing markers inside the fakeram abstracts, in the windows it ran on | runs/a0-2 |
+| clock insertion (own target) | at most 500 ps at SS | mean 374 ps, max 442 ps, extracted | runs/a0-5 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 29.2 ps and dma_rx 25.7 ps at SS, 16.4 ps or less on the others, extracted; the port-leaf swaps of a0-6 took mac_rx from 33.4 to 13.1 ps at the tree | runs/a0-5, runs/a0-6 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations, `signoff` drc passes every rule; the fakeram cells are empty in the GDS for the chip to merge | runs/a0-5 |
 | static IR drop | 2.5% per rail | 1.50% (10.5 mV), each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-2 |
 | power | | 133.7 mW in the workload, 74.7 mW of it in the macros (estimate) | runs/a0-2 |
 
