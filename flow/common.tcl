@@ -196,3 +196,19 @@ proc write_stage {name} {
   write_db $out_dir/$name.odb
   puts "wrote $out_dir/$name.odb"
 }
+
+# fill after routing, with a twin of each filler for every threshold voltage, since the placer puts
+# no filler of one implant beside a cell of another (DPL-0050 without the LVT twins)
+proc place_fill {} {
+  global filler_cells
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell $filler_cells {
+      lappend fillers [regsub {_R$} $cell _$flavour]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+  check_supplies
+}

@@ -158,16 +158,7 @@ dict for {kind count} $counts {
 puts "eco: wrote $out_dir/eco_swaps.txt"
 
 # fill exactly as after routing
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell $filler_cells {
-    lappend fillers [regsub {_R$} $cell _$flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-check_supplies
+place_fill
 
 write_stage 8_eco
 

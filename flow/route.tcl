@@ -14,18 +14,7 @@ detailed_route \
 # the routed database is saved before fill, so that a failure after routing costs no second route
 write_stage 8_route_unfilled
 
-# fill goes in after routing, since the fillers have only the supply rails; each threshold
-# voltage needs its own twin of the fillers in settings.tcl, since the placer puts no filler of one
-# implant beside a cell of another (DPL-0050 without the LVT twins)
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell $filler_cells {
-    lappend fillers [regsub {_R$} $cell _$flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-check_supplies
+# fill goes in after routing, since the fillers have only the supply rails
+place_fill
 
 write_stage 8_route
