@@ -102,69 +102,6 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $root_dir/constraints/foe_func.sdc
 estimate_parasitics -placement
-
-# the registers of one interface sit on leaves from several branches of the tree, which arrive up to
-# 26 ps apart; each early leaf buffer takes a slower threshold voltage of the same footprint, one step at
-# a time while it stays ahead of the interface's latest leaf, so that the port registers stay within the
-# port-skew target after extraction
-foreach {pattern direction} {mac_rx_* input mac_tx_* output dma_rx_* output dma_tx_* input} {
-  set ports [get_ports -filter "direction == $direction" $pattern]
-  if {$direction eq "input"} {
-    set ends [get_fanout -from $ports -endpoints_only -flat]
-  } else {
-    set ends [get_fanin -to $ports -startpoints_only -flat]
-  }
-  set leaves [dict create]
-  foreach pin $ends {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  if {![dict size $leaves]} {
-    error "cts: no leaf buffer clocks the $pattern port registers"
-  }
-
-  set arrivals {}
-  dict for {name buffer} $leaves {
-    lappend arrivals [get_property [get_pins $name/Y] arrival_max_rise]
-  }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
-  set swaps 0
-  dict for {name buffer} $leaves {
-    foreach flavour {L R} {
-      set master [$buffer getMaster]
-      set slower [[ord::get_db] findMaster [regsub {_[A-Z]+$} [$master getName] _$flavour]]
-      if {$slower eq "NULL" || [$master getName] eq [$slower getName]} {
-        continue
-      }
-      $buffer swapMaster $slower
-      if {[get_property [get_pins $name/Y] arrival_max_rise] > $latest} {
-        $buffer swapMaster $master
-        break
-      }
-      incr swaps
-    }
-  }
-  set arrivals {}
-  dict for {name buffer} $leaves {
-    lappend arrivals [get_property [get_pins $name/Y] arrival_max_rise]
-  }
-  puts [format "cts: %s port leaves %d, spread %.1f ps, %d threshold-voltage steps, spread now %.1f ps" \
-    $pattern [dict size $leaves] $spread $swaps [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-}
-
-# the swaps leave the estimated parasitics out of date, which repair refuses (EST-0104)
-estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
