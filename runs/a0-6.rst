@@ -86,3 +86,88 @@ other jobs shared the machine::
     make: *** [Makefile:65: build/flow/8_route.odb] Killed
 
 It was started again alone.
+
+The second detailed route ran alone and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 29667.     (0th)
+    [INFO DRT-0199]   Number of violations = 2841.      (1st)
+    [INFO DRT-0199]   Number of violations = 1292.      (2nd)
+    [INFO DRT-0199]   Number of violations = 20.        (3rd)
+    [INFO DRT-0199]   Number of violations = 0.         (4th)
+    [INFO DRT-0267] cpu time = 05:49:10, elapsed time = 01:01:59, memory = 36747.28 (MB), peak = 41414.50 (MB)
+
+ECO and final stages
+--------------------
+
+The ECO stage found no setup miss to swap, and two hold swaps from LVT back
+to RVT that did not change the worst hold endpoint::
+
+    eco: before: setup WNS 25.4 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -9.9 ps
+    eco: after:  setup WNS 25.4 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -9.9 ps
+    eco: hold L->R swaps: 2
+
+The final stage, with the constraints read after the extracted parasitics,
+gives setup at SS of +25.4 ps with no failing endpoint and hold at FF of
+-9.9 ps on one endpoint, the scan input of
+``u_readout.landing_data[2][121]``. Six pins on scan nets of the payload
+buffer remain over the slew limit, worst 369.0 ps at
+``u_payload_buffer.pr_data[158]`` (SI), each driven by the QN pin of an
+``SDFHx1`` that also drives a gate.
+
+Setup at SS by unit, from ``9_final_setup_by_unit.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - WNS at 980 ps
+     - WNS at 943 ps
+     - failing at 943 ps
+   * - u_flow_table
+     - +41.8 ps
+     - +4.8 ps
+     - 0
+   * - u_payload_buffer
+     - +47.6 ps
+     - +10.6 ps
+     - 0
+   * - u_readout
+     - +25.4 ps
+     - -11.6 ps (TNS -18.0 ps)
+     - 2
+   * - u_rx_parser
+     - +53.4 ps
+     - +16.4 ps
+     - 0
+   * - u_segmenter
+     - +30.7 ps
+     - +12.2 ps
+     - 0
+   * - all others and ports
+     - +82.8 ps or more
+     - +45.8 ps or more
+     - 0
+
+At 980 ps A0 meets setup with 25.4 ps to spare, short of the flow's 35 ps
+repair margin. At B0's 943 ps two endpoints of the readout fail, which a B0
+round can close within its cell budget.
+
+Port-register skew
+------------------
+
+The project's clock check on the extracted final database failed on two
+interfaces at SS::
+
+    FAIL  port skew mac_rx inputs      291 registers, arrival 364.0 to 413.4 ps, spread 49.4 ps (limit 30 ps)
+    FAIL  port skew dma_rx outputs     367 registers, arrival 366.5 to 410.1 ps, spread 43.6 ps (limit 30 ps)
+
+Every one of the 34 mac_rx port leaves had been stepped to an RVT buffer,
+the latest among them too, and the leaves fall into two groups by branch of
+the tree: those at x = 145 to 206 um arrive at 365 to 377 ps and those at
+x = 215 to 233 um at 404 to 413 ps. The steps were chosen on the estimated
+parasitics after the tree, and the RVT buffers' delay moved far more than
+that estimate between the tree and the extracted layout. a0-5, built
+without the steps, passed at 29.2 ps. Commit 5c0cbf1 takes the steps out.
+The spread comes from the branch that feeds the port leaves, so the next
+fix belongs in the tree itself, for example a subtree of its own for each
+interface's port registers.

@@ -27,3 +27,5 @@ a0-5,final,-17.83,-101.20,-6.94,0,0,36813
 a0-6,place,13.84,0.00,20.39,n/a,n/a,35537
 a0-6,cts,13.00,0.00,4.25,n/a,n/a,36792
 a0-6,grt,7.64,0.00,18.26,0,n/a,36854
+a0-6,route,n/a,n/a,n/a,0,0,36854
+a0-6,final,25.44,0.00,-9.89,0,n/a,36854
