@@ -30,11 +30,16 @@ a0-2 in both modes at SS, TT and FF (runs/a0-2, figures in
 runs/signoff.csv), in which 21 checks passed, among them equiv, gatesim, lvs,
 crossings, grid, power and ir. a0-5 (the a0-2 netlist with the later flow
 fixes) routed with 0 router violations, and its sign-off checks of drc and
-shift-mode hold passed (runs/a0-5).
+shift-mode hold passed (runs/a0-5). a0-6, with the three RTL changes, routed
+clean in 62 minutes and met setup at 980 ps with 25.4 ps to spare in the
+final stage's timing, with 2 endpoints of the readout 11.6 ps short at 943 ps
+(runs/a0-6).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
-setup at SS (-17.8 ps in a0-5), hold on the scan_in paths into the first flop
-of a chain (-6.9 ps at FF in a0-5), 6 pins over the slew limit, the clock slew
+setup at SS (-17.8 ps in a0-5, met in a0-6 by the flow's own timing), hold on
+scan paths (-6.9 ps at FF in a0-5, -9.9 ps in a0-6), 6 pins over the slew
+limit on scan nets of the payload buffer, the port-register skew of mac_rx
+and dma_rx (own target, 49.4 and 43.6 ps in a0-6), the clock slew
 at TT and the sdc items (not yet measured since a0-2), the RTL comparison of
 `signoff rtl` (fixed in synthesis, not yet through a whole run), the cell
 count of about twice the planned 50,000, clock gates on the enabled register
@@ -60,7 +65,7 @@ design is not signed off.
 | static IR drop | 2.5% per rail | 1.50% (10.5 mV), each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-2 |
 | power | | 133.7 mW in the workload, 74.7 mW of it in the macros (estimate) | runs/a0-2 |
 
-![routed layout of A0](runs/a0-2-final.png)
+![routed layout of A0](runs/a0-6-final.png)
 
 ## Building
 
