@@ -49,8 +49,8 @@ design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, A0 | 980 ps at SS | WNS -17.8 ps, TNS -101 ps, 26 of 43,772 endpoints (`signoff` slack, func, extracted); a0-6 met 7.6 ps at global route | runs/a0-5, runs/a0-6 |
-| core clock, B0 | 943 ps at SS | not run on the A0 netlist | |
+| core clock, A0 | 980 ps at SS | WNS -17.8 ps, TNS -101 ps, 26 of 43,772 endpoints (`signoff` slack, func, extracted); a0-6: +25.4 ps with no failing endpoint in the final stage's timing of the extracted database | runs/a0-5, runs/a0-6 |
+| core clock, B0 | 943 ps at SS | on the A0 database of a0-6: -11.6 ps, TNS -18.0 ps, 2 endpoints of the readout (own setup report by unit); no B0 round run yet | runs/a0-6 |
 | hold | every mode and corner | -6.9 ps at FF and -3.3 ps at TT in both modes, on scan_in paths into the first flop of a chain; the bridge's shift-mode crossings pass | runs/a0-5 |
 | receive throughput | at least 261 Gb/s | 261.2 Gb/s | bench run test=workload |
 | transmit throughput | at least 200 Gb/s | 250.9 Gb/s | bench run test=workload |
@@ -60,7 +60,7 @@ design is not signed off.
 | SLVT share | at most 28% of cells | 1.02% (1,253 of 122,603 cells), the clock tree buffers only | runs/a0-2 |
 | scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-2 |
 | clock insertion (own target) | at most 500 ps at SS | mean 374 ps, max 442 ps, extracted | runs/a0-5 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 29.2 ps and dma_rx 25.7 ps at SS, 16.4 ps or less on the others, extracted; the port-leaf swaps of a0-6 took mac_rx from 33.4 to 13.1 ps at the tree | runs/a0-5, runs/a0-6 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 29.2 ps and dma_rx 25.7 ps at SS, 16.4 ps or less on the others, extracted; a0-6, with threshold-voltage steps on the port leaves that are since taken out, measured 49.4 and 43.6 ps | runs/a0-5, runs/a0-6 |
 | routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations, `signoff` drc passes every rule; the fakeram cells are empty in the GDS for the chip to merge | runs/a0-5 |
 | static IR drop | 2.5% per rail | 1.50% (10.5 mV), each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-2 |
 | power | | 133.7 mW in the workload, 74.7 mW of it in the macros (estimate) | runs/a0-2 |
