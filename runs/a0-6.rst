@@ -171,3 +171,21 @@ without the steps, passed at 29.2 ps. Commit 5c0cbf1 takes the steps out.
 The spread comes from the branch that feeds the port leaves, so the next
 fix belongs in the tree itself, for example a subtree of its own for each
 interface's port registers.
+
+Partial sign-off run
+--------------------
+
+``signoff run signoff/foe.toml --only lock,slack,electrical,clocks,sdc,routing``
+at 10 jobs on the final database. It was stopped in its routing check, which
+gave no verdict. Setup passed in every mode and corner, and so did the sdc
+items of the scan ports. The misses::
+
+    fail removal/shift/SS: -0.17679 ns (at least 0), presetn to u_apb_reset_sync.meta$_DFF_PN1_/SETN; 2 of 6 endpoints miss
+    fail hold/func/FF: -0.009891 ns (at least 0), u_buffer_manager.link_wdata[3]$_DFFE_PP_/QN to u_readout.landing_data[2][121]$_DFFE_PP_/SI; 1 of 44020 endpoints miss
+    fail slew/func/SS: 6 pins over; worst u_payload_buffer.pr_data[158]$_DFFE_PP_/SI 0.369 ns (at most 0.32)
+    fail slew/func/TT: 115.01 ps (at most 60), u_apb_reset_sync.meta$_DFF_PN1_/CLK; 4 of 20976 pins over
+
+The removal miss and the clock slew are both on the APB reset synchronizer,
+whose pclk branch arrives about 140 ps after the other pclk registers in this
+build (321.5 ps against a mean of 216.8 ps at SS), against 204.9 ps in a0-5.
+Its cause was not traced in this run. signoff/pending lists each miss.
