@@ -9,6 +9,69 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# the placer pulls each reset synchronizer to its reset port on the die edge, away from the
+# registers of its clock: in a0-6 the APB synchronizer sat 260 um from every other pclk register,
+# the tree reached it through a wire buffer, and its clock pin came 140 ps late with 115 ps of
+# slew at TT. Each synchronizer flop, and the tie cells that serve only it, move beside the
+# register of the same clock net that lies nearest to that net's centre; detailed placement
+# below legalizes them.
+proc place_reset_synchronizers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match {u_*reset*sync.*} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+    set net [$clock_pin getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ![$iterm isInputSignal] || [string match {u_*reset*sync.*} [$other getName]]} continue
+      lappend sinks [$other getLocation]
+    }
+    if {[llength $sinks] == 0} {
+      error "place: no other register on [$net getName] for [$inst getName]"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach xy $sinks {
+      incr sum_x [lindex $xy 0]
+      incr sum_y [lindex $xy 1]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    set best {}
+    set best_distance 0
+    foreach xy $sinks {
+      set distance [expr {abs([lindex $xy 0] - $centre_x) + abs([lindex $xy 1] - $centre_y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $xy
+        set best_distance $distance
+      }
+    }
+    set old_xy [$inst getLocation]
+    $inst setLocation {*}$best
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts "place: [$inst getName] on [$net getName] moved from [expr {[lindex $old_xy 0] / 1000.0}] [expr {[lindex $old_xy 1] / 1000.0}] to [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}] um"
+    foreach iterm [$inst getITerms] {
+      set tie_net [$iterm getNet]
+      if {$tie_net eq "NULL" || $tie_net eq "" || ![$iterm isInputSignal]} continue
+      foreach driver [$tie_net getITerms] {
+        set tie [$driver getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 2} {
+          $tie setLocation {*}$best
+          $tie setPlacementStatus PLACED
+        }
+      }
+    }
+  }
+  if {$moved == 0} {
+    error "place: no reset synchronizer flop found"
+  }
+}
+place_reset_synchronizers
+
 estimate_parasitics -placement
 
 # repair leaves constant nets alone, so the scan control trees are built with their case analysis lifted

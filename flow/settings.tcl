@@ -29,8 +29,11 @@ set place_flavours {R L}
 set place_density 0.60
 set setup_margin_ps 35
 # a0-2 routed 29 scan-input pins up to 18% over the slew limit that repair at global route had met,
-# so repair after the tree and at global route aims this far under the limits
-set repair_slew_margin_pct 20
+# so repair after the tree and at global route aims this far under the limits. With 20%, a0-6
+# still routed 6 pins over: the scan link from u_payload_buffer.bank_wdata[2][32] QN to
+# pr_data[158] SI, 78 um long, read 255.6 ps at SS on the global-route estimate (just under the
+# 256 ps aim) and 369.0 ps once routed and extracted, 44% more; 35% keeps such a net under 320 ps
+set repair_slew_margin_pct 35
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_chains 16
