@@ -412,66 +412,6 @@ once in all twelve runs. The frames of the 37 datagrams from there on (74
 frame starts on ``mac_tx``) and 74 rises and 73 falls of ``dma_tx_tready``
 came one cycle earlier.
 
-Netlist against the RTL
------------------------
-
-``signoff run signoff/foe.toml --only rtl`` compares the final netlist with
-the RTL register by register and pairs flops with RTL registers by instance
-name. Synthesis therefore names every flop after its RTL register, and the
-floorplan stage renames the flops that Yosys names after a port or a
-top-level wire from the list that ``flow/register_names.py`` writes. Three steps of the stock Yosys script are changed for this in
-``flow/synth_read.tcl``. Memory ports stay one word wide. A widened port put the
-eight 17-bit words of ``s3_header`` and ``s3_payload`` in ``foe_rx_parser``
-into two rows of 68 flops named after words 0 and 1, and the check paired the
-second row with RTL word 1. No flop is merged into a memory read port either,
-because ``memory_map`` takes it out again as an unnamed copy of the address
-register (27 such copies, among them one of ``local_read``).
-
-The optimization around ``memory_map`` runs with ``-keepdc``, so a flop that
-is only ever loaded with a constant stays a flop. Until its first load it
-holds its undefined start value, and the check starts both designs from the
-same arbitrary state. ``hdr_ip_end`` and ``udp_position`` in
-``foe_segmenter`` and the ``payload_start`` field of the frame summaries in
-``foe_rx_parser`` hold the end of the IPv4 header, 14 or 18 bytes plus four
-times IHL, whose bit 1 is always 1 once loaded. Without ``-keepdc`` Yosys took
-the start value as 1 and removed these flops. The constant then reached the
-header lengths, the shift of ``foe_tx_align`` and ``stage_header_mask``, and
-the aligner and header merge of the netlist served only the shifts that
-occur, so ``template_word``, ``skid_data``, ``mac_tx_tdata`` and the aligner
-differed from the RTL. Keeping these flops costs 5.6% more cells and 2.0%
-more cell area (``build/flow/synth_stat.txt``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Synthesis
-     - Cells
-     - Registers that differ
-     - Netlist registers without partner
-     - RTL registers without partner
-   * - stock script (commit b93bd69)
-     - 107,337
-     - 1,661
-     - 34
-     - 63
-   * - one-word ports, no flops in read ports
-     - 107,215
-     - 1,591
-     - 0
-     - 63
-   * - and undefined start values kept
-     - 113,210
-     - 0
-     - 0
-     - 0
-
-Each row comes from the checks lock, design, size, equiv and rtl of ``signoff
-run signoff/foe.toml`` on the synthesized netlist and its floorplan database,
-which stands in for the final one. ``equiv`` and ``size`` pass in
-all three. In the last one 189 compare points rest on the random cycles of the
-check, which found no difference.
-
 Limits
 ------
 

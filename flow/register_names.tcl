@@ -4,7 +4,7 @@ file mkdir $out_dir
 source $flow_dir/synth_read.tcl
 write_json $out_dir/synth_hierarchy.json
 
-synth_generic
+synth -top $design_top -flatten -noabc -extra-map +/choices/kogge-stone.v
 write_json $out_dir/synth_flat.json
 
 exec python3 $flow_dir/register_names.py $out_dir/synth_hierarchy.json $out_dir/synth_flat.json \

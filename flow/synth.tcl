@@ -4,7 +4,7 @@ file mkdir $out_dir
 
 source $flow_dir/synth_read.tcl
 
-synth_generic
+synth -top $design_top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # registers keep the names of the signals they drive
