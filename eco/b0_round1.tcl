@@ -41,12 +41,14 @@ repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin_ps \
 expect_changes "sizing" [changes_since $snapshot] {size vt}
 puts "eco: after sizing: [timing_figures]"
 
-# buffering: setup, then slew and capacitance, then hold
+# buffering: setup, then hold
+# repair_design stays out of the round: on the routed a0-6 database it stopped with RSZ-0074, building
+# an untouched net's tree from global routes that reached 1 of its 7 pins. The round starts from A0's
+# slew and capacitance, which sign-off judges again on B0.
 # scan_en is left free for hold, so that the shift paths are repaired as at global route
 set snapshot [logic_cells]
 repair_timing -setup -sequence buffer -setup_margin $eco_setup_margin_ps \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
-repair_design
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]

@@ -13,8 +13,9 @@ set_dont_use $dont_use_cells
 # registers of its clock: in a0-6 the APB synchronizer sat 260 um from every other pclk register,
 # the tree reached it through a wire buffer, and its clock pin came 140 ps late with 115 ps of
 # slew at TT. Each synchronizer flop, and the tie cells that serve only it, move beside the
-# register of the same clock net that lies nearest to that net's centre; detailed placement
-# below legalizes them.
+# nearest other register on the same clock net; detailed placement below legalizes them. The
+# nearest register, not the centre of the clock's registers: moved to the centre of clk, the core
+# synchronizer took its reset 200 um from dma_tx_tready, which it gates, and missed by 158 ps.
 proc place_reset_synchronizers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -32,18 +33,12 @@ proc place_reset_synchronizers {} {
     if {[llength $sinks] == 0} {
       error "place: no other register on [$net getName] for [$inst getName]"
     }
-    set sum_x 0
-    set sum_y 0
-    foreach xy $sinks {
-      incr sum_x [lindex $xy 0]
-      incr sum_y [lindex $xy 1]
-    }
-    set centre_x [expr {$sum_x / [llength $sinks]}]
-    set centre_y [expr {$sum_y / [llength $sinks]}]
+    set own_x [lindex [$inst getLocation] 0]
+    set own_y [lindex [$inst getLocation] 1]
     set best {}
     set best_distance 0
     foreach xy $sinks {
-      set distance [expr {abs([lindex $xy 0] - $centre_x) + abs([lindex $xy 1] - $centre_y)}]
+      set distance [expr {abs([lindex $xy 0] - $own_x) + abs([lindex $xy 1] - $own_y)}]
       if {$best eq {} || $distance < $best_distance} {
         set best $xy
         set best_distance $distance
