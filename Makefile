@@ -65,7 +65,7 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
 # threshold-voltage swaps on the unfilled routed database, which route writes beside 8_route
-$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 
 $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
@@ -79,7 +79,7 @@ B0_PERIOD = 943
 # an ECO detailed route reads the guides of every net, so each round runs alone and on few threads
 ECO_THREADS ?= 4
 B0_ROUNDS = $(B0)/round1.odb
-B0_COMMON = eco/b0_common.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+B0_COMMON = eco/b0_common.tcl flow/eco_common.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 
 .PHONY: b0 b0-bench b0-selftest
 b0: $(B0)/9_final.gds

@@ -446,3 +446,25 @@ margin of 2.
 
 The case files assume ``REORDER_CONTEXTS`` at 8, the value set in
 ``rtl/foe.sv``. With another value they must be regenerated with ``--contexts``.
+
+Netlist against the RTL
+-----------------------
+
+``signoff rtl`` pairs every register of the synthesized netlist with a register
+of the RTL by name and compares them. On the a0-5 netlist 1,661 of 21,181
+registers differ or find no partner (runs/a0-5). Synthesis widens the parser's
+stage arrays into rows of several words, which renames 34 registers, and it
+removes flops whose loaded value has a constant bit, which leaves 1,591
+registers downstream of them without a partner.
+
+Two synthesis options removed both causes: memory ports kept one word wide,
+with no flop merged into a read port, and the flops with an undefined start
+value kept through the optimization after ``memory_map``. With both, the
+registers item passed on a synthesized database, and the netlist had 113,210
+cells, 5.6% more. The first placement of that netlist (a0-7, first attempt)
+missed 980 ps by 138 ps at ``u_readout.aligned_data``, where the read select
+of the landing registers now drives a buffer tree ahead of the multiplexer. The
+same flow with the earlier synthesis places at +13.4 ps. Both options are
+therefore out of the flow, and the item stays open in ``signoff/pending``. A
+fix that keeps the names and the timing would have to keep the read register
+after the multiplexer, as synthesis places it today, under the RTL's own name.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 read_db $out_dir/8_route_unfilled.odb
 read_corner_libraries $tree_flavours
@@ -19,6 +20,8 @@ global_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco_routed.spef
+# new nets of the hold step below are estimated from placement, every routed net is extracted
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/eco_routed.spef
 }
@@ -32,13 +35,6 @@ proc timing_figures {} {
   return [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints; hold WNS %.1f ps" \
     [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] \
     [sta::endpoint_violation_count max] [sta::worst_slack -min -corner FF]]
-}
-
-proc flavour_of {master} {
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
-    return ""
-  }
-  return $flavour
 }
 
 proc masters_by_instance {} {
@@ -126,6 +122,44 @@ foreach miss $misses {
     }
   }
 }
+
+# hold: delay buffers where the swaps left a miss, on the routed database
+# A scan link from a QN pin straight to SI has no cell to swap: in a0-6 one such link, held at
+# +31 ps on the placement estimate, came to -9.9 ps at FF once extracted. Only then are buffers
+# added, each new or resized cell is placed with every other cell locked, and the nets on their pins
+# are routed again; without a miss the stage stays free of routing.
+set hold_buffers {}
+if {[sta::worst_slack -min -corner FF] < 0} {
+  puts "eco: hold miss after the swaps, [timing_figures]"
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_macro_extension 2
+  global_route -start_incremental
+  set cells_before [logic_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+  set changes [changes_since $cells_before]
+  expect_changes "hold buffering" $changes {added size vt}
+  legalise $changes
+  set changes [changes_since $cells_before]
+  expect_changes "hold buffering" $changes {added size vt moved}
+  set nets [nets_to_route $changes]
+  puts "eco: [llength $changes] cells changed for hold, [llength $nets] nets to route again"
+  destroy_wires $nets
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+  route_eco $out_dir/eco_drc.rpt
+  foreach change $changes {
+    lassign $change name kinds from to
+    lappend hold_buffers [list hold-$kinds $name $from $to]
+  }
+  # the changed nets are extracted again for the figures below; the clock wires stay as they were,
+  # so the port budgets read from them stand
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/eco_routed.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/eco_routed.spef
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 
 set figures_after [timing_figures]
@@ -146,7 +180,12 @@ foreach swap $swaps {
   puts $file "$step $name $from $to"
   dict incr counts "$step [flavour_of $from]->[flavour_of $to]"
 }
+foreach change $hold_buffers {
+  lassign $change step name from to
+  puts $file "$step $name [expr {$from eq {} ? {-} : $from}] [expr {$to eq {} ? {-} : $to}]"
+}
 close $file
+puts "eco: hold buffering changed [llength $hold_buffers] cells"
 foreach kind {{setup R->L} {hold L->R}} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0

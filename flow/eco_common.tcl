@@ -1,0 +1,191 @@
+# procedures of the ECO stage on A0's routed database and of the B0 rounds: cell snapshots, change
+# lists, placement of new and resized cells only, and the detailed route of the changed nets
+
+set eco_route_iterations 20
+
+proc flavour_of {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    return ""
+  }
+  return $flavour
+}
+
+# the cell without its drive strength and flavour, so that two sizes of one gate compare equal
+proc function_of {master} {
+  return [regsub {x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master {}]
+}
+
+# standard cells with a signal pin: taps, fill and macros are not counted
+proc is_logic {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc logic_cells {} {
+  set cells [dict create]
+  set logic_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $logic_masters $name]} {
+      dict set logic_masters $name [is_logic $master]
+    }
+    if {[dict get $logic_masters $name]} {
+      dict set cells [$inst getName] [list $name {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+# each cell that differs from the snapshot, as name, kinds of change, old and new master
+proc changes_since {before} {
+  set changes {}
+  dict for {name record} [logic_cells] {
+    lassign $record master x y
+    if {![dict exists $before $name]} {
+      lappend changes [list $name added "" $master]
+      continue
+    }
+    lassign [dict get $before $name] old_master old_x old_y
+    set kinds {}
+    if {[function_of $master] ne [function_of $old_master]} {
+      lappend kinds function
+    } elseif {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $old_master {}]} {
+      lappend kinds size
+    }
+    if {[flavour_of $master] ne [flavour_of $old_master]} {
+      lappend kinds vt
+    }
+    if {$x != $old_x || $y != $old_y} {
+      lappend kinds moved
+    }
+    if {[llength $kinds]} {
+      lappend changes [list $name [join $kinds +] $old_master $master]
+    }
+  }
+  foreach name [dict keys $before] {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      lappend changes [list $name removed [lindex [dict get $before $name] 0] ""]
+    }
+  }
+  return $changes
+}
+
+# a step may only make the kinds of change that it is named for
+proc expect_changes {step changes allowed} {
+  foreach change $changes {
+    lassign $change name kinds from to
+    foreach kind [split $kinds +] {
+      if {$kind ni $allowed} {
+        error "eco: $step changed $name from $from to $to ($kinds), which the step does not allow"
+      }
+    }
+  }
+  puts "eco: $step changed [llength $changes] cells"
+}
+
+# only resized and added cells move: every other cell is locked while the rows are legalised
+proc legalise {changes} {
+  set movable [dict create]
+  foreach change $changes {
+    lassign $change name kinds
+    if {"added" in [split $kinds +] || "size" in [split $kinds +]} {
+      dict set movable $name 1
+    }
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# signal nets on the pins of cells that were added, resized or moved
+proc nets_to_route {changes} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach change $changes {
+    lassign $change name kinds
+    if {$kinds eq "vt"} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# the nets that a router message names, directly or by a pin as INSTANCE/PIN
+proc nets_named_in {message} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# The detailed route of a few changed nets on a routed block needs about as much memory as the
+# full route: the ECO routes of a0-6 grew past 38 GB before their first iteration, both with every
+# net's guides read and with only the changed nets' 121 guides kept. The full route of a0-6 stayed
+# near 2.6 GB until detailed routing began and held 36 to 41 GB once the wires existed, so the
+# memory follows the routed wires, not the guides, and an ECO route runs alone on the machine.
+# An ECO route can stop with DRT-1231, a pin without an access point on a net that was not
+# touched; that net's wires are then removed too and the route runs once more.
+proc route_eco {report} {
+  global eco_route_iterations
+  set routed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1} message]
+  if {!$routed} {
+    return
+  }
+  if {![string match "*DRT-1231*" $message] && ![string match "*DRT 1231*" $message]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set nets [nets_named_in $message]
+  if {![llength $nets]} {
+    error "eco: detailed routing stopped with DRT-1231 and named no net of the design: $message"
+  }
+  puts "eco: DRT-1231 on [join [lmap net $nets {$net getName}] {, }], whose wires are removed and routed again"
+  destroy_wires $nets
+  detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1
+}
