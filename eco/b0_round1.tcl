@@ -34,12 +34,23 @@ expect_changes "vt swap" [changes_since $snapshot] {vt}
 lassign [slvt_share] slvt cells
 puts "eco: after vt swaps: [timing_figures], $slvt of $cells cells SLVT"
 
+# Each later step runs only where a miss remains, since it changes footprints or connections and
+# so needs a detailed route, which loads the whole routed block (over 38 GB in the trial on a0-6);
+# a round of swaps alone is route-free.
+proc setup_miss {} {
+  return [expr {[sta::worst_slack -max -corner SS] < 0}]
+}
+
 # sizing
-set snapshot [logic_cells]
-repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin_ps \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
-expect_changes "sizing" [changes_since $snapshot] {size vt}
-puts "eco: after sizing: [timing_figures]"
+if {[setup_miss]} {
+  set snapshot [logic_cells]
+  repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin_ps \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+  expect_changes "sizing" [changes_since $snapshot] {size vt}
+  puts "eco: after sizing: [timing_figures]"
+} else {
+  puts "eco: no setup miss after the swaps, no sizing"
+}
 
 # buffering: setup, then hold
 # repair_design stays out of the round: on the routed a0-6 database it stopped with RSZ-0074, building
@@ -47,10 +58,18 @@ puts "eco: after sizing: [timing_figures]"
 # slew and capacitance, which sign-off judges again on B0.
 # scan_en is left free for hold, so that the shift paths are repaired as at global route
 set snapshot [logic_cells]
-repair_timing -setup -sequence buffer -setup_margin $eco_setup_margin_ps \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+if {[setup_miss]} {
+  repair_timing -setup -sequence buffer -setup_margin $eco_setup_margin_ps \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+} else {
+  puts "eco: no setup miss, no setup buffering"
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+if {[sta::worst_slack -min -corner FF] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+} else {
+  puts "eco: no hold miss, no hold buffering"
+}
 set_case_analysis 0 [get_ports scan_en]
 expect_changes "buffering" [changes_since $snapshot] {added size vt}
 puts "eco: after buffering: [timing_figures]"
@@ -83,12 +102,14 @@ write_changes $b0_dir/round${round}_changes.txt $changes
 write_figures $b0_dir/round${round}_figures.txt $figures
 check_limits $figures
 
-# routing of the changed nets
+# routing of the changed nets; swaps keep every footprint and pin, so a round of swaps alone routes nothing
 set nets [nets_to_route $changes]
 puts "eco: [llength $nets] nets to route again"
 destroy_wires $nets
 global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
-route_eco $b0_dir/round${round}_drc.rpt
+if {[llength $nets]} {
+  route_eco $b0_dir/round${round}_drc.rpt
+}
 # extraction drops the router's patches, so the database is written first, and named as the
 # round's output only once its figures are in
 write_db $b0_dir/round${round}_routed.odb
