@@ -136,6 +136,12 @@ if {[sta::worst_slack -min -corner FF] < 0} {
   }
   set_macro_extension 2
   global_route -start_incremental
+  # the swaps above changed masters behind the resizer's back (EST-0104 in a0-7's first ECO run), so
+  # the estimate is made again and the extracted values read over it
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/eco_routed.spef
+  }
   set cells_before [logic_cells]
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
   set changes [changes_since $cells_before]
