@@ -128,8 +128,13 @@ foreach miss $misses {
 # +31 ps on the placement estimate, came to -9.9 ps at FF once extracted. Only then are buffers
 # added, each new or resized cell is placed with every other cell locked, and the nets on their pins
 # are routed again; without a miss the stage stays free of routing.
+# The step stays off for now: in a0-7 it added 22 buffers and its detailed route of their 42 nets
+# was killed by the kernel with the machine's 47 GB in use, since this session also holds the timing
+# data of both corners (5.8 GB before routing) beside the router's 41 GB of the full route. It comes
+# back with the route in a process of its own.
+set eco_hold_buffering 0
 set hold_buffers {}
-if {[sta::worst_slack -min -corner FF] < 0} {
+if {$eco_hold_buffering && [sta::worst_slack -min -corner FF] < 0} {
   puts "eco: hold miss after the swaps, [timing_figures]"
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
