@@ -65,10 +65,13 @@ if {[setup_miss]} {
   puts "eco: no setup miss, no setup buffering"
 }
 unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min -corner FF] < 0} {
+# hold buffering waits, as in A0's ECO stage, for a detailed route in a process of its own: the ECO
+# route of a0-7's 42 hold nets was killed for memory beside the session's timing data
+set eco_hold_buffering 0
+if {$eco_hold_buffering && [sta::worst_slack -min -corner FF] < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
 } else {
-  puts "eco: no hold miss, no hold buffering"
+  puts "eco: no hold buffering, hold WNS [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
 }
 set_case_analysis 0 [get_ports scan_en]
 expect_changes "buffering" [changes_since $snapshot] {added size vt}
