@@ -29,3 +29,9 @@ a0-6,cts,13.00,0.00,4.25,n/a,n/a,36792
 a0-6,grt,7.64,0.00,18.26,0,n/a,36854
 a0-6,route,n/a,n/a,n/a,0,0,36854
 a0-6,final,25.44,0.00,-9.89,0,n/a,36854
+a0-7-1,place,-157.97,-128093.59,20.45,n/a,n/a,36269
+a0-7,place,13.41,0.00,20.39,n/a,n/a,35539
+a0-7,cts,-0.03,-0.03,4.17,n/a,n/a,36796
+a0-7,grt,30.21,0.00,19.51,0,n/a,36846
+a0-7,route,n/a,n/a,n/a,0,0,36846
+a0-7,final,45.79,0.00,-20.64,0,n/a,36846

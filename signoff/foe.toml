@@ -62,7 +62,7 @@ what = "constant_output"
 names = [
   "dma_rx_tuser[19]", "dma_rx_tuser[20]", "dma_rx_tuser[21]", "dma_rx_tuser[22]", "dma_rx_tuser[23]", "dma_rx_tuser[24]",
   "dma_rx_tuser[25]", "dma_rx_tuser[26]", "dma_rx_tuser[27]", "dma_rx_tuser[28]", "dma_rx_tuser[29]", "dma_rx_tuser[30]",
-  "dma_rx_tuser[31]", "dma_rx_tuser[32]", "dma_rx_tuser[33]", "dma_rx_tuser[34]", "dma_rx_tuser[57]", "dma_rx_tuser[58]",
+  "dma_rx_tuser[31]", "dma_rx_tuser[57]", "dma_rx_tuser[58]",
   "dma_rx_tuser[59]", "dma_rx_tuser[60]", "dma_rx_tuser[61]", "dma_rx_tuser[62]", "dma_rx_tuser[63]", "dma_rx_tuser[96]",
   "dma_rx_tuser[97]", "dma_rx_tuser[98]", "dma_rx_tuser[99]", "dma_rx_tuser[100]", "dma_rx_tuser[101]", "dma_rx_tuser[102]",
   "dma_rx_tuser[103]", "dma_rx_tuser[104]", "dma_rx_tuser[105]", "dma_rx_tuser[106]", "dma_rx_tuser[107]", "dma_rx_tuser[108]",

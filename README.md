@@ -94,37 +94,40 @@ detailed placement), `6_cts`, `7_grt`, `8_route`, `8_eco` and `9_final`
 folder, and every stage restarts from the saved database of the stage before
 it.
 
-The ECO stage changes threshold voltages only, so nothing is placed or routed
-again. It reads the routed database that the route stage saves before fill,
-extracts it and reads the parasitics at SS and FF. Setup is repaired by
+The ECO stage reads the routed database that the route stage saves before
+fill, extracts it and reads the parasitics at SS and FF. Setup is repaired by
 swapping R cells for their L twins (`repair_timing -sequence vt_swap`). SLVT
-is left out of these swaps as the reserve for B0. Hold is then repaired by taking L cells on the
-failing paths back to R, and a swap is kept only if the endpoint's hold slack
-improves and the cell still meets setup. The stage stops if the repair made
-any change other than a swap. It fills the rows as the route stage does,
-writes `8_eco` for the final stage and lists every swap in `eco_swaps.txt`.
-Repairs that add buffers are not made here, since the incremental detailed
-route they need ran out of memory on the a0-2 database (runs/a0-3). The ECO
-and final stages also write setup slack at SS by unit at 980 and 943 ps
-(`8_eco_setup_by_unit.txt`, `9_final_setup_by_unit.txt`).
+is left out of these swaps as the reserve for B0. Hold is then repaired by
+taking L cells on the failing paths back to R, and a swap is kept only if the
+endpoint's hold slack improves and the cell still meets setup. The stage stops
+if the repair made any change other than a swap. It fills the rows as the
+route stage does, writes `8_eco` for the final stage and lists every swap in
+`eco_swaps.txt`. The stage also holds a step that adds hold buffers where the
+swaps leave a miss, places only them and routes their nets again; that step
+is switched off (`eco_hold_buffering` in `flow/eco.tcl`), since its detailed
+route, run in the same session as the timing data, was killed for memory in
+a0-7 (runs/a0-7). The ECO and final stages also write setup slack at SS by
+unit at 980 and 943 ps (`8_eco_setup_by_unit.txt`,
+`9_final_setup_by_unit.txt`).
 
 B0 is built by `make b0` from A0's routed database, which stays as A0's flow
 left it. The rounds in `eco/` run in order at 943 ps, the first on A0's
 `8_eco.odb` with its fill taken out and each later one on the round before it.
-A round swaps threshold voltages first (SLVT is open to B0), then resizes
-cells, then adds buffers for setup, slew and hold, moves only the new and
-resized cells, and routes their nets again. It stops with an error when all
-rounds together touch more than 5% of A0's standard cells (fill and taps not
+A round swaps threshold voltages first (SLVT is open to B0). Only where a
+setup miss remains does it resize cells and then add buffers; hold buffering
+is off, as in A0's ECO stage. New and resized cells are placed with every
+other cell locked, and only their nets are routed again, so a round of swaps
+alone needs no detailed route. A round stops with an error when all rounds
+together touch more than 5% of A0's standard cells (fill and taps not
 counted) or when SLVT cells pass 28%. Each round writes its database, its
 changed cells and its figures under `build/b0/` (`round1.odb`,
-`round1_changes.txt`, `round1_figures.txt`). The incremental detailed route
-reads the guides of every net, so the rounds run on `ECO_THREADS` (4) threads
-and must not share the machine with another route. Fill, extraction and GDS
-then follow as for A0, into `build/b0/9_final.*`. `signoff/foe_b0.toml` judges
-B0 with the same limits at 943 ps, runs the bench at that period from
-`build/b0/design.json`, compares the final netlist with A0's synthesized
-netlist for equivalence and holds the layout to A0's final database in its
-`[frozen]` table. At 943 ps the bench measures 271.44 Gb/s on receive and
-260.78 Gb/s on transmit (`make b0-bench`, against 271 and 200). Round 1 has
-not yet run through its detailed route, so B0 has no layout and no sign-off
-run yet.
+`round1_changes.txt`, `round1_figures.txt`); runs/b0-rounds.csv holds the
+table of all rounds. A detailed route of a few nets on the routed block needs
+about as much memory as the full route (over 38 GB), so a round that routes
+must not share the machine. Fill, extraction and GDS then follow as for A0,
+into `build/b0/9_final.*`. `signoff/foe_b0.toml` judges B0 with the same
+limits at 943 ps, runs the bench at that period from `build/b0/design.json`,
+compares the final netlist with A0's synthesized netlist for equivalence and
+holds the layout to A0's final database in its `[frozen]` table. At 943 ps the
+bench measures 271.44 Gb/s on receive and 260.78 Gb/s on transmit (`make
+b0-bench`, against 271 and 200).
