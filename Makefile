@@ -100,9 +100,11 @@ $(B0)/9_final.gds: $(B0)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_u
 	OUT=$(B0) CLK_PERIOD=$(B0_PERIOD) $(OPENROAD) -log $(B0)/final.log flow/final.tcl
 	$(PYTHON_EXE) flow/gds.py $(B0)/9_final.def $(B0)/9_final.gds
 
-# the round's limits must stop a round over the cell budget or the SLVT cap
-b0-selftest:
+# the round's limits must stop a round over the cell budget or the SLVT cap, and its wire check a
+# database with a net whose wires are gone
+b0-selftest: $(OUT)/8_eco.odb
 	B0_OUT=$(B0) THREADS=1 $(OPENROAD) tests/cases/eco_limits_selftest.tcl
+	B0_OUT=$(B0) THREADS=1 DATABASE=$(OUT)/8_eco.odb $(OPENROAD) tests/cases/b0_wires_selftest.tcl
 
 b0-bench: $(B0)/design.json
 	signoff run signoff/foe_b0.toml --only lock,design,bench --out build/signoff/foe_b0-bench -j $(THREADS) -D a0=$(OUT) -D b0=$(B0)

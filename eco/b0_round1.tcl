@@ -108,11 +108,15 @@ check_limits $figures
 # routing of the changed nets; swaps keep every footprint and pin, so a round of swaps alone routes nothing
 set nets [nets_to_route $changes]
 puts "eco: [llength $nets] nets to route again"
-destroy_wires $nets
-global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
+# Closing the incremental global route reroutes every net that the repairs marked, and in the first
+# build of b0-1 it took the detailed wires of 9 such nets with it (opens in sign-off lvs). With no net
+# to route it stays open, and every wire stays as A0 left it.
 if {[llength $nets]} {
+  destroy_wires $nets
+  global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
   route_eco $b0_dir/round${round}_drc.rpt
 }
+check_wires
 # extraction drops the router's patches, so the database is written first, and named as the
 # round's output only once its figures are in
 write_db $b0_dir/round${round}_routed.odb

@@ -26,8 +26,7 @@ sdc = ["constraints/foe_shift.sdc"]
 [frozen]
 start = "$a0/9_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is taken out before the first round and put back after the last, so its cells are new; a cell that a round resizes and has to move is named here from the rounds' change lists"
+reason = "fill is taken out before the first round and put back after the last; round 1 only swaps threshold voltages, so the fill comes back in the same places and nothing is excepted. A round that adds, resizes or moves cells names them, and the fill, here from its change list"
 
 # B0 targets
 [[goal]]
