@@ -65,8 +65,11 @@ $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
 # threshold-voltage swaps on the unfilled routed database, which route writes beside 8_route
-$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+# the swaps are chosen on the extracted database and applied to the routed one in a session of its
+# own, since extraction drops the router's patches
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
 
 $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
@@ -89,9 +92,12 @@ $(B0)/design.json: design.json eco/b0_design.py
 	python3 eco/b0_design.py design.json $@ $(B0_PERIOD)
 
 # each round reads the one before it, and a new round gets a rule of its own at the end of B0_ROUNDS
-$(B0)/round1.odb: $(OUT)/8_eco.odb eco/b0_round1.tcl $(B0_COMMON)
+# a round of swaps alone leaves its database to eco/b0_apply.tcl, which applies the swaps without
+# extraction; a round that routes writes its own
+$(B0)/round1.odb: $(OUT)/8_eco.odb eco/b0_round1.tcl eco/b0_apply.tcl $(B0_COMMON)
 	mkdir -p $(B0)
 	A0_OUT=$(OUT) B0_OUT=$(B0) THREADS=$(ECO_THREADS) $(OPENROAD) -log $(B0)/round1.log eco/b0_round1.tcl
+	test -f $@ || A0_OUT=$(OUT) B0_OUT=$(B0) ROUND=1 THREADS=1 $(OPENROAD) -log $(B0)/round1_apply.log eco/b0_apply.tcl
 
 $(B0)/8_eco.odb: $(lastword $(B0_ROUNDS)) eco/b0_fill.tcl $(B0_COMMON)
 	A0_OUT=$(OUT) B0_OUT=$(B0) ROUND_DATABASE=$(lastword $(B0_ROUNDS)) $(OPENROAD) -log $(B0)/fill.log eco/b0_fill.tcl

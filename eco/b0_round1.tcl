@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] b0_common.tcl]
 set round 1
+file delete -force $b0_dir/round${round}.odb
 
 # A0 as it ships, with its own swaps, and without fill, since fill follows the implant of its neighbours
 read_db $a0_dir/8_eco.odb
@@ -105,17 +106,21 @@ write_changes $b0_dir/round${round}_changes.txt $changes
 write_figures $b0_dir/round${round}_figures.txt $figures
 check_limits $figures
 
-# routing of the changed nets; swaps keep every footprint and pin, so a round of swaps alone routes nothing
+# A round of swaps alone is applied to A0's routed database in a session of its own
+# (eco/b0_apply.tcl), which extracts nothing: this session's database has been extracted, which drops
+# the router's patches, and in the first build of b0-1 it also lost the wires of 9 nets that the
+# repairs had marked for the incremental global route (opens in sign-off lvs).
 set nets [nets_to_route $changes]
-puts "eco: [llength $nets] nets to route again"
-# Closing the incremental global route reroutes every net that the repairs marked, and in the first
-# build of b0-1 it took the detailed wires of 9 such nets with it (opens in sign-off lvs). With no net
-# to route it stays open, and every wire stays as A0 left it.
-if {[llength $nets]} {
-  destroy_wires $nets
-  global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
-  route_eco $b0_dir/round${round}_drc.rpt
+if {![llength $nets]} {
+  puts "eco: round $round changed threshold voltages only; eco/b0_apply.tcl applies them"
+  return
 }
+
+# routing of the changed nets
+puts "eco: [llength $nets] nets to route again"
+destroy_wires $nets
+global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
+route_eco $b0_dir/round${round}_drc.rpt
 check_wires
 # extraction drops the router's patches, so the database is written first, and named as the
 # round's output only once its figures are in

@@ -207,10 +207,9 @@ dict for {kind count} $counts {
 }
 puts "eco: wrote $out_dir/eco_swaps.txt"
 
-# fill exactly as after routing
-place_fill
-
-write_stage 8_eco
+# This session's database has been extracted, and extraction drops the router's patches (a0-7's
+# sign-off drc: 41,805 V1.M2.EN.2 enclosure markers and M2 wires missing from the GDS), so the swaps
+# are applied to the routed database in a session of its own (flow/eco_apply.tcl), which writes 8_eco.
 
 set setup_report $out_dir/8_eco_setup_by_unit.txt
 source $root_dir/scripts/setup_by_unit.tcl

@@ -2,10 +2,14 @@ include = "signoff/foe.limits.toml"
 design = "design.json"
 patience = 4
 
+# the build folder, which -D a0=FOLDER points at another copy of the flow's results
+[vars]
+a0 = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+synth = "$a0/1_synth.v"
+odb = "$a0/9_final.odb"
+gds = "$a0/9_final.gds"
 
 # bench runs beyond the twelve of design.json
 [[extra_bench]]

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] b0_common.tcl]
+
+# a round of threshold-voltage swaps, applied to the database that the round started from, in a
+# session that extracts nothing, so that the router's patches and every wire stay
+set round $::env(ROUND)
+set start [expr {$round == 1 ? "$a0_dir/8_eco.odb" : "$b0_dir/round[expr {$round - 1}].odb"}]
+read_db $start
+if {$round == 1} {
+  remove_fillers
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set file [open $b0_dir/round${round}_changes.txt]
+set applied 0
+foreach line [split [read $file] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line " "]
+  if {[llength $fields] != 4} {
+    error "b0_apply: cannot read the line '$line' of round${round}_changes.txt"
+  }
+  lassign $fields name kinds from to
+  if {$kinds ne "vt"} {
+    error "b0_apply: $name changed by $kinds, which only the round's own route can apply"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "b0_apply: $name is not a $from in $start"
+  }
+  set master [$db findMaster $to]
+  if {$master eq "NULL"} {
+    error "b0_apply: no master $to for $name"
+  }
+  $inst swapMaster $master
+  incr applied
+}
+close $file
+puts "b0_apply: $applied swaps of round $round applied to $start"
+check_wires
+write_db $b0_dir/round${round}.odb
+puts "wrote $b0_dir/round${round}.odb"
