@@ -113,29 +113,29 @@ check_limits $figures
 set nets [nets_to_route $changes]
 if {![llength $nets]} {
   puts "eco: round $round changed threshold voltages only; eco/b0_apply.tcl applies them"
-  return
+} else {
+
+  # routing of the changed nets
+  puts "eco: [llength $nets] nets to route again"
+  destroy_wires $nets
+  global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
+  route_eco $b0_dir/round${round}_drc.rpt
+  check_wires
+  # extraction drops the router's patches, so the database is written first, and named as the
+  # round's output only once its figures are in
+  write_db $b0_dir/round${round}_routed.odb
+
+  # figures on the new wires
+  read_routed_timing $b0_dir/round${round}.spef
+  dict set figures routed [timing_figures]
+  write_figures $b0_dir/round${round}_figures.txt $figures
+  puts "eco: round $round before: $figures_before"
+  puts "eco: round $round after:  [dict get $figures routed]"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  file rename -force $b0_dir/round${round}_routed.odb $b0_dir/round${round}.odb
 }
-
-# routing of the changed nets
-puts "eco: [llength $nets] nets to route again"
-destroy_wires $nets
-global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
-route_eco $b0_dir/round${round}_drc.rpt
-check_wires
-# extraction drops the router's patches, so the database is written first, and named as the
-# round's output only once its figures are in
-write_db $b0_dir/round${round}_routed.odb
-
-# figures on the new wires
-read_routed_timing $b0_dir/round${round}.spef
-dict set figures routed [timing_figures]
-write_figures $b0_dir/round${round}_figures.txt $figures
-puts "eco: round $round before: $figures_before"
-puts "eco: round $round after:  [dict get $figures routed]"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay min -group_path_count 10 -format end
-file rename -force $b0_dir/round${round}_routed.odb $b0_dir/round${round}.odb
