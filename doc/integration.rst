@@ -172,11 +172,14 @@ and the chip takes the views of the revision that it is built with.
      - 980 ps
      - 943 ps
    * - insertion delay at ``clk`` (SS, extracted)
-     - mean 363 ps, max 429 ps (runs/a0-2)
-     - from the B0 run
+     - mean 372.7 ps, max 434.6 ps (runs/a0-7)
+     - mean 372.7 ps, max 434.6 ps, as A0, since B0's two swaps are on data
+       paths (runs/b0-1)
    * - static IR drop, of the 2.5% per rail
-     - 1.50% (10.5 mV), an estimate (runs/a0-2)
-     - from the B0 run
+     - 1.46% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS, so 1.04% of the
+       supply is left to the chip's grid; an estimate, since the macros'
+       powers are the stated ones (runs/a0-7)
+     - not yet measured on B0
    * - port budgets
      - the A0 column of the port timing table
      - the B0 column of the port timing table
@@ -187,11 +190,11 @@ and the chip takes the views of the revision that it is built with.
      - empty fakeram cells to be merged
      - the same cells at the same places
    * - SLVT share
-     - 1.02% (runs/a0-2)
-     - from the B0 run
+     - 1.05%, 1,279 of 122,023 cells, the clock tree buffers (runs/a0-7)
+     - 1.05%, 1,281 cells (runs/b0-1)
    * - cells touched by the rounds
      -
-     - from the B0 run
+     - 2 threshold-voltage swaps, 0.03% of the 5% budget (runs/b0-1)
    * - estimates
      - every figure that rests on the fakeram timing or power
      - the same

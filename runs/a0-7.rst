@@ -204,3 +204,45 @@ them, so the steps were not the cause that runs/a0-6 gave: the spread comes
 with the tree that the a0-6 netlist's placement gets, while a0-5, on the a0-2
 netlist, measured 29.2 ps. The fix belongs in the tree, for example a subtree
 of its own for each interface's port registers; it was not tried in this run.
+
+Sign-off run
+------------
+
+``signoff run signoff/foe.toml --out build/signoff/foe -j 10 --record`` on
+the final database, with signoff/pending as it stood for a0-6. Checks that
+passed: lock, design, bench, coverage, size, equiv, mutants, gatesim,
+placement, grid, power, crossings, parasitics, corners, ir, constrained,
+exceptions, sdc and macros. In slack, setup and removal passed in every mode
+and corner, and so did data slew under electrical and clock slew under
+clocks; each of those groups failed only on its a0-6 pending rows, which
+nothing fails under any more, and on hold::
+
+    fail pending/removal/shift/SS: nothing fails under the pending row foe:slack:removal/shift/SS: remove the row
+    fail pending/slew/func/SS: nothing fails under the pending row foe:electrical:slew/func/SS: remove the row
+    fail pending/slew/func/TT: nothing fails under the pending row foe:clocks:slew/func/TT: remove the row
+    fail hold/func/FF: -0.020637 ns (at least 0), u_buffer_manager.link_wdata[3]$_DFFE_PP_/QN to u_readout.landing_data[2][121]$_DFFE_PP_/SI; 2 of 44020 endpoints miss, by 0.02579 ns in all
+    fail hold/shift/FF: -0.020637 ns (at least 0), ... 2 of 44026 endpoints miss
+
+So the synchronizer placement closed the removal miss (-177 ps in a0-6) and
+the clock slew (115 ps), and the 35% margin closed the 6 slew pins. The static
+IR drop is 1.46% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS.
+
+drc and lvs failed on the GDS::
+
+    fail gds/wires: 26 wires, vias or pins of the database are missing from the GDS: on M2 at 170.436 13.005 um, ...
+    fail rule/M2.S.6: 286 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+    fail rule/M3.S.6: 1846 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+    fail rule/V1.M2.EN.2: 41805 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+    fail rule/V1.S.3: 12 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
+
+a0-5, whose database came from the route stage directly, passed every drc
+rule. The ECO stage, new in the chain since a0-6, wrote its database after
+extracting it, and extraction drops the router's patches. The GDS writer also
+warned 29 times that it joined short M2 path segments of that database, and
+not once on a copy built from the same swaps applied in a session without
+extraction (``flow/eco_apply.tcl``, commit 4f754a1). On that copy
+(``build/flow-fix``, the same routed database and swap list) the sign-off lvs
+check passes 7 of 7 items and the GDS has every wire of the database::
+
+    signoff run signoff/foe.toml --only drc,lvs --out build/signoff/a0-fix -D a0=build/flow-fix
+    PASS  lvs          7 of 7 items passed, 253 s

@@ -23,49 +23,46 @@ report, a review or a failing test.
 
 Closed: the RTL at full size, the twelve bench runs and the extra run
 `apb_held` with both throughput goals, coverage of 100% of lines and branches
-with six unreachable points excluded, mutants (29 of 30 and 20 of 20, the one
-survivor argued in doc/verification.rst), both Murphi models, the four-state
-reset check, the constraints of both modes, and the whole `signoff` run of
-a0-2 in both modes at SS, TT and FF (runs/a0-2, figures in
-runs/signoff.csv), in which 21 checks passed, among them equiv, gatesim, lvs,
-crossings, grid, power and ir. a0-5 (the a0-2 netlist with the later flow
-fixes) routed with 0 router violations, and its sign-off checks of drc and
-shift-mode hold passed (runs/a0-5). a0-6, with the three RTL changes, routed
-clean in 62 minutes and met setup at 980 ps with 25.4 ps to spare in the
-final stage's timing, with 2 endpoints of the readout 11.6 ps short at 943 ps
-(runs/a0-6).
+with six unreachable points excluded, mutants (the one survivor argued in
+doc/verification.rst), both Murphi models, the four-state reset check and the
+constraints of both modes. The whole `signoff` run of a0-7 (runs/a0-7,
+figures in runs/signoff.csv) passed lock, design, bench, coverage, size,
+structure, equiv, mutants, gatesim, placement, grid, power, crossings,
+corners, ir, constrained, exceptions and sdc, and setup, removal, data slew
+and clock slew in every mode and corner: A0 meets 980 ps with 45.8 ps to
+spare and 943 ps with 8.8 ps in the final stage's timing. B0 round 1 on that
+database made two threshold-voltage swaps and routed nothing (runs/b0-1).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
-setup at SS (-17.8 ps in a0-5, met in a0-6 by the flow's own timing), hold on
-scan paths (-6.9 ps at FF in a0-5, -9.9 ps in a0-6), 6 pins over the slew
-limit on scan nets of the payload buffer, the port-register skew of mac_rx
-and dma_rx (own target, 49.4 and 43.6 ps in a0-6), the clock slew
-at TT and the sdc items (not yet measured since a0-2), the RTL comparison of
-`signoff rtl` (fixed in synthesis, not yet through a whole run), the cell
-count of about twice the planned 50,000, clock gates on the enabled register
-banks, and the B0 rounds, which have not yet run on a routed A0 database. No
-whole `make signoff` has run since a0-2, so A0 is not signed off, and the
-design is not signed off.
+hold at FF on two scan links into the readout (-20.6 ps; the ECO stage's
+hold buffers could not yet be routed within the machine's memory), the GDS
+of a0-7, whose ECO stage wrote the database after extraction and so lost the
+router's patches (drc and lvs; the stage is fixed from commit 4f754a1 and a
+copy built with the fix passes lvs), the RTL comparison of `signoff rtl`,
+the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
+the cell count of about twice the planned 50,000, and clock gates on the
+enabled register banks. The records of the a0-7 run list the rest. A0 is not
+signed off, and the design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, A0 | 980 ps at SS | WNS -17.8 ps, TNS -101 ps, 26 of 43,772 endpoints (`signoff` slack, func, extracted); a0-6: +25.4 ps with no failing endpoint in the final stage's timing of the extracted database | runs/a0-5, runs/a0-6 |
-| core clock, B0 | 943 ps at SS | on the A0 database of a0-6: -11.6 ps, TNS -18.0 ps, 2 endpoints of the readout (own setup report by unit); no B0 round run yet | runs/a0-6 |
-| hold | every mode and corner | -6.9 ps at FF and -3.3 ps at TT in both modes, on scan_in paths into the first flop of a chain; the bridge's shift-mode crossings pass | runs/a0-5 |
-| receive throughput | at least 261 Gb/s | 261.2 Gb/s | bench run test=workload |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | bench run test=workload |
-| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 113,210 with the synthesis that keeps every RTL register (commit 90e8b33, not yet through a whole run) | runs/a0-6 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | runs/a0-2 |
+| core clock, A0 | 980 ps at SS | met in every mode and corner by `signoff` slack; +45.8 ps, no failing endpoint, in the final stage's timing of the extracted database | runs/a0-7 |
+| core clock, B0 | 943 ps at SS | +11.3 ps after round 1 (two SLVT swaps), no failing endpoint, in the round's timing of A0's extracted wires | runs/b0-1 |
+| hold | every mode and corner | -20.6 ps at FF in both modes on 2 of 44,020 endpoints, scan links into `u_readout.landing_data`; TT and SS pass | runs/a0-7 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps, 271.44 Gb/s at 943 ps | bench run test=workload |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s at 980 ps, 260.78 Gb/s at 943 ps | bench run test=workload |
+| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 122,023 standard cells placed and routed, fill and taps not counted | runs/a0-7 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | runs/a0-7 |
 | outline | 3:1 strip | core 447.7 x 149.0 um | runs/place-2 |
-| SLVT share | at most 28% of cells | 1.02% (1,253 of 122,603 cells), the clock tree buffers only | runs/a0-2 |
-| scan | 16 chains within 10% | 16 chains of 1,302 or 1,303 flops, 10 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-2 |
-| clock insertion (own target) | at most 500 ps at SS | mean 374 ps, max 442 ps, extracted | runs/a0-5 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 29.2 ps and dma_rx 25.7 ps at SS, 16.4 ps or less on the others, extracted; a0-6, with threshold-voltage steps on the port leaves that are since taken out, measured 49.4 and 43.6 ps | runs/a0-5, runs/a0-6 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations, `signoff` drc passes every rule; the fakeram cells are empty in the GDS for the chip to merge | runs/a0-5 |
-| static IR drop | 2.5% per rail | 1.50% (10.5 mV), each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-2 |
+| SLVT share | at most 28% of cells | A0 1.05% (1,279 of 122,023), the clock tree buffers; B0 1,281 | runs/a0-7, runs/b0-1 |
+| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-7 |
+| clock insertion (own target) | at most 500 ps at SS | mean 372.7 ps, max 434.6 ps, extracted | runs/a0-7 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 48.2 ps and dma_rx 45.7 ps at SS (fail), 20.5 ps or less on the others, extracted | runs/a0-7 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations; the ECO stage's database lost the router's patches, so a0-7's GDS fails drc and lvs (fixed from commit 4f754a1); the fakeram cells are empty in the GDS for the chip to merge | runs/a0-7 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-7 |
 | power | | 133.7 mW in the workload, 74.7 mW of it in the macros (estimate) | runs/a0-2 |
 
-![routed layout of A0](runs/a0-6-final.png)
+![routed layout of A0](runs/a0-7-final.png)
 
 ## Building
 
@@ -100,9 +97,11 @@ swapping R cells for their L twins (`repair_timing -sequence vt_swap`). SLVT
 is left out of these swaps as the reserve for B0. Hold is then repaired by
 taking L cells on the failing paths back to R, and a swap is kept only if the
 endpoint's hold slack improves and the cell still meets setup. The stage stops
-if the repair made any change other than a swap. It fills the rows as the
-route stage does, writes `8_eco` for the final stage and lists every swap in
-`eco_swaps.txt`. The stage also holds a step that adds hold buffers where the
+if the repair made any change other than a swap, and lists every swap in
+`eco_swaps.txt`. A second session (`flow/eco_apply.tcl`) applies that list to
+the routed database, which it does not extract, since extraction drops the
+router's patches; it fills the rows as the route stage does and writes
+`8_eco` for the final stage. The stage also holds a step that adds hold buffers where the
 swaps leave a miss, places only them and routes their nets again; that step
 is switched off (`eco_hold_buffering` in `flow/eco.tcl`), since its detailed
 route, run in the same session as the timing data, was killed for memory in
@@ -113,7 +112,10 @@ unit at 980 and 943 ps (`8_eco_setup_by_unit.txt`,
 B0 is built by `make b0` from A0's routed database, which stays as A0's flow
 left it. The rounds in `eco/` run in order at 943 ps, the first on A0's
 `8_eco.odb` with its fill taken out and each later one on the round before it.
-A round swaps threshold voltages first (SLVT is open to B0). Only where a
+A round swaps threshold voltages first (SLVT is open to B0); a round of swaps
+alone is then applied to the database it started from by `eco/b0_apply.tcl`,
+in a session without extraction, and each round ends with a check that every
+signal net still has its wires. Only where a
 setup miss remains does it resize cells and then add buffers; hold buffering
 is off, as in A0's ECO stage. New and resized cells are placed with every
 other cell locked, and only their nets are routed again, so a round of swaps
