@@ -246,3 +246,30 @@ check passes 7 of 7 items and the GDS has every wire of the database::
 
     signoff run signoff/foe.toml --only drc,lvs --out build/signoff/a0-fix -D a0=build/flow-fix
     PASS  lvs          7 of 7 items passed, 253 s
+
+The routing check failed for the same cause, and says so itself::
+
+    fail rules/Min_Area/M2: 29563 in .../routing/violations.txt ...
+    fail rules/Corner_Spacing/M3: 5497 in .../routing/violations.txt ...
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+(17 rules in all, listed in signoff/pending.) structure failed on three
+``[[allow]]`` names, ``dma_rx_tuser[32]`` to ``[34]``, the low bits of the
+delivery's byte offset, which the a0-2 netlist drove from constants and the
+a0-6 netlist, with its kept ``foe_skid_select`` hierarchy, drives from the
+select; the names are out of the list from commit 5e0759e, and the B0 run
+after it passed structure.
+
+The verdict line and the recorded figures::
+
+    SIGNOFF FAIL foe (not signed off): 20 passed; failed: structure, routing, drc, lvs, slack, clocks, electrical; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=69857 core_area_um2=67252 cell_area_um2=17423 wire_length_um=8.5194e+05 power_mw=134.33 period_ns=0.98 setup_slack_ns=0.045788 hold_slack_ns=-0.020637 timed_endpoints=89482 exceptions=14 ...
+
+The run took 94 minutes at 10 jobs (the routing check last, at 5,642 s),
+beside the B0 build and the project's own checks.
+
+Own checks on the final database (``build/logs/checks/``): floorplan,
+layout (SLVT share 1.05%, 16 chains of 1,310 or 1,311 flops, 6 lockup
+latches), scan shift (every chain shifts in Icarus on the final netlist),
+four-state reset, the setup report and every self-test passed; the clock
+check failed on the port skew of mac_rx and dma_rx (above).

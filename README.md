@@ -37,8 +37,8 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 hold at FF on two scan links into the readout (-20.6 ps; the ECO stage's
 hold buffers could not yet be routed within the machine's memory), the GDS
 of a0-7, whose ECO stage wrote the database after extraction and so lost the
-router's patches (drc and lvs; the stage is fixed from commit 4f754a1 and a
-copy built with the fix passes lvs), the RTL comparison of `signoff rtl`,
+router's patches (drc, lvs and the routing check; the stage is fixed from
+commit 4f754a1 and a copy built with the fix passes lvs), the RTL comparison of `signoff rtl`,
 the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
 the cell count of about twice the planned 50,000, and clock gates on the
 enabled register banks. The records of the a0-7 run list the rest. A0 is not
@@ -60,7 +60,7 @@ signed off, and the design is not signed off.
 | port-register skew (own target) | within 30 ps per interface | mac_rx 48.2 ps and dma_rx 45.7 ps at SS (fail), 20.5 ps or less on the others, extracted | runs/a0-7 |
 | routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations; the ECO stage's database lost the router's patches, so a0-7's GDS fails drc and lvs (fixed from commit 4f754a1); the fakeram cells are empty in the GDS for the chip to merge | runs/a0-7 |
 | static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-7 |
-| power | | 133.7 mW in the workload, 74.7 mW of it in the macros (estimate) | runs/a0-2 |
+| power | | 134.3 mW in the workload (estimate, since the macro powers are the stated ones) | runs/a0-7 |
 
 ![routed layout of A0](runs/a0-7-final.png)
 
