@@ -27,8 +27,8 @@ with six unreachable points excluded, mutants (the one survivor argued in
 doc/verification.rst), both Murphi models, the four-state reset check and the
 constraints of both modes. The whole `signoff` run of a0-7 (runs/a0-7,
 figures in runs/signoff.csv) passed lock, design, bench, coverage, size,
-structure, equiv, mutants, gatesim, placement, grid, power, crossings,
-corners, ir, constrained, exceptions and sdc, and setup, removal, data slew
+equiv, mutants, gatesim, placement, grid, power, crossings, parasitics,
+corners, ir, constrained, exceptions, sdc and macros, and setup, removal, data slew
 and clock slew in every mode and corner: A0 meets 980 ps with 45.8 ps to
 spare and 943 ps with 8.8 ps in the final stage's timing. B0 round 1 on that
 database made two threshold-voltage swaps and routed nothing (runs/b0-1).
