@@ -241,11 +241,12 @@ extracting it, and extraction drops the router's patches. The GDS writer also
 warned 29 times that it joined short M2 path segments of that database, and
 not once on a copy built from the same swaps applied in a session without
 extraction (``flow/eco_apply.tcl``, commit 4f754a1). On that copy
-(``build/flow-fix``, the same routed database and swap list) the sign-off lvs
-check passes 7 of 7 items and the GDS has every wire of the database::
+(``build/flow-fix``, the same routed database and swap list) the sign-off drc
+and lvs checks pass, and the GDS has every wire of the database::
 
     signoff run signoff/foe.toml --only drc,lvs --out build/signoff/a0-fix -D a0=build/flow-fix
     PASS  lvs          7 of 7 items passed, 253 s
+    PASS  drc          3 of 3 items passed, 2636 s
 
 The routing check failed for the same cause, and says so itself::
 

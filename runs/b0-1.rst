@@ -35,3 +35,41 @@ Budget, counted over A0's 122,023 standard cells without fill and taps
   of 28% (the clock tree buffers and these two cells).
 
 The table of all rounds is runs/b0-rounds.csv.
+
+Builds
+------
+
+The first build (``make b0`` at commit 4d1b568) wrote the round's database
+from the session that had extracted it, and closed the incremental global
+route there. Its whole sign-off run (``signoff run signoff/foe_b0.toml
+--record``) was stopped once lvs had failed on it::
+
+    fail opens: 9 of 124757 nets open: _074367_ (_122188_/A2 on M1 at 55.809 74.403 um does not reach _122184_/Y), ...
+    fail listed: 1 frozen.except names that match no change: FILLER_*
+
+The 9 nets, all near the two swapped cells, had no wires left in the round's
+database, while A0's database has every wire. The round's own wire check,
+added then (``check_wires``, with its self-test under ``make b0-selftest``),
+stops on that database and passes on A0's. A second build that only left the
+global route open still lost the same 9 nets, so from commit 4f754a1 a round
+of swaps alone is applied to its start database by ``eco/b0_apply.tcl`` in a
+session that extracts nothing; that build passed the wire check. Both of
+these builds started from a0-7's own ``8_eco.odb``, whose router patches
+were already lost (runs/a0-7).
+
+The third build applied the same change list to the copy of A0 built with
+the fixed ECO stage (``build/flow-fix``, runs/a0-7), then filled, extracted
+and wrote the GDS as ``make b0`` does, into ``build/b0-3``. A partial sign-off
+run on it::
+
+    signoff run signoff/foe_b0.toml --only lock,design,bench,frozen,equiv,lvs,drc,slack,electrical,clocks,sdc,ir \
+      --out build/signoff/b0-3 -j 4 -D a0=build/flow-fix -D b0=build/b0-3
+    PASS  bench        16 of 16 items passed, 11 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  frozen       7 of 7 items passed, 249 s
+    PASS  lvs          7 of 7 items passed, 393 s
+
+The project's own checks on it (``build/logs/checks-b0/``): layout and scan
+shift passed; the clock check gives A0's insertion (mean 372.7 ps, max
+434.6 ps at SS) and fails on the same port skew as A0 (mac_rx 48.2 ps,
+dma_rx 45.7 ps).

@@ -38,7 +38,7 @@ hold at FF on two scan links into the readout (-20.6 ps; the ECO stage's
 hold buffers could not yet be routed within the machine's memory), the GDS
 of a0-7, whose ECO stage wrote the database after extraction and so lost the
 router's patches (drc, lvs and the routing check; the stage is fixed from
-commit 4f754a1 and a copy built with the fix passes lvs), the RTL comparison of `signoff rtl`,
+commit 4f754a1, and a copy built with the fix passes drc and lvs), the RTL comparison of `signoff rtl`,
 the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
 the cell count of about twice the planned 50,000, and clock gates on the
 enabled register banks. The records of the a0-7 run list the rest. A0 is not
