@@ -8,10 +8,8 @@ read_db $start
 if {$round == 1} {
   remove_fillers
 }
-set block [ord::get_db_block]
-set db [ord::get_db]
 set file [open $b0_dir/round${round}_changes.txt]
-set applied 0
+set swaps {}
 foreach line [split [read $file] \n] {
   if {$line eq ""} {
     continue
@@ -24,19 +22,10 @@ foreach line [split [read $file] \n] {
   if {$kinds ne "vt"} {
     error "b0_apply: $name changed by $kinds, which only the round's own route can apply"
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    error "b0_apply: $name is not a $from in $start"
-  }
-  set master [$db findMaster $to]
-  if {$master eq "NULL"} {
-    error "b0_apply: no master $to for $name"
-  }
-  $inst swapMaster $master
-  incr applied
+  lappend swaps [list $name $from $to]
 }
 close $file
-puts "b0_apply: $applied swaps of round $round applied to $start"
+puts "b0_apply: [swap_masters $swaps $start] swaps of round $round applied to $start"
 check_wires
 write_db $b0_dir/round${round}.odb
 puts "wrote $b0_dir/round${round}.odb"

@@ -131,11 +131,6 @@ if {![llength $nets]} {
   write_figures $b0_dir/round${round}_figures.txt $figures
   puts "eco: round $round before: $figures_before"
   puts "eco: round $round after:  [dict get $figures routed]"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
-  report_checks -path_delay max -group_path_count 10 -format end
-  report_checks -path_delay min -group_path_count 10 -format end
+  report_eco_timing
   file rename -force $b0_dir/round${round}_routed.odb $b0_dir/round${round}.odb
 }

@@ -176,12 +176,7 @@ set_case_analysis 0 [get_ports scan_en]
 set figures_after [timing_figures]
 puts "eco: before: $figures_before"
 puts "eco: after:  $figures_after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay min -group_path_count 10 -format end
+report_eco_timing
 
 # swap list and counts
 set counts [dict create]

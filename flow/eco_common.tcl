@@ -189,3 +189,37 @@ proc route_eco {report} {
   destroy_wires $nets
   detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1
 }
+
+# the timing summary that each ECO session prints at its end
+proc report_eco_timing {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+}
+
+# swaps of master, each given as instance, old master and new master, on the database in memory;
+# each instance must still have its old master, and the new one must exist
+proc swap_masters {swaps source} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach swap $swaps {
+    lassign $swap name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in $source"
+    }
+    set current [[$inst getMaster] getName]
+    if {$current ne $from} {
+      error "eco: $name is $current in $source, not $from"
+    }
+    set master [$db findMaster $to]
+    if {$master eq "NULL"} {
+      error "eco: no master $to for $name"
+    }
+    $inst swapMaster $master
+  }
+  return [llength $swaps]
+}
