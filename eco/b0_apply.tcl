@@ -8,23 +8,14 @@ read_db $start
 if {$round == 1} {
   remove_fillers
 }
-set file [open $b0_dir/round${round}_changes.txt]
 set swaps {}
-foreach line [split [read $file] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  set fields [split $line " "]
-  if {[llength $fields] != 4} {
-    error "b0_apply: cannot read the line '$line' of round${round}_changes.txt"
-  }
+foreach fields [read_fields $b0_dir/round${round}_changes.txt 4] {
   lassign $fields name kinds from to
   if {$kinds ne "vt"} {
     error "b0_apply: $name changed by $kinds, which only the round's own route can apply"
   }
   lappend swaps [list $name $from $to]
 }
-close $file
 puts "b0_apply: [swap_masters $swaps $start] swaps of round $round applied to $start"
 check_wires
 write_db $b0_dir/round${round}.odb

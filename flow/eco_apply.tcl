@@ -5,23 +5,14 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $out_dir/8_route_unfilled.odb
 source [file join [file dirname [info script]] eco_common.tcl]
 
-set file [open $out_dir/eco_swaps.txt]
 set swaps {}
-foreach line [split [read $file] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  set fields [split $line " "]
-  if {[llength $fields] != 4} {
-    error "eco_apply: cannot read the line '$line' of $out_dir/eco_swaps.txt"
-  }
+foreach fields [read_fields $out_dir/eco_swaps.txt 4] {
   lassign $fields step name from to
   if {$step ni {setup hold}} {
     error "eco_apply: $step on $name is not a swap, which this step cannot apply"
   }
   lappend swaps [list $name $from $to]
 }
-close $file
 puts "eco_apply: [swap_masters $swaps $out_dir/8_route_unfilled.odb] swaps applied"
 
 place_fill

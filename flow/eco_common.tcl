@@ -223,3 +223,23 @@ proc swap_masters {swaps source} {
   }
   return [llength $swaps]
 }
+
+# the lines of a change or swap list, each split into its space-separated fields, which must number
+# count; instance names keep their escapes, since the line is split, not read as a Tcl list
+proc read_fields {path count} {
+  set file [open $path]
+  set records {}
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    set fields [split $line " "]
+    if {[llength $fields] != $count} {
+      close $file
+      error "eco: cannot read the line '$line' of $path"
+    }
+    lappend records $fields
+  }
+  close $file
+  return $records
+}
