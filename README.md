@@ -41,8 +41,9 @@ router's patches (drc, lvs and the routing check; the stage is fixed from
 commit 4f754a1, and a copy built with the fix passes drc and lvs), the RTL comparison of `signoff rtl`,
 the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
 the cell count of about twice the planned 50,000, and clock gates on the
-enabled register banks. The records of the a0-7 run list the rest. A0 is not
-signed off, and the design is not signed off.
+enabled register banks. The records of the a0-7 run list the rest. B0 has had
+only a partial sign-off run (runs/b0-1), and release 1.0 has not been made.
+A0 is not signed off, B0 is not signed off, and the design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
