@@ -248,6 +248,13 @@ and lvs checks pass, and the GDS has every wire of the database::
     PASS  lvs          7 of 7 items passed, 253 s
     PASS  drc          3 of 3 items passed, 2636 s
 
+    signoff run signoff/foe.toml --only routing --out build/signoff/a0-fix-routing -j 3 -D a0=build/flow-fix
+    FAIL  routing      6 of 7 items passed, 787 s
+            fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row foe:routing:rules/Metal_Spacing/M4: remove the row
+
+The routing check on the copy finds no marker in any rule; it fails only on
+the a0-2 pending row that it read, which is out of signoff/pending since.
+
 The routing check failed for the same cause, and says so itself::
 
     fail rules/Min_Area/M2: 29563 in .../routing/violations.txt ...

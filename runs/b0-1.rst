@@ -68,6 +68,14 @@ run on it::
     PASS  equiv        6 of 6 items passed, 212 s
     PASS  frozen       7 of 7 items passed, 249 s
     PASS  lvs          7 of 7 items passed, 393 s
+    PASS  drc          3 of 3 items passed, 1931 s
+    PASS  electrical   13 of 13 items passed, 2098 s
+    FAIL  slack        43 of 45 items passed, 2100 s
+            fail hold/func/FF: -0.020637 ns (at least 0), u_buffer_manager.link_wdata[3]$_DFFE_PP_/QN to u_readout.landing_data[2][121]$_DFFE_PP_/SI; 2 of 44020 endpoints miss
+            fail hold/shift/FF: -0.020637 ns (at least 0), ... 2 of 44026 endpoints miss
+
+Setup at 943 ps passed in every mode and corner of sign-off; hold at FF
+misses on A0's two scan links, which round 1 leaves as they are.
 
 The project's own checks on it (``build/logs/checks-b0/``): layout and scan
 shift passed; the clock check gives A0's insertion (mean 372.7 ps, max

@@ -38,7 +38,8 @@ hold at FF on two scan links into the readout (-20.6 ps; the ECO stage's
 hold buffers could not yet be routed within the machine's memory), the GDS
 of a0-7, whose ECO stage wrote the database after extraction and so lost the
 router's patches (drc, lvs and the routing check; the stage is fixed from
-commit 4f754a1, and a copy built with the fix passes drc and lvs), the RTL comparison of `signoff rtl`,
+commit 4f754a1, and a copy built with the fix passes drc, lvs and the routing
+check), the RTL comparison of `signoff rtl`,
 the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
 the cell count of about twice the planned 50,000, and clock gates on the
 enabled register banks. The records of the a0-7 run list the rest. B0 has had
@@ -48,7 +49,7 @@ A0 is not signed off, B0 is not signed off, and the design is not signed off.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, A0 | 980 ps at SS | met in every mode and corner by `signoff` slack; +45.8 ps, no failing endpoint, in the final stage's timing of the extracted database | runs/a0-7 |
-| core clock, B0 | 943 ps at SS | +11.3 ps after round 1 (two SLVT swaps), no failing endpoint, in the round's timing of A0's extracted wires | runs/b0-1 |
+| core clock, B0 | 943 ps at SS | met in every mode and corner by `signoff` slack in a partial run on round 1 (two SLVT swaps); +11.3 ps in the round's own timing | runs/b0-1 |
 | hold | every mode and corner | -20.6 ps at FF in both modes on 2 of 44,020 endpoints, scan links into `u_readout.landing_data`; TT and SS pass | runs/a0-7 |
 | receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps, 271.44 Gb/s at 943 ps | bench run test=workload |
 | transmit throughput | at least 200 Gb/s | 250.9 Gb/s at 980 ps, 260.78 Gb/s at 943 ps | bench run test=workload |
