@@ -81,3 +81,7 @@ The project's own checks on it (``build/logs/checks-b0/``): layout and scan
 shift passed; the clock check gives A0's insertion (mean 372.7 ps, max
 434.6 ps at SS) and fails on the same port skew as A0 (mac_rx 48.2 ps,
 dma_rx 45.7 ps).
+
+The partial run's clocks, sdc and ir checks had not ended when this record
+was written; the run was stopped with them open, so B0 has no verdict on
+them.
