@@ -64,12 +64,15 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/foe_f
 $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
-# threshold-voltage swaps on the unfilled routed database, which route writes beside 8_route
+# an ECO detailed route holds the whole routed design, about 41 GB, so it runs alone and on few threads
+ECO_THREADS ?= 6
+
+# threshold-voltage swaps and hold buffers on the unfilled routed database, which route writes beside 8_route
 # the swaps are chosen on the extracted database and applied to the routed one in a session of its
 # own, since extraction drops the router's patches
 $(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
-	$(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
+	THREADS=$(ECO_THREADS) $(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
 
 $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
@@ -79,8 +82,6 @@ $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by
 # extraction and GDS; A0's build folder is only read
 B0 ?= build/b0
 B0_PERIOD = 943
-# an ECO detailed route reads the guides of every net, so each round runs alone and on few threads
-ECO_THREADS ?= 4
 B0_ROUNDS = $(B0)/round1.odb
 B0_COMMON = eco/b0_common.tcl flow/eco_common.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 
@@ -92,12 +93,12 @@ $(B0)/design.json: design.json eco/b0_design.py
 	python3 eco/b0_design.py design.json $@ $(B0_PERIOD)
 
 # each round reads the one before it, and a new round gets a rule of its own at the end of B0_ROUNDS
-# a round of swaps alone leaves its database to eco/b0_apply.tcl, which applies the swaps without
-# extraction; a round that routes writes its own
+# a round chooses its changes on the extracted database, and eco/b0_apply.tcl applies them, and
+# routes what they touch, in a session without extraction
 $(B0)/round1.odb: $(OUT)/8_eco.odb eco/b0_round1.tcl eco/b0_apply.tcl $(B0_COMMON)
 	mkdir -p $(B0)
-	A0_OUT=$(OUT) B0_OUT=$(B0) THREADS=$(ECO_THREADS) $(OPENROAD) -log $(B0)/round1.log eco/b0_round1.tcl
-	test -f $@ || A0_OUT=$(OUT) B0_OUT=$(B0) ROUND=1 THREADS=1 $(OPENROAD) -log $(B0)/round1_apply.log eco/b0_apply.tcl
+	A0_OUT=$(OUT) B0_OUT=$(B0) THREADS=4 $(OPENROAD) -log $(B0)/round1.log eco/b0_round1.tcl
+	A0_OUT=$(OUT) B0_OUT=$(B0) ROUND=1 THREADS=$(ECO_THREADS) $(OPENROAD) -log $(B0)/round1_apply.log eco/b0_apply.tcl
 
 $(B0)/8_eco.odb: $(lastword $(B0_ROUNDS)) eco/b0_fill.tcl $(B0_COMMON)
 	A0_OUT=$(OUT) B0_OUT=$(B0) ROUND_DATABASE=$(lastword $(B0_ROUNDS)) $(OPENROAD) -log $(B0)/fill.log eco/b0_fill.tcl

@@ -123,22 +123,3 @@ proc check_limits {figures} {
   }
 }
 
-# every signal net with two pins or more has its wires after a round, or the round stops
-proc check_wires {} {
-  set missing {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      lappend missing [$net getName]
-    }
-  }
-  if {[llength $missing]} {
-    error "eco: [llength $missing] nets have no wires: [join [lrange $missing 0 9] {, }]"
-  }
-  puts "eco: every signal net has its wires"
-}

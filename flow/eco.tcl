@@ -123,53 +123,40 @@ foreach miss $misses {
   }
 }
 
-# hold: delay buffers where the swaps left a miss, on the routed database
-# A scan link from a QN pin straight to SI has no cell to swap: in a0-6 one such link, held at
-# +31 ps on the placement estimate, came to -9.9 ps at FF once extracted. Only then are buffers
-# added, each new or resized cell is placed with every other cell locked, and the nets on their pins
-# are routed again; without a miss the stage stays free of routing.
-# The step stays off for now: in a0-7 it added 22 buffers and its detailed route of their 42 nets
-# was killed by the kernel with the machine's 47 GB in use, since this session also holds the timing
-# data of both corners (5.8 GB before routing) beside the router's 41 GB of the full route. It comes
-# back with the route in a process of its own.
-set eco_hold_buffering 0
-set hold_buffers {}
-if {$eco_hold_buffering && [sta::worst_slack -min -corner FF] < 0} {
+# hold: delay buffers where the swaps left a miss
+# A scan link from a QN pin straight to SI has no cell to swap: in a0-7 two such links, held at +20 ps
+# at global route, came to -20.6 ps at FF once extracted, behind a tree net whose driver sat 70 um from
+# its leaf buffers. Only then are buffers added, each new or resized cell is placed with every other cell
+# locked, and the changes go to a list that flow/eco_apply.tcl replays and routes in a session of its
+# own: the detailed route needs about 41 GB, which leaves no room for this session's timing data.
+set hold_changes {}
+if {[sta::worst_slack -min -corner FF] < 0} {
   puts "eco: hold miss after the swaps, [timing_figures]"
-  foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_macro_extension 2
-  global_route -start_incremental
   # the swaps above changed masters behind the resizer's back (EST-0104 in a0-7's first ECO run), so
   # the estimate is made again and the extracted values read over it
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_routed.spef
   }
+  set nets_before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets_before [$net getName] 1
+  }
   set cells_before [logic_cells]
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
   set changes [changes_since $cells_before]
   expect_changes "hold buffering" $changes {added size vt}
   legalise $changes
-  set changes [changes_since $cells_before]
-  expect_changes "hold buffering" $changes {added size vt moved}
-  set nets [nets_to_route $changes]
-  puts "eco: [llength $changes] cells changed for hold, [llength $nets] nets to route again"
-  destroy_wires $nets
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-  route_eco $out_dir/eco_drc.rpt
-  foreach change $changes {
-    lassign $change name kinds from to
-    lappend hold_buffers [list hold-$kinds $name $from $to]
-  }
-  # the changed nets are extracted again for the figures below; the clock wires stay as they were,
-  # so the port budgets read from them stand
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/eco_routed.spef
+  set hold_changes [changes_since $cells_before]
+  expect_changes "hold buffering" $hold_changes {added size vt moved}
+  write_connection_changes $out_dir/eco_hold.txt $hold_changes $nets_before
+  # the new nets are estimated from placement, every other net keeps its extracted values
+  estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_routed.spef
   }
+} else {
+  close [open $out_dir/eco_hold.txt w]
 }
 set_case_analysis 0 [get_ports scan_en]
 
@@ -186,12 +173,8 @@ foreach swap $swaps {
   puts $file "$step $name $from $to"
   dict incr counts "$step [flavour_of $from]->[flavour_of $to]"
 }
-foreach change $hold_buffers {
-  lassign $change step name from to
-  puts $file "$step $name [expr {$from eq {} ? {-} : $from}] [expr {$to eq {} ? {-} : $to}]"
-}
 close $file
-puts "eco: hold buffering changed [llength $hold_buffers] cells"
+puts "eco: hold buffering changed [llength $hold_changes] cells (eco_hold.txt)"
 foreach kind {{setup R->L} {hold L->R}} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0
@@ -204,7 +187,8 @@ puts "eco: wrote $out_dir/eco_swaps.txt"
 
 # This session's database has been extracted, and extraction drops the router's patches (a0-7's
 # sign-off drc: 41,805 V1.M2.EN.2 enclosure markers and M2 wires missing from the GDS), so the swaps
-# are applied to the routed database in a session of its own (flow/eco_apply.tcl), which writes 8_eco.
+# and hold buffers are applied to the routed database in a session of its own (flow/eco_apply.tcl),
+# which writes 8_eco.
 
 set setup_report $out_dir/8_eco_setup_by_unit.txt
 source $root_dir/scripts/setup_by_unit.tcl

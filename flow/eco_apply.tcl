@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# the ECO stage's swaps on the routed database as the route stage saved it, in a session that
-# extracts nothing, so that the router's patches stay; then fill as after routing
+# the ECO stage's swaps and hold buffers on the routed database as the route stage saved it, in a
+# session that extracts nothing, so that the router's patches stay; then fill as after routing
 read_db $out_dir/8_route_unfilled.odb
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -14,6 +14,26 @@ foreach fields [read_fields $out_dir/eco_swaps.txt 4] {
   lappend swaps [list $name $from $to]
 }
 puts "eco_apply: [swap_masters $swaps $out_dir/8_route_unfilled.odb] swaps applied"
+
+# hold buffers
+# the nets that the buffers touch lose their wires and get new guides, and only they are routed again;
+# every other net keeps its wires and the guides of the route stage
+if {[file size $out_dir/eco_hold.txt] > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_macro_extension 2
+  global_route -start_incremental
+  lassign [apply_connection_changes $out_dir/eco_hold.txt] changes nets
+  puts "eco_apply: [llength $changes] cells added or changed for hold, [llength $nets] nets to route again"
+  destroy_wires $nets
+  global_connect
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+  check_placement
+  route_eco $out_dir/eco_drc.rpt
+}
+check_wires
 
 place_fill
 
