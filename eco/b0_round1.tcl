@@ -7,8 +7,12 @@ read_db $a0_dir/8_eco.odb
 remove_fillers
 read_corner_libraries $tree_flavours
 set before [logic_cells]
+set nets_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set nets_before [$net getName] 1
+}
 
-# routing state for the nets that change
+# the global router's grid, in which the repairs mark their nets (without it a swap crashes in addDirtyNet)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -36,8 +40,8 @@ lassign [slvt_share] slvt cells
 puts "eco: after vt swaps: [timing_figures], $slvt of $cells cells SLVT"
 
 # Each later step runs only where a miss remains, since it changes footprints or connections and
-# so needs a detailed route, which loads the whole routed block (over 38 GB in the trial on a0-6);
-# a round of swaps alone is route-free.
+# so needs a detailed route, which loads the whole routed block (about 41 GB); a round of swaps alone
+# is route-free.
 proc setup_miss {} {
   return [expr {[sta::worst_slack -max -corner SS] < 0}]
 }
@@ -66,13 +70,10 @@ if {[setup_miss]} {
   puts "eco: no setup miss, no setup buffering"
 }
 unset_case_analysis [get_ports scan_en]
-# hold buffering waits, as in A0's ECO stage, for a detailed route in a process of its own: the ECO
-# route of a0-7's 42 hold nets was killed for memory beside the session's timing data
-set eco_hold_buffering 0
-if {$eco_hold_buffering && [sta::worst_slack -min -corner FF] < 0} {
+if {[sta::worst_slack -min -corner FF] < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
 } else {
-  puts "eco: no hold buffering, hold WNS [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
+  puts "eco: no hold miss, hold WNS [format %.1f [sta::worst_slack -min -corner FF]] ps at FF"
 }
 set_case_analysis 0 [get_ports scan_en]
 expect_changes "buffering" [changes_since $snapshot] {added size vt}
@@ -106,31 +107,10 @@ write_changes $b0_dir/round${round}_changes.txt $changes
 write_figures $b0_dir/round${round}_figures.txt $figures
 check_limits $figures
 
-# A round of swaps alone is applied to A0's routed database in a session of its own
+# The round is applied to the database that it started from in a session of its own
 # (eco/b0_apply.tcl), which extracts nothing: this session's database has been extracted, which drops
 # the router's patches, and in the first build of b0-1 it also lost the wires of 9 nets that the
-# repairs had marked for the incremental global route (opens in sign-off lvs).
-set nets [nets_to_route $changes]
-if {![llength $nets]} {
-  puts "eco: round $round changed threshold voltages only; eco/b0_apply.tcl applies them"
-} else {
-
-  # routing of the changed nets
-  puts "eco: [llength $nets] nets to route again"
-  destroy_wires $nets
-  global_route -end_incremental -congestion_report_file $b0_dir/round${round}_congestion.rpt
-  route_eco $b0_dir/round${round}_drc.rpt
-  check_wires
-  # extraction drops the router's patches, so the database is written first, and named as the
-  # round's output only once its figures are in
-  write_db $b0_dir/round${round}_routed.odb
-
-  # figures on the new wires
-  read_routed_timing $b0_dir/round${round}.spef
-  dict set figures routed [timing_figures]
-  write_figures $b0_dir/round${round}_figures.txt $figures
-  puts "eco: round $round before: $figures_before"
-  puts "eco: round $round after:  [dict get $figures routed]"
-  report_eco_timing
-  file rename -force $b0_dir/round${round}_routed.odb $b0_dir/round${round}.odb
-}
+# repairs had marked for the incremental global route (opens in sign-off lvs). That session also
+# routes the changed nets, without this session's timing data beside the router.
+write_connection_changes $b0_dir/round${round}_connections.txt $changes $nets_before
+puts "eco: round $round changes [llength [nets_to_route $changes]] nets; eco/b0_apply.tcl applies it"
