@@ -27,16 +27,130 @@ foreach inst [macro_instances] {
 }
 
 # one tree for each clock
-# BUFx12 in LVT from root to leaves keeps the insertion short along the 450 um strip, and clusters of
-# 20 sinks within 50 um keep the leaf slew under the kit's limit
+# BUFx12 in SLVT from root to leaves keeps the insertion short along the 450 um strip, and clusters of
+# 20 sinks within 50 um keep the leaf slew under the kit's limit.
+# The builder's obstruction handling is off: in a0-7 it moved whole subtrees off the payload banks,
+# which left leaf buffers 60 to 90 um from their flops (clknet_7_75 had a 48 ps wire at FF, the cause of
+# the -20.6 ps hold miss on the scan links into the readout, and the port registers of mac_rx and dma_rx
+# were 48.2 and 45.7 ps apart). The buffers that then land on a macro or its halo are moved clear of it
+# below, and each leaf buffer is put at the centre of its flops.
 clock_tree_synthesis \
   -root_buf [lindex $tree_buffers 0] \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter_um \
+  -no_obstruction_aware \
   -repair_clock_nets \
   -dont_use_dummy_load
+
+# the buffer that drives a clock net, or NULL
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# a place for a cell of the given size at (x, y) (lower left), moved to the nearest spot outside every
+# macro and its halo and inside the core; the place itself where it is clear already
+proc clear_of_macros {x y width height boxes core} {
+  set candidates [list [list $x $y]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend candidates [list [expr {$x0 - $width}] $y] [list $x1 $y] \
+      [list $x [expr {$y0 - $height}]] [list $x $y1]
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax]} {
+      continue
+    }
+    set clear 1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$cx < $x1 && $cx + $width > $x0 && $cy < $y1 && $cy + $height > $y0} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo_um * $dbu)}]
+set macro_boxes {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set core [$block getCoreArea]
+
+# each leaf buffer at the centre of the flops that it drives
+set centred 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [tree_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} {
+      continue
+    }
+    lassign [center_of [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} {
+    continue
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  incr centred
+}
+
+# every tree buffer clear of the macros and their halos
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [tree_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  set master [$driver getMaster]
+  lassign [$driver getLocation] x y
+  set place [clear_of_macros $x $y [$master getWidth] [$master getHeight] $macro_boxes $core]
+  if {$place eq ""} {
+    error "cts: no place clear of the macros near [$driver getName]"
+  }
+  if {$place ne [list $x $y]} {
+    $driver setLocation {*}$place
+    incr moved
+  }
+}
+puts "cts: $centred leaf buffers put at the centre of their flops, $moved tree buffers moved clear of the macros"
 
 # each macro clock pin gets its own buffer beside the pin, fed from the net that feeds the nearest leaf
 # buffer of the register tree, so that it is clocked at leaf level with a light load of its own
