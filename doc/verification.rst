@@ -468,3 +468,21 @@ same flow with the earlier synthesis places at +13.4 ps. Both options are
 therefore out of the flow, and the item stays open in ``signoff/pending``. A
 fix that keeps the names and the timing would have to keep the read register
 after the multiplexer, as synthesis places it today, under the RTL's own name.
+
+A second attempt kept the names by narrower means: only the parser's stage
+arrays (``s3_*`` to ``s5_*``) and its ``local_granules`` were mapped one
+register per word, and the fine optimization steps ran with ``-keepdc``, so
+that the flops whose loaded value has a constant bit (bit 1 of
+``hdr_ip_end``, of ``udp_position`` and of the info record's
+``payload_start``) stay, with the aligner shifts behind them. On its
+synthesized database the registers item passed (21,397 of 21,714 registers
+paired, no difference in the random comparison), and equiv, gatesim and size
+passed. The netlist had 114,693 cells, 6.9% more than a0-7's. Its placement
+at 980 ps missed by 12.3 ps at ``dma_tx_tready``, on the path from
+``u_core_reset_sync`` through the reset tree, a path that moved by about
+45 ps either way between netlists in these trials. A variant with
+``-keepdc`` only in the segmenter and in the parser's info and
+``pending_start`` registers (114,621 cells) placed at +16.7 ps, another at
+-29.8 ps; whether that variant passes the registers item was not run. None
+of these was taken to a detailed route, and the flow keeps a0-7's synthesis,
+so the item stays open after two attempts.
