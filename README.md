@@ -103,25 +103,28 @@ if the repair made any change other than a swap, and lists every swap in
 `eco_swaps.txt`. A second session (`flow/eco_apply.tcl`) applies that list to
 the routed database, which it does not extract, since extraction drops the
 router's patches; it fills the rows as the route stage does and writes
-`8_eco` for the final stage. The stage also holds a step that adds hold buffers where the
-swaps leave a miss, places only them and routes their nets again; that step
-is switched off (`eco_hold_buffering` in `flow/eco.tcl`), since its detailed
-route, run in the same session as the timing data, was killed for memory in
-a0-7 (runs/a0-7). The ECO and final stages also write setup slack at SS by
+`8_eco` for the final stage. Where hold still misses after the swaps, the
+ECO session adds hold buffers, places only them and writes them with their
+pins to `eco_hold.txt`; the apply session replays that list before fill and
+routes only the touched nets, in a process without the timing data, since
+the detailed route alone holds about 41 GB (runs/eco-hold-1). The route
+removes and routes again a net that stops it with DRT-1231 or keeps a
+violation, up to three attempts. The ECO and final stages also write setup slack at SS by
 unit at 980 and 943 ps (`8_eco_setup_by_unit.txt`,
 `9_final_setup_by_unit.txt`).
 
 B0 is built by `make b0` from A0's routed database, which stays as A0's flow
 left it. The rounds in `eco/` run in order at 943 ps, the first on A0's
 `8_eco.odb` with its fill taken out and each later one on the round before it.
-A round swaps threshold voltages first (SLVT is open to B0); a round of swaps
-alone is then applied to the database it started from by `eco/b0_apply.tcl`,
-in a session without extraction, and each round ends with a check that every
-signal net still has its wires. Only where a
-setup miss remains does it resize cells and then add buffers; hold buffering
-is off, as in A0's ECO stage. New and resized cells are placed with every
-other cell locked, and only their nets are routed again, so a round of swaps
-alone needs no detailed route. A round stops with an error when all rounds
+A round swaps threshold voltages first (SLVT is open to B0). Only where a
+setup miss remains does it resize cells and then add buffers, and only where
+hold misses at FF does it add hold buffers. New and resized cells are placed
+with every other cell locked. The round chooses its changes on the extracted
+database and writes them with their places and pins
+(`round1_connections.txt`); `eco/b0_apply.tcl` applies them to the database
+that the round started from, in a session without extraction, routes only
+the touched nets, and ends with a check that every signal net still has its
+wires. A round of swaps alone needs no detailed route. A round stops with an error when all rounds
 together touch more than 5% of A0's standard cells (fill and taps not
 counted) or when SLVT cells pass 28%. Each round writes its database, its
 changed cells and its figures under `build/b0/` (`round1.odb`,
