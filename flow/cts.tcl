@@ -99,35 +99,47 @@ foreach inst [macro_instances] {
 }
 set core [$block getCoreArea]
 
-# each leaf buffer at the centre of the flops that it drives
-set centred 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set driver [tree_driver $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $driver} {
+# the driver of every net whose name matches the pattern moved to the centre of the cells that the net
+# feeds; gives the number of drivers moved
+proc centre_drivers {pattern} {
+  set block [ord::get_db_block]
+  set centred 0
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]]} {
       continue
     }
-    lassign [center_of [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
+    set driver [tree_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $driver} {
+        continue
+      }
+      lassign [center_of [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$count} {
+      continue
+    }
+    set master [$driver getMaster]
+    $driver setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    incr centred
   }
-  if {!$count} {
-    continue
-  }
-  set master [$driver getMaster]
-  $driver setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
-  incr centred
+  return $centred
 }
+
+# each leaf buffer at the centre of the flops that it drives, then each buffer of the last tree level at
+# the centre of its leaf buffers: in the first build with the leaf buffers alone, the last-level nets
+# (clknet_*__leaf_clk) still had drivers up to 26 um off the centre of their loads and loads up to 56 um
+# away, and 12,274 hold buffers went in after the tree
+set centred [centre_drivers clknet_leaf_*]
+set centred_last [centre_drivers clknet_*__leaf_*]
 
 # every tree buffer clear of the macros and their halos
 set moved 0
@@ -150,7 +162,7 @@ foreach net [$block getNets] {
     incr moved
   }
 }
-puts "cts: $centred leaf buffers put at the centre of their flops, $moved tree buffers moved clear of the macros"
+puts "cts: $centred leaf buffers put at the centre of their flops, $centred_last last-level buffers at the centre of their leaf buffers, $moved tree buffers moved clear of the macros"
 
 # each macro clock pin gets its own buffer beside the pin, fed from the net that feeds the nearest leaf
 # buffer of the register tree, so that it is clocked at leaf level with a light load of its own
