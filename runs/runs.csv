@@ -35,3 +35,8 @@ a0-7,cts,-0.03,-0.03,4.17,n/a,n/a,36796
 a0-7,grt,30.21,0.00,19.51,0,n/a,36846
 a0-7,route,n/a,n/a,n/a,0,0,36846
 a0-7,final,45.79,0.00,-20.64,0,n/a,36846
+a0-8,place,13.41,0.00,20.39,n/a,n/a,35539
+a0-8,cts,-2.73,-3.80,5.97,n/a,n/a,36759
+a0-8,grt,19.35,0.00,19.87,0,n/a,36802
+a0-8,route,n/a,n/a,n/a,0,0,36802
+a0-8,final,22.83,0.00,1.42,0,n/a,36802
