@@ -149,3 +149,28 @@ added no buffer. Setup at SS by unit, from ``9_final_setup_by_unit.txt``:
 
 A0 meets 980 ps with 22.8 ps to spare, under the flow's 35 ps repair margin
 (a0-7: 45.8 ps), and at B0's 943 ps no endpoint fails in this timing.
+
+Port-register skew
+------------------
+
+The project's clock check on the extracted final database (``make
+check-clocks``, one session a corner, ``build/logs/checks/clocks.log``)::
+
+    PASS  insertion delay clk          20839 registers, mean 369.7 ps, min 352.0 ps, max 403.8 ps (late 429.6 ps), limit 500 ps
+    FAIL  port skew mac_rx inputs      291 registers, arrival 354.2 to 389.4 ps, spread 35.1 ps (limit 30 ps), earliest u_rx_parser.port_beat[252]$_DFF_P_, latest u_rx_parser.port_beat[267]$_DFF_P_
+    PASS  port skew mac_tx outputs     291 registers, arrival 364.5 to 380.1 ps, spread 15.6 ps (limit 30 ps)
+    FAIL  port skew dma_rx outputs     367 registers, arrival 356.9 to 391.6 ps, spread 34.7 ps (limit 30 ps), earliest u_readout.output_skid.out_data[25]$_DFF_P_, latest u_readout.output_skid.out_data[236]$_DFF_P_
+    PASS  port skew dma_tx inputs      722 registers, arrival 371.7 to 382.8 ps, spread 11.2 ps (limit 30 ps)
+
+(SS; at FF every item passes, mac_rx at 26.4 ps and dma_rx at 25.5 ps.) The
+centred tree took mac_rx from 48.2 to 35.1 ps and dma_rx from 45.7 to
+34.7 ps, and the late insertion from 463.7 to 429.6 ps, but both port groups
+still miss the own 30 ps limit at SS. The registers of each group hang on
+leaves of unlike depth; a subtree of their own for each interface's port
+registers is the next step, not tried here.
+
+Own checks on the final database (``build/logs/checks/``): floorplan, layout
+(SLVT share 1.05%, 1,279 of 121,400 cells; 16 chains of 1,310 or 1,311 flops,
+6 lockup latches), scan shift (every chain shifts in Icarus on the final
+netlist), four-state reset and every self-test passed; the clock check failed
+on the port skew of mac_rx and dma_rx at SS.
