@@ -10,7 +10,7 @@ VIEWS ?= build/views
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole run
 SIGNOFF_ARGS ?=
 # parallel tool runs of the whole sign-off command
-SIGNOFF_JOBS ?= 11
+SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 export VIEWS
 
@@ -301,14 +301,16 @@ scan-shift-b0: $(B0)/9_final.gds
 	python3 scripts/scan_shift.py $(B0)/9_final.v $(CHECKS)/scan_shift_b0
 
 # the whole sign-off: both revisions to GDS, their hand-off views, then the sign-off command on A0 and
-# on B0 in turn and the project's own checks side by side in three chains (the own checks at
-# CHECK_THREADS each)
+# on B0 and the project's own checks side by side in four chains (the own checks at CHECK_THREADS
+# each); the two sign-off runs of a0-8 and b0-2 ran side by side within 35 GB, and each is bound by
+# its routing check of about 95 minutes, so that running them in turn would add that much again
 CHECK_THREADS ?= 2
+SIGNOFF_B0_JOBS ?= 6
 .PHONY: signoff
 signoff: $(OUT)/9_final.gds $(B0)/9_final.gds $(B0)/design.json views
 	python3 scripts/run_checks.py \
-	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
-	  "signoff-b0=signoff run signoff/foe_b0.toml --out build/signoff/foe_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D a0=$(OUT) -D b0=$(B0)" :: \
+	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" :: \
+	  "signoff-b0=signoff run signoff/foe_b0.toml --out build/signoff/foe_b0 -j $(SIGNOFF_B0_JOBS) $(SIGNOFF_ARGS) -D a0=$(OUT) -D b0=$(B0)" :: \
 	  "floorplan=$(MAKE) check-floorplan THREADS=$(CHECK_THREADS)" \
 	  "floorplan-selftest=$(MAKE) check-floorplan-selftest THREADS=$(CHECK_THREADS)" \
 	  "layout=$(MAKE) check-layout THREADS=$(CHECK_THREADS)" \

@@ -172,9 +172,9 @@ and the chip takes the views of the revision that it is built with.
      - 980 ps
      - 943 ps
    * - insertion delay at ``clk`` (SS, extracted)
-     - mean 372.7 ps, max 434.6 ps (runs/a0-7)
-     - mean 372.7 ps, max 434.6 ps, as A0, since B0's two swaps are on data
-       paths (runs/b0-1)
+     - mean 369.7 ps, max 403.8 ps (runs/a0-8)
+     - mean 369.7 ps, max 403.8 ps, as A0, since B0's four swaps are on data
+       paths (runs/b0-2)
    * - static IR drop, of the 2.5% per rail
      - 1.46% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS, so 1.04% of the
        supply is left to the chip's grid; an estimate, since the macros'
@@ -190,11 +190,11 @@ and the chip takes the views of the revision that it is built with.
      - empty fakeram cells to be merged
      - the same cells at the same places
    * - SLVT share
-     - 1.05%, 1,279 of 122,023 cells, the clock tree buffers (runs/a0-7)
-     - 1.05%, 1,281 cells (runs/b0-1)
+     - 1.05%, 1,279 of 121,400 cells, the clock tree buffers (runs/a0-8)
+     - 1.06%, 1,283 cells (runs/b0-2)
    * - cells touched by the rounds
      -
-     - 2 threshold-voltage swaps, 0.03% of the 5% budget (runs/b0-1)
+     - 4 threshold-voltage swaps, 0.07% of the 5% budget (runs/b0-2)
    * - estimates
      - every figure that rests on the fakeram timing or power
      - the same
