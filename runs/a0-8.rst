@@ -174,3 +174,24 @@ Own checks on the final database (``build/logs/checks/``): floorplan, layout
 6 lockup latches), scan shift (every chain shifts in Icarus on the final
 netlist), four-state reset and every self-test passed; the clock check failed
 on the port skew of mac_rx and dma_rx at SS.
+
+Sign-off run
+------------
+
+``signoff run signoff/foe.toml --out build/signoff/foe -j 8 --record`` on the
+final database, started at 16:19 beside the B0 build and B0's own sign-off
+run. When this record was written, at 18:15, these checks had ended::
+
+    PASS  lock, design, coverage, bench, size, structure, mutants, equiv, placement, gatesim,
+          crossings, grid, lvs, drc (3 of 3 items, 2544 s), parasitics, electrical (13 of 13),
+          slack (45 of 45 items, 5289 s), corners (11 of 11)
+    OPEN  rtl          5 of 6 items passed, 1322 s   (the pending row foe:rtl:registers)
+    N/A   rebuilt, frozen, antenna
+
+So setup and hold pass in every mode and corner of sign-off, and drc and lvs
+pass on the GDS that the final stage wrote from the database of the ECO
+session that extracts nothing. The routing, clocks, power, ir, sdc,
+constrained, exceptions and macros checks had not ended (the routing check
+took 94 minutes alone in a0-7), and the session's time ran out before them,
+so this run has no verdict and ``runs/signoff.csv`` was not renewed from it.
+The figures of a0-7 stand there.

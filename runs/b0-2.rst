@@ -40,3 +40,27 @@ Budget, counted over A0's 121,400 standard cells without fill and taps
   of 28% (the clock tree buffers and these four cells).
 
 The table of all rounds is runs/b0-rounds.csv.
+
+Sign-off run
+------------
+
+``signoff run signoff/foe_b0.toml --out build/signoff/foe_b0 -j 6 --record
+-D a0=build/flow -D b0=build/b0``, started beside A0's run. When this record
+was written these checks had ended::
+
+    PASS  lock, design, bench, coverage, size, structure, mutants, placement, equiv (6 of 6),
+          frozen (7 of 7), gatesim, lvs, crossings, grid, drc (3 of 3), parasitics,
+          electrical (13 of 13), slack (45 of 45, 5105 s), corners (11 of 11)
+    FAIL  rtl          5 of 6 items passed, 1678 s
+            fail registers: 1661 of 21309 registers' next states differ from the RTL: u_rx_parser.s3_header[1][0], ...
+
+B0 meets 943 ps and hold in every mode and corner of sign-off. The rtl item
+misses on A0's registers, since B0 keeps A0's netlist; signoff/pending held
+no row for B0 when the run started, and holds one from commit 0afc022 on.
+The routing, clocks, power, ir, sdc, constrained, exceptions and macros
+checks had not ended when the session's time ran out, so B0 has no verdict.
+
+Own checks on B0 (``build/logs/checks-b0/``): layout (SLVT 1,283 of 121,400
+cells, 1.06%), scan shift and the ECO limits self-test passed; the clock
+check gives A0's insertion (mean 369.7 ps, max 403.8 ps at SS) and fails on
+the same port skew as A0 (mac_rx 35.1 ps, dma_rx 34.7 ps at SS).

@@ -25,46 +25,42 @@ Closed: the RTL at full size, the twelve bench runs and the extra run
 `apb_held` with both throughput goals, coverage of 100% of lines and branches
 with six unreachable points excluded, mutants (the one survivor argued in
 doc/verification.rst), both Murphi models, the four-state reset check and the
-constraints of both modes. The whole `signoff` run of a0-7 (runs/a0-7,
-figures in runs/signoff.csv) passed lock, design, bench, coverage, size,
-equiv, mutants, gatesim, placement, grid, power, crossings, parasitics,
-corners, ir, constrained, exceptions, sdc and macros, and setup, removal, data slew
-and clock slew in every mode and corner: A0 meets 980 ps with 45.8 ps to
-spare and 943 ps with 8.8 ps in the final stage's timing. B0 round 1 on that
-database made two threshold-voltage swaps and routed nothing (runs/b0-1).
+constraints of both modes. In the sign-off runs of a0-8 and of B0 round 1 on
+it (runs/a0-8, runs/b0-2), lock, design, bench, coverage, size, structure,
+mutants, equiv, placement, gatesim, crossings, grid, lvs, drc, parasitics,
+electrical, slack and corners passed, and for B0 frozen too: setup and hold
+pass in every mode and corner at 980 ps (A0) and 943 ps (B0).
 
-Open, each with its figure in `signoff/pending` where `signoff` judges it:
-hold at FF on two scan links into the readout (-20.6 ps; the ECO stage's
-hold buffers could not yet be routed within the machine's memory), the GDS
-of a0-7, whose ECO stage wrote the database after extraction and so lost the
-router's patches (drc, lvs and the routing check; the stage is fixed from
-commit 4f754a1, and a copy built with the fix passes drc, lvs and the routing
-check), the RTL comparison of `signoff rtl`,
-the port-register skew of mac_rx and dma_rx (own target, 48.2 and 45.7 ps),
+Open: the sign-off runs of a0-8 and b0-2 were stopped before their routing,
+clocks, power, ir, sdc, constrained, exceptions and macros checks had ended,
+so neither revision has a verdict, and runs/signoff.csv still holds a0-7's
+figures. Open with their figures in `signoff/pending`: the RTL comparison of
+`signoff rtl` (two attempts, doc/verification.rst) and the port-register
+skew of mac_rx and dma_rx (own target, 35.1 and 34.7 ps at SS). Also open:
 the cell count of about twice the planned 50,000, and clock gates on the
-enabled register banks. The records of the a0-7 run list the rest. B0 has had
-only a partial sign-off run (runs/b0-1), and release 1.0 has not been made.
-A0 is not signed off, B0 is not signed off, and the design is not signed off.
+enabled register banks. `signoff run --release` has not been run, and release
+1.0 has not been made. A0 is not signed off, B0 is not signed off, and the
+design is not signed off.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, A0 | 980 ps at SS | met in every mode and corner by `signoff` slack; +45.8 ps, no failing endpoint, in the final stage's timing of the extracted database | runs/a0-7 |
-| core clock, B0 | 943 ps at SS | met in every mode and corner by `signoff` slack in a partial run on round 1 (two SLVT swaps); +11.3 ps in the round's own timing | runs/b0-1 |
-| hold | every mode and corner | -20.6 ps at FF in both modes on 2 of 44,020 endpoints, scan links into `u_readout.landing_data`; TT and SS pass | runs/a0-7 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps, 271.44 Gb/s at 943 ps | bench run test=workload |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s at 980 ps, 260.78 Gb/s at 943 ps | bench run test=workload |
-| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 122,023 standard cells placed and routed, fill and taps not counted | runs/a0-7 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | runs/a0-7 |
-| outline | 3:1 strip | core 447.7 x 149.0 um | runs/place-2 |
-| SLVT share | at most 28% of cells | A0 1.05% (1,279 of 122,023), the clock tree buffers; B0 1,281 | runs/a0-7, runs/b0-1 |
-| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-7 |
-| clock insertion (own target) | at most 500 ps at SS | mean 372.7 ps, max 434.6 ps, extracted | runs/a0-7 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 48.2 ps and dma_rx 45.7 ps at SS (fail), 20.5 ps or less on the others, extracted | runs/a0-7 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 4 iterations; the ECO stage's database lost the router's patches, so a0-7's GDS fails drc and lvs (fixed from commit 4f754a1); the fakeram cells are empty in the GDS for the chip to merge | runs/a0-7 |
-| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, each rail fed at its 21 M9 pins; an estimate, since the macro powers are the stated ones | runs/a0-7 |
-| power | | 134.3 mW in the workload (estimate, since the macro powers are the stated ones) | runs/a0-7 |
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| core clock | 980 ps (A0), 943 ps (B0) at SS | met in every mode and corner by `signoff` slack; +22.8 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.6 ps in the round's timing after four SLVT swaps | runs/a0-8, runs/b0-2 |
+| hold | every mode and corner | met by `signoff` slack; +1.4 ps at FF in the ECO stage's timing | met by `signoff` slack | runs/a0-8, runs/b0-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | bench run test=workload |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | bench run test=workload |
+| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 121,400 standard cells placed and routed, fill and taps not counted | A0's cells, 4 swapped | runs/a0-7 (synthesis), runs/a0-8 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | runs/a0-8 |
+| outline | 3:1 strip | core 447.7 x 149.0 um | as A0 (`signoff` frozen) | runs/place-2, runs/b0-2 |
+| SLVT share | at most 28% of cells | 1.05% (1,279 of 121,400), the clock tree buffers | 1.06% (1,283) | runs/a0-8, runs/b0-2 |
+| ECO budget | at most 5% of A0's cells | | 4 of 6,070 cells (0.07% of the budget) | runs/b0-2 |
+| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | runs/a0-8, runs/b0-2 |
+| clock insertion (own target) | at most 500 ps at SS | mean 369.7 ps, max 403.8 ps, extracted | as A0 | runs/a0-8, runs/b0-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 35.1 ps and dma_rx 34.7 ps at SS (fail), 15.6 ps or less on the others; all pass at FF | as A0 | runs/a0-8, runs/b0-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc and lvs pass; the routing check did not end; the fakeram cells are empty in the GDS for the chip to merge | drc and lvs pass | runs/a0-8, runs/b0-2 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS on a0-7, an estimate, since the macro powers are the stated ones; the ir check of a0-8 did not end | not measured | runs/a0-7 |
+| power | | 134.3 mW in the workload on a0-7 (estimate, since the macro powers are the stated ones) | not measured | runs/a0-7 |
 
-![routed layout of A0](runs/a0-7-final.png)
+![routed layout of A0](runs/a0-8-final.png)
 
 ## Building
 
