@@ -484,5 +484,31 @@ at 980 ps missed by 12.3 ps at ``dma_tx_tready``, on the path from
 ``-keepdc`` only in the segmenter and in the parser's info and
 ``pending_start`` registers (114,621 cells) placed at +16.7 ps, another at
 -29.8 ps; whether that variant passes the registers item was not run. None
-of these was taken to a detailed route, and the flow keeps a0-7's synthesis,
-so the item stays open after two attempts.
+of these was taken to a detailed route, and the flow keeps a0-7's synthesis.
+
+The third attempt leaves the netlist as it is and names, under
+``[[retimed]]`` in both sign-off configurations, the RTL registers that
+synthesis moves, merges or removes, each group with its reason: the stage
+arrays ``s3_header`` and ``s3_payload``, which synthesis maps into rows of
+several words; the granule field of the parser's link write (``plink[24]`` to
+``plink[31]``), which synthesis merges with ``chain_previous``, since both have
+the same next state and enable; and the 63 flops that the registers item lists
+as having no partner, whose every loaded value has a constant bit, with the
+aligner bits that the constant shift bit leaves unread. The check then pairs
+what these registers feed over its random runs instead of by name. Without
+the ``plink`` entry the random runs found the granule bits different in
+cycle 4, before their first load; the link queue takes the field only with
+``plink_valid``, which is reset and rises only in a cycle that loads it. With
+all three entries the check passed on the synthesized database and on the
+placed and stitched database of the same synthesis (runs/rtl-3), and the rows
+``foe:rtl:registers`` and ``foe_b0:rtl:registers`` are out of
+``signoff/pending``.
+
+This pass rests partly on random simulation. In the run on the placed
+database 1,687 of 66,257 compare points were not proved and rest on 64 random
+runs of 20,000 cycles, and the check notes 824 registers behind the
+``[[retimed]]`` entries that never changed in those runs, most of them in the
+segmenter's aligner (``u_segmenter.align.coarse`` and its loads). For these
+registers the comparison with the RTL adds nothing; what stands for them is
+the proof of the final netlist against the synthesized one (``equiv``) and
+the bench on the final netlist (``gatesim``).

@@ -55,6 +55,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and with scan_en low every scan flop takes its functional input"
 
+# registers that synthesis moves, merges or removes, so that the comparison with the RTL pairs them
+# over random runs and not by name; they are found in the registers item's unpaired lists
+[[retimed]]
+registers = ["u_rx_parser.s3_header", "u_rx_parser.s3_payload"]
+reason = "the parser's adder stage reads s3_header and s3_payload two words at a time, so synthesis maps each array into rows of several words, and the flops take the names of rows and not of words"
+
+[[retimed]]
+registers = ["plink[24]", "plink[25]", "plink[26]", "plink[27]", "plink[28]", "plink[29]", "plink[30]", "plink[31]"]
+reason = "the granule field of the parser's link write has the same next state and enable as chain_previous, so synthesis merges the two; they differ only before the first load, and the link queue takes the field only with plink_valid, which is reset and rises only in a cycle that loads it"
+
+[[retimed]]
+registers = [
+  "u_rx_parser.info[3][31]", "u_rx_parser.info[2][31]", "u_rx_parser.info[1][31]",
+  "u_rx_parser.info[0][31]", "u_segmenter.hdr_ip_end[1]", "u_segmenter.udp_position[1]",
+  "u_segmenter.gen_header_length[1]", "u_segmenter.rec_header_length[1]", "u_segmenter.seq_header_length[1]",
+  "u_segmenter.seq_shift[1]", "u_segmenter.slot_header_length[1]", "u_segmenter.align.shift[1]",
+  "u_segmenter.stage_header_mask[29]", "u_segmenter.stage_header_mask[25]", "u_segmenter.stage_header_mask[21]",
+  "u_segmenter.stage_header_mask[17]", "u_segmenter.stage_header_mask[13]", "u_segmenter.stage_header_mask[9]",
+  "u_segmenter.stage_header_mask[5]", "u_segmenter.stage_header_mask[1]", "u_segmenter.align.fine[1]",
+  "u_segmenter.align.coarse[310]", "u_segmenter.align.coarse[309]", "u_segmenter.align.coarse[308]",
+  "u_segmenter.align.coarse[307]", "u_segmenter.align.coarse[306]", "u_segmenter.align.coarse[305]",
+  "u_segmenter.align.coarse[304]", "u_segmenter.align.coarse[15]", "u_segmenter.align.coarse[14]",
+  "u_segmenter.align.coarse[13]", "u_segmenter.align.coarse[12]", "u_segmenter.align.coarse[11]",
+  "u_segmenter.align.coarse[10]", "u_segmenter.align.coarse[9]", "u_segmenter.align.coarse[8]",
+  "u_segmenter.align.coarse[7]", "u_segmenter.align.coarse[6]", "u_segmenter.align.coarse[5]",
+  "u_segmenter.align.coarse[4]", "u_segmenter.align.coarse[3]", "u_segmenter.align.coarse[2]",
+  "u_segmenter.align.coarse[1]", "u_segmenter.align.coarse[0]", "u_segmenter.align.previous[15]",
+  "u_segmenter.align.previous[14]", "u_segmenter.align.previous[13]", "u_segmenter.align.previous[12]",
+  "u_segmenter.align.previous[11]", "u_segmenter.align.previous[10]", "u_segmenter.align.previous[9]",
+  "u_segmenter.align.previous[8]", "u_segmenter.align.previous[7]", "u_segmenter.align.previous[6]",
+  "u_segmenter.align.previous[5]", "u_segmenter.align.previous[4]", "u_segmenter.align.previous[3]",
+  "u_segmenter.align.previous[2]", "u_segmenter.align.previous[1]", "u_segmenter.align.previous[0]",
+  "u_segmenter.seq_shift[5]", "u_segmenter.align.shift[5]", "u_segmenter.align.coarse[311]",
+]
+reason = "synthesis removes the flops whose every loaded value has a constant bit (the IP header ends 14 plus a multiple of 4 bytes into the frame, so bit 1 of its end, of the UDP position, of the payload start in the info record and of the lengths and shifts made from them is constant), and with them the aligner bits that the constant shift bit leaves unread; the RTL's flops hold an unknown value only until their first load"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
