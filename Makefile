@@ -333,3 +333,10 @@ signoff: $(OUT)/9_final.gds
 	  "clocks-b0=$(B0_LOCK) $(MAKE) check-clocks-b0 THREADS=$(CHECK_THREADS)" \
 	  "scan-shift-b0=$(B0_LOCK) $(MAKE) scan-shift-b0 THREADS=$(CHECK_THREADS)" \
 	  "eco-limits-selftest=$(B0_LOCK) $(MAKE) b0-selftest"
+
+# release 1.0: the same whole build and sign-off as `make signoff`, with the release bars on both
+# configurations (an open item fails); without --record, the record check compares the run's figures
+# with runs/signoff.csv
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)"

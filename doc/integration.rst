@@ -172,9 +172,9 @@ and the chip takes the views of the revision that it is built with.
      - 980 ps
      - 943 ps
    * - insertion delay at ``clk`` (SS, extracted)
-     - mean 369.7 ps, max 403.8 ps (runs/a0-8)
-     - mean 369.7 ps, max 403.8 ps, as A0, since B0's four swaps are on data
-       paths (runs/b0-2)
+     - mean 368.9 ps, max 399.8 ps (runs/a0-10)
+     - mean 368.9 ps, max 399.8 ps, as A0, since B0's five swaps are on data
+       paths (runs/b0-3)
    * - static IR drop, of the 2.5% per rail
      - 1.46% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS, so 1.04% of the
        supply is left to the chip's grid; an estimate, since the macros'
@@ -190,11 +190,11 @@ and the chip takes the views of the revision that it is built with.
      - empty fakeram cells to be merged
      - the same cells at the same places
    * - SLVT share
-     - 1.05%, 1,279 of 121,400 cells, the clock tree buffers (runs/a0-8)
-     - 1.06%, 1,283 cells (runs/b0-2)
+     - 1.12%, 1,373 of 123,026 cells, the clock tree buffers (runs/a0-10)
+     - 1.12%, 1,378 cells (runs/b0-3)
    * - cells touched by the rounds
      -
-     - 4 threshold-voltage swaps, 0.07% of the 5% budget (runs/b0-2)
+     - 5 threshold-voltage swaps, 0.08% of the 5% budget (runs/b0-3)
    * - estimates
      - every figure that rests on the fakeram timing or power
      - the same

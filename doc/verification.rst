@@ -500,13 +500,15 @@ the ``plink`` entry the random runs found the granule bits different in
 cycle 4, before their first load; the link queue takes the field only with
 ``plink_valid``, which is reset and rises only in a cycle that loads it. With
 all three entries the check passed on the synthesized database and on the
-placed and stitched database of the same synthesis (runs/rtl-3), and the rows
+placed and stitched database of the same synthesis (runs/rtl-3), then in the
+whole sign-off runs of A0 and B0 on their final databases (runs/a0-10,
+runs/b0-3), and the rows
 ``foe:rtl:registers`` and ``foe_b0:rtl:registers`` are out of
 ``signoff/pending``.
 
-This pass rests partly on random simulation. In the run on the placed
-database 1,687 of 66,257 compare points were not proved and rest on 64 random
-runs of 20,000 cycles, and the check notes 824 registers behind the
+This pass rests partly on random simulation. On a0-10's final database
+1,681 of 66,257 compare points were not proved and rest on 64 random runs of
+20,000 cycles, and the check notes 822 registers behind the
 ``[[retimed]]`` entries that never changed in those runs, most of them in the
 segmenter's aligner (``u_segmenter.align.coarse`` and its loads). For these
 registers the comparison with the RTL adds nothing; what stands for them is

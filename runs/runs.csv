@@ -40,3 +40,8 @@ a0-8,cts,-2.73,-3.80,5.97,n/a,n/a,36759
 a0-8,grt,19.35,0.00,19.87,0,n/a,36802
 a0-8,route,n/a,n/a,n/a,0,0,36802
 a0-8,final,22.83,0.00,1.42,0,n/a,36802
+a0-10,place,13.41,0.00,20.39,n/a,n/a,35539
+a0-10,cts,-0.34,-0.34,6.02,n/a,n/a,36893
+a0-10,grt,29.61,0.00,19.65,0,n/a,36934
+a0-10,route,n/a,n/a,n/a,0,0,36934
+a0-10,final,34.66,0.00,4.74,0,n/a,36934
