@@ -64,4 +64,4 @@ B0's figures to runs/signoff.csv (setup +12.05 ps at 943 ps, hold +4.79 ps,
 138.5 mW, the bench's 271.4 Gb/s receive and 260.8 Gb/s transmit at
 943 ps), but its verdict line was not read before the build machine was
 replaced, so this round's sign-off is taken from the release run of the same
-flow (runs/b0-4).
+flow (runs/release-1), whose B0 round repeated this one.

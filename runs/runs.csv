@@ -45,3 +45,8 @@ a0-10,cts,-0.34,-0.34,6.02,n/a,n/a,36893
 a0-10,grt,29.61,0.00,19.65,0,n/a,36934
 a0-10,route,n/a,n/a,n/a,0,0,36934
 a0-10,final,34.66,0.00,4.74,0,n/a,36934
+a0-11,place,13.41,0.00,20.39,n/a,n/a,35539
+a0-11,cts,-0.34,-0.34,6.02,n/a,n/a,36893
+a0-11,grt,29.61,0.00,19.65,0,n/a,36934
+a0-11,route,n/a,n/a,n/a,0,0,36934
+a0-11,final,34.66,0.00,4.74,0,n/a,36934
