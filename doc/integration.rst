@@ -176,10 +176,11 @@ and the chip takes the views of the revision that it is built with.
      - mean 368.9 ps, max 399.8 ps, as A0, since B0's five swaps are on data
        paths (runs/b0-3)
    * - static IR drop, of the 2.5% per rail
-     - 1.46% (10.2 mV) on VDD and 1.39% (9.7 mV) on VSS, so 1.04% of the
+     - 1.46% (10.2 mV) on VDD and 1.39% (9.75 mV) on VSS, so 1.04% of the
        supply is left to the chip's grid; an estimate, since the macros'
-       powers are the stated ones (runs/a0-8)
-     - not yet measured on B0
+       powers are the stated ones (runs/release-1)
+     - 1.49% (10.4 mV) on VDD and 1.42% (9.97 mV) on VSS, so 1.01% is left
+       to the chip's grid; an estimate, as for A0 (runs/release-1)
    * - port budgets
      - the A0 column of the port timing table
      - the B0 column of the port timing table
@@ -208,7 +209,9 @@ Hand-off views
 
 ``make views`` builds the views of each revision under ``build/views/a0/``
 and ``build/views/b0/`` from the routed and signed-off database. None of them
-is committed.
+is committed. The views of release 1.0 are those that ``make
+release`` builds from commit 02e8221, whose A0 and B0 databases signed off
+with the release bars (runs/release-1).
 
 .. list-table::
    :header-rows: 1

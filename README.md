@@ -21,48 +21,59 @@ with each forwarding source, and the readout's output selects take
 `dma_rx_tready` in their last gate. Later RTL changes need a reason from a
 report, a review or a failing test.
 
+Release 1.0 is commit 02e8221: built from it on an empty build folder, A0
+and B0 were signed off side by side with the release bars (`make release`,
+runs/release-1):
+
+    SIGNOFF PASS foe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A0 (980 ps) and B0 (943 ps) are signed off, and both revisions ship.
+Every own check passed with its self-test in the same build: on A0's final
+database the floorplan and layout targets, the clock insertion and
+port-register skew targets and the scan shift simulation of the final
+netlist; on B0's the layout, clock and scan shift checks and the ECO limits;
+and the four-state reset check of the RTL. One `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder before it (runs/a0-10, runs/b0-3) made the figures in
+runs/signoff.csv, which the release runs repeated within the record check's
+bounds, and A0's sign-off there also ended in SIGNOFF PASS.
+
 Closed: the RTL at full size, the twelve bench runs and the extra run
 `apb_held` with both throughput goals, coverage of 100% of lines and branches
 with six unreachable points excluded, mutants (the one survivor argued in
-doc/verification.rst), both Murphi models, the four-state reset check and the
-constraints of both modes. On the final database of a0-8 every `signoff`
-check but two passed, in one run and a second run of the checks that had not
-ended (runs/a0-8): lock, design, bench, coverage, size, structure, mutants,
-equiv, placement, gatesim, crossings, grid, lvs, drc, parasitics, electrical,
-slack, corners, clocks, power, ir, sdc, constrained, exceptions and macros.
-Setup and hold pass in every mode and corner at 980 ps (A0), and at 943 ps
-(B0) on B0 round 1 (runs/b0-2).
+doc/verification.rst), both Murphi models, the four-state reset check, the
+constraints of both modes, the RTL comparison of `signoff rtl` (with the
+registers that synthesis moves, merges or removes listed as `[[retimed]]`,
+runs/rtl-3) and the port-register skew (third attempt, a subtree of their own
+for the mac_rx and dma_rx port registers: 8.2 and 5.5 ps at SS, runs/a0-10).
+`signoff/pending` is empty.
 
-Open: the routing check did not end on a0-8 (stopped after 155 minutes), so
-neither revision has a verdict, and runs/signoff.csv still holds a0-7's
-figures. Open with their figures in `signoff/pending`: the RTL comparison of
-`signoff rtl` (two attempts, doc/verification.rst) and the port-register
-skew of mac_rx and dma_rx (own target, 35.1 and 34.7 ps at SS on a0-8; a
-subtree of their own for these registers is the third attempt, runs/cts-3).
-Also open: the cell count of about twice the planned 50,000, and clock gates
-on the enabled register banks. `signoff run --release` has not been run, and
-release 1.0 has not been made. A0 is not signed off, B0 is not signed off,
-and the design is not signed off.
+Open, outside the sign-off: the cell count of about twice the planned 50,000
+(most of the difference is flops of the 256-bit stream buffers and the
+pipeline copies, doc/specification.rst), and clock
+gates on the enabled register banks, which the flow does not insert. The
+`rtl` pass rests partly on random simulation, with 822 registers behind the
+`[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0) at SS | met in every mode and corner by `signoff` slack; +22.8 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.6 ps in the round's timing after four SLVT swaps | runs/a0-8, runs/b0-2 |
-| hold | every mode and corner | met by `signoff` slack; +1.4 ps at FF in the ECO stage's timing | met by `signoff` slack | runs/a0-8, runs/b0-2 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | bench run test=workload |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | bench run test=workload |
-| size | about 50,000 cells | 107,337 cells after synthesis, 20,836 flops; 121,400 standard cells placed and routed, fill and taps not counted | A0's cells, 4 swapped | runs/a0-7 (synthesis), runs/a0-8 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | runs/a0-8 |
-| outline | 3:1 strip | core 447.7 x 149.0 um | as A0 (`signoff` frozen) | runs/place-2, runs/b0-2 |
-| SLVT share | at most 28% of cells | 1.05% (1,279 of 121,400), the clock tree buffers | 1.06% (1,283) | runs/a0-8, runs/b0-2 |
-| ECO budget | at most 5% of A0's cells | | 4 of 6,070 cells (0.07% of the budget) | runs/b0-2 |
-| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | runs/a0-8, runs/b0-2 |
-| clock insertion (own target) | at most 500 ps at SS | mean 369.7 ps, max 403.8 ps, extracted | as A0 | runs/a0-8, runs/b0-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 35.1 ps and dma_rx 34.7 ps at SS (fail), 15.6 ps or less on the others; all pass at FF | as A0 | runs/a0-8, runs/b0-2 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc and lvs pass; the routing check did not end; the fakeram cells are empty in the GDS for the chip to merge | drc and lvs pass | runs/a0-8, runs/b0-2 |
-| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | not measured | runs/a0-8 |
-| power | | 134.3 mW in the workload on a0-7 (estimate, since the macro powers are the stated ones) | not measured | runs/a0-7 |
+| core clock | 980 ps (A0), 943 ps (B0) at SS | met in every mode and corner by `signoff` slack; +34.7 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.0 ps in the final stage's timing after five SLVT swaps | runs/release-1 (a0-11, b0-4) |
+| hold | every mode and corner | met by `signoff` slack; +4.7 ps at FF in the final stage's timing | met by `signoff` slack; +4.7 ps at FF | runs/release-1 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | bench run test=workload, runs/signoff.csv |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | bench run test=workload, runs/signoff.csv |
+| size | about 50,000 cells | 107,337 cells after synthesis, 20,970 flops; 123,026 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 5 swapped | runs/release-1 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | runs/a0-10 |
+| outline | 3:1 strip | core 448.8 x 149.8 um (2.99:1), die 69,857 um2 | as A0 (`signoff` frozen) | runs/a0-10, runs/signoff.csv |
+| SLVT share | at most 28% of cells | 1.12% (1,373 of 123,026), the clock tree buffers | 1.12% (1,378) | runs/release-1 |
+| ECO budget | at most 5% of A0's cells | | 5 of 6,151 cells (0.08% of the budget) | runs/release-1, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | runs/a0-10, runs/release-1 |
+| clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | runs/release-1 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | runs/release-1 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | runs/release-1 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | runs/release-1 |
+| power | | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | runs/release-1, runs/signoff.csv |
 
-![routed layout of A0](runs/a0-8-final.png)
+![routed layout of A0](runs/a0-10-final.png)
 
 ## Building
 
@@ -76,6 +87,7 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 |---|---|
 | `make check` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan check with its self-test on the stitched database (about 13 minutes on 4 threads, most of it the flow) |
 | `make signoff` | the flow from synthesis to GDS, the hand-off views, the whole `signoff` run and the project's own checks side by side, each check with its self-test (scan shift, four-state reset, floorplan, layout and clock targets) and its log in `build/logs/checks/`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make release` | `make signoff` with the release bars on both sign-off runs (`signoff run --release`, where an open item fails); from an empty build folder about 1 h 20 min of flow and 2 h of sign-off on this machine (runs/release-1) |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
