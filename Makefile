@@ -1,7 +1,9 @@
 DESIGN ?= design.json
 OUT ?= build/flow
 THREADS ?= 8
-export OUT THREADS
+# a configuration's own flow settings, read over flow/settings.tcl
+FLOW_SETTINGS ?=
+export DESIGN OUT THREADS FLOW_SETTINGS
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export DESIGN_FILES
@@ -16,7 +18,7 @@ export VIEWS
 
 OPENROAD = openroad -no_splash -exit
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 
 .PHONY: synth floorplan pdn gpl scan place cts grt route eco final early check-floorplan check-floorplan-selftest paths image image-final
 
@@ -64,8 +66,10 @@ $(OUT)/7_grt.odb: $(OUT)/6_cts.odb flow/grt.tcl $(FLOW_COMMON) constraints/foe_f
 # the router's memory is held by the design rather than its threads (41.4 GB peak at 6 threads in
 # a0-7, 41.9 GB at 8 in a0-8), and it runs alone in the chain, so it takes 12 of the 15 cores
 ROUTE_THREADS ?= 12
+# a detailed route holds about 41 GB, so the routes of A0 and foe_lp take turns under one lock
+ROUTE_LOCK = flock build/.route.lock
 $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(OUT)/route.log flow/route.tcl
+	THREADS=$(ROUTE_THREADS) $(ROUTE_LOCK) $(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
 # an ECO detailed route holds the whole routed design, about 41 GB, so it runs alone and on few threads
 ECO_THREADS ?= 6
@@ -75,7 +79,7 @@ ECO_THREADS ?= 6
 # own, since extraction drops the router's patches
 $(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
-	THREADS=$(ECO_THREADS) $(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
+	THREADS=$(ECO_THREADS) $(ROUTE_LOCK) $(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
 
 $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
 	$(OPENROAD) -log $(OUT)/final.log flow/final.tcl
@@ -91,9 +95,9 @@ B0_COMMON = eco/b0_common.tcl flow/eco_common.tcl $(FLOW_COMMON) constraints/foe
 .PHONY: b0 b0-bench b0-selftest
 b0: $(B0)/9_final.gds
 
-$(B0)/design.json: design.json eco/b0_design.py
+$(B0)/design.json: design.json scripts/design_variant.py
 	mkdir -p $(B0)
-	python3 eco/b0_design.py design.json $@ $(B0_PERIOD)
+	python3 scripts/design_variant.py design.json $@ $(B0_PERIOD)
 
 # each round reads the one before it, and a new round gets a rule of its own at the end of B0_ROUNDS
 # a round chooses its changes on the extracted database, and eco/b0_apply.tcl applies them, and
@@ -119,13 +123,41 @@ b0-selftest: $(OUT)/8_eco.odb
 b0-bench: $(B0)/design.json
 	signoff run signoff/foe_b0.toml --only lock,design,bench --out build/signoff/foe_b0-bench -j $(THREADS) -D a0=$(OUT) -D b0=$(B0)
 
+# foe_lp: the clock-gated configuration at B0's period, built from synthesis by the same flow in a
+# folder of its own; its design file defines FOE_CLOCK_GATING
+LP ?= build/lp
+LP_PERIOD = 943
+LP_MAKE = CLK_PERIOD=$(LP_PERIOD) $(MAKE) DESIGN=$(LP)/design.json OUT=$(LP) FLOW_SETTINGS=flow/settings_lp.tcl
+
+.PHONY: lp lp-%
+lp: $(LP)/design.json
+	$(LP_MAKE) final
+
+# any stage of foe_lp, as lp-place or lp-cts
+lp-%: $(LP)/design.json
+	$(LP_MAKE) $*
+
+# the stages decide in the flow's own make what is out of date
+ifneq ($(OUT),$(LP))
+$(LP)/9_final.gds: $(LP)/design.json FORCE
+	$(LP_MAKE) final
+endif
+
+.PHONY: FORCE
+FORCE:
+
+$(LP)/design.json: design.json scripts/design_variant.py
+	mkdir -p $(LP)
+	python3 scripts/design_variant.py design.json $@ $(LP_PERIOD) FOE_CLOCK_GATING=1
+
 # hand-off views of each revision: GDS, LEF abstract, Liberty at each corner in a session of its own,
 # netlist, SPEF and SDC
 VIEW_FILES = foe.gds foe.lef foe_SS.lib foe_TT.lib foe_FF.lib foe.v foe.spef foe_func.sdc
-.PHONY: views views-a0 views-b0
+.PHONY: views views-a0 views-b0 views-lp
 views: views-a0 views-b0
 views-a0: $(addprefix $(VIEWS)/a0/,$(VIEW_FILES))
 views-b0: $(addprefix $(VIEWS)/b0/,$(VIEW_FILES))
+views-lp: $(addprefix $(VIEWS)/lp/,$(VIEW_FILES))
 
 # arguments: revision, its build folder, its clock period in ps
 define revision_views
@@ -148,6 +180,7 @@ endef
 
 $(eval $(call revision_views,a0,$(OUT),980))
 $(eval $(call revision_views,b0,$(B0),$(B0_PERIOD)))
+$(eval $(call revision_views,lp,$(LP),$(LP_PERIOD)))
 
 # early timing reads the stitched database, so that the scan ports drive their chains
 early: $(OUT)/4_scan.odb
@@ -303,6 +336,61 @@ check-clocks-b0: $(B0)/9_final.gds
 scan-shift-b0: $(B0)/9_final.gds
 	python3 scripts/scan_shift.py $(B0)/9_final.v $(CHECKS)/scan_shift_b0
 
+# foe_lp's own checks on its final database and netlist, at its period; the layout check also holds
+# the standard cells placed and routed, fill and taps not counted, to the configuration's limit
+LP_MAX_CELLS = 100000
+.PHONY: check-layout-lp check-layout-lp-selftest check-clocks-lp scan-shift-lp
+
+check-layout-lp: $(LP)/9_final.gds
+	$(CHECK_LAYOUT) $(LP)/9_final.odb flow/settings.tcl flow/pdn.tcl $(LP_MAX_CELLS)
+
+# the cell count must fail under a limit below the database's count
+check-layout-lp-selftest: $(LP)/9_final.gds
+	mkdir -p $(CHECKS)
+	$(CHECK_LAYOUT) $(LP)/9_final.odb flow/settings.tcl flow/pdn.tcl 1000 > $(CHECKS)/layout_lp_cells.log; test $$? -eq 1
+	grep -q "^FAIL  standard cells" $(CHECKS)/layout_lp_cells.log
+	@echo "check_layout failed on a cell limit below the count, as it must"
+
+check-clocks-lp: $(LP)/9_final.gds
+	status=0; for corner in SS FF; do \
+	  DATABASE=$(LP)/9_final.odb CORNER=$$corner SPEF=$(LP)/9_final.spef CLK_PERIOD=$(LP_PERIOD) $(CHECK_CLOCKS) || status=1; \
+	done; exit $$status
+
+scan-shift-lp: $(LP)/9_final.gds
+	python3 scripts/scan_shift.py $(LP)/9_final.v $(CHECKS)/scan_shift_lp
+
+# measurements: hold buffers by the class of endpoint that each serves, hold endpoints on the tree before
+# its repair, and power by group and unit from a sign-off run's instance table
+MEASURE = build/measure
+HOLD_DATABASE ?= $(OUT)/6_cts.odb
+HOLD_TREE ?= $(OUT)/6_cts_tree.odb
+POWER_RUN ?= build/signoff/foe_lp
+POWER_NETLIST ?= $(LP)/9_final.v
+.PHONY: hold-buffers hold-endpoints power-groups
+
+hold-buffers:
+	mkdir -p $(MEASURE)
+	DATABASE=$(HOLD_DATABASE) SPEF=placement REPORT=$(MEASURE)/hold_buffers.txt $(OPENROAD) scripts/hold_buffers.tcl
+
+hold-endpoints:
+	mkdir -p $(MEASURE)
+	DATABASE=$(HOLD_TREE) REPORT=$(MEASURE)/hold_endpoints.txt $(OPENROAD) scripts/hold_endpoints.tcl
+
+power-groups:
+	python3 scripts/power_groups.py $(POWER_RUN) --netlist $(POWER_NETLIST) --limits signoff/foe.limits.toml
+
+# foe_lp from synthesis to its sign-off and own checks
+SIGNOFF_LP_JOBS ?= 6
+.PHONY: signoff-lp
+signoff-lp: $(LP)/9_final.gds
+	python3 scripts/run_checks.py \
+	  "signoff-lp=signoff run signoff/foe_lp.toml --out build/signoff/foe_lp -j $(SIGNOFF_LP_JOBS) $(SIGNOFF_ARGS) -D a0=$(OUT) -D lp=$(LP)" :: \
+	  "layout-lp=$(MAKE) check-layout-lp THREADS=$(CHECK_THREADS)" \
+	  "layout-lp-selftest=$(MAKE) check-layout-lp-selftest THREADS=$(CHECK_THREADS)" \
+	  "clocks-lp=$(MAKE) check-clocks-lp THREADS=$(CHECK_THREADS)" \
+	  "scan-shift-lp=$(MAKE) scan-shift-lp THREADS=$(CHECK_THREADS)" \
+	  "views-lp=$(MAKE) views-lp"
+
 # the whole sign-off: A0 to GDS, then in four chains side by side: the sign-off command on A0; B0's
 # rounds, then the command on B0; the hand-off views and A0's own checks (at CHECK_THREADS each);
 # B0's own checks and the four-state checks. A0's run starts at its GDS, since B0 and the views add
@@ -312,8 +400,8 @@ scan-shift-b0: $(B0)/9_final.gds
 CHECK_THREADS ?= 2
 SIGNOFF_B0_JOBS ?= 6
 B0_LOCK = flock build/.b0.lock
-.PHONY: signoff
-signoff: $(OUT)/9_final.gds
+.PHONY: signoff-a0
+signoff-a0: $(OUT)/9_final.gds
 	python3 scripts/run_checks.py \
 	  "signoff=signoff run signoff/foe.toml --out build/signoff/foe -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" :: \
 	  "b0=$(B0_LOCK) $(MAKE) $(B0)/9_final.gds $(B0)/design.json" \
@@ -334,8 +422,23 @@ signoff: $(OUT)/9_final.gds
 	  "scan-shift-b0=$(B0_LOCK) $(MAKE) scan-shift-b0 THREADS=$(CHECK_THREADS)" \
 	  "eco-limits-selftest=$(B0_LOCK) $(MAKE) b0-selftest"
 
-# release 1.0: the same whole build and sign-off as `make signoff`, with the release bars on both
-# configurations (an open item fails); without --record, the record check compares the run's figures
+# every configuration: A0 and B0 in one chain, foe_lp in another from its synthesis on, side by side.
+# The two flows share the machine until their detailed routes, which take turns under the route lock.
+# foe_lp's sign-off holds its outline to A0's final database, so its chain waits for A0's build, which
+# the first chain makes under a lock of its own.
+A0_LOCK = flock build/.a0.lock
+.PHONY: signoff
+signoff:
+	mkdir -p build
+	python3 scripts/run_checks.py \
+	  "a0=$(A0_LOCK) $(MAKE) $(OUT)/9_final.gds" \
+	  "signoff-a0=$(MAKE) signoff-a0" :: \
+	  "lp=$(MAKE) lp" \
+	  "a0-for-lp=$(A0_LOCK) $(MAKE) $(OUT)/9_final.gds" \
+	  "signoff-lp=$(MAKE) signoff-lp"
+
+# releases: the same whole build and sign-off as `make signoff`, with the release bars on every
+# configuration (an open item fails); without --record, the record check compares the run's figures
 # with runs/signoff.csv
 .PHONY: release
 release:

@@ -26,6 +26,32 @@ foreach inst [macro_instances] {
   $clock_pin disconnect
 }
 
+# clock gates at the leaves
+# built through its gates, the tree put them on a tree of their own that reached them up to 260 ps ahead
+# of the free flops (placement estimate), and each gate's enable lost that much. Where
+# clock_gates_at_leaves is set, the gated flops join their gate's clock for the tree builder, which then
+# clusters every flop alike; once the tree is built, each leaf that holds flops of a gate gets its own
+# copy of the gate on the leaf net, between the leaf buffer and those flops.
+set gated_flops {}
+if {[info exists clock_gates_at_leaves] && $clock_gates_at_leaves} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set root [[$inst findITerm CLK] getNet]
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gated_flops [list $iterm $inst]
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    [$inst findITerm CLK] disconnect
+  }
+  puts "cts: [llength $gated_flops] gated flops join their gates' clocks for the tree"
+}
+
 # one tree for each clock
 # BUFx12 in SLVT from root to leaves keeps the insertion short along the 450 um strip, and clusters of
 # 20 sinks within 50 um keep the leaf slew under the kit's limit.
@@ -245,6 +271,14 @@ proc port_tree_level {registers level levels name} {
   return $buffer
 }
 
+# how far ahead of the built tree's mean arrival a group's subtree is tapped, in ps
+proc port_subtree_advance {group} {
+  if {[info exists ::port_subtree_advance_ps] && [dict exists $::port_subtree_advance_ps $group]} {
+    return [dict get $::port_subtree_advance_ps $group]
+  }
+  return 0
+}
+
 # A subtree of its own for the port registers of one interface: a balanced binary tree whose leaves
 # hold at most the leaf size of registers, fed from the tree net whose arrival at the registers comes
 # closest to the mean arrival that they had on the built tree. In a0-8 the mac_rx registers hung on
@@ -272,6 +306,10 @@ proc port_subtree {group pattern direction cluster_size} {
       set net [[$driver findITerm A] getNet]
       lappend chain $net
     }
+    # a register behind a clock gate would lose its gate on the subtree
+    if {[tree_driver $net] ne "NULL"} {
+      error "cts: port register [$inst getName] of $group is clocked through [[tree_driver $net] getName]"
+    }
     lappend ancestors $chain
     lassign [center_of $inst] x y
     lappend registers [list $x $y $inst $clock]
@@ -281,6 +319,7 @@ proc port_subtree {group pattern direction cluster_size} {
     error "cts: no clock tree register found on the $group ports"
   }
   set before [mean_clock_arrival $pins]
+  set target [expr {$before - [port_subtree_advance $group]}]
 
   set levels 0
   while {[llength $registers] > $cluster_size << $levels} {
@@ -325,7 +364,7 @@ proc port_subtree {group pattern direction cluster_size} {
     set after [mean_clock_arrival $pins]
     puts [format "cts: %s tapped at %s (%d levels above the leaf): mean arrival %.1f ps, %.1f ps on the built tree" \
       $group [$tap getName] $depth $after $before]
-    if {$best eq "" || abs($after - $before) < abs([lindex $best 1] - $before)} {
+    if {$best eq "" || abs($after - $target) < abs([lindex $best 1] - $target)} {
       set best [list $tap $after]
     }
   }
@@ -342,7 +381,7 @@ proc port_subtree {group pattern direction cluster_size} {
   # built tree (in the first trial the dma_rx registers were 36 ps early at the best tap, and setup
   # into the readout started from -41.2 ps against -22.8 ps on the built tree)
   set delays 0
-  while {$after < $before} {
+  while {$after < $target} {
     set delay [odb::dbInst_create $block $master clkbuf_port_${group}_delay$delays]
     set net [odb::dbNet_create $block clknet_port_${group}_delay$delays]
     $net setSigType CLOCK
@@ -354,7 +393,7 @@ proc port_subtree {group pattern direction cluster_size} {
     $delay setLocation {*}[$root getLocation]
     $delay setPlacementStatus PLACED
     set delayed [mean_clock_arrival $pins]
-    if {abs($delayed - $before) >= abs($after - $before)} {
+    if {abs($delayed - $target) >= abs($after - $target)} {
       [$root findITerm A] disconnect
       [$delay findITerm A] disconnect
       [$delay findITerm Y] disconnect
@@ -417,7 +456,18 @@ foreach inst [$block getInsts] {
   }
   if {[string match clknet_leaf_*_clk [[$output getNet] getName]]} {
     lassign [center_of $inst] x y
-    lappend leaves [list [[$inst findITerm A] getNet] $x $y]
+    set feed [[$inst findITerm A] getNet]
+    # where macro_clock_levels_up is set, the macro's buffer is fed that many tree levels higher
+    if {[info exists macro_clock_levels_up]} {
+      for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+        set driver [tree_driver $feed]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+          break
+        }
+        set feed [[$driver findITerm A] getNet]
+      }
+    }
+    lappend leaves [list $feed $x $y]
   }
 }
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -460,7 +510,260 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+# one copy of a gate for each leaf that holds its flops
+proc gates_at_leaves {gated_flops} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach entry $gated_flops {
+    lassign $entry iterm gate
+    dict lappend groups [list [[$iterm getNet] getName] [$gate getName]] $entry
+  }
+  set copies [dict create]
+  dict for {key entries} $groups {
+    lassign [lindex $entries 0] iterm gate
+    set leaf_net [$iterm getNet]
+    if {![string match clknet_* [$leaf_net getName]]} {
+      error "cts: [[$iterm getInst] getName] is not on a leaf of the tree"
+    }
+    dict incr copies [$gate getName]
+    set number [dict get $copies [$gate getName]]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_clock_gate] [$gate getName]_leaf$number]
+    if {$copy eq "NULL"} {
+      error "cts: no copy of [$gate getName] could be made"
+    }
+    set output [odb::dbNet_create $block [$gate getName]_leaf${number}_clk]
+    $output setSigType CLOCK
+    [$copy findITerm CLK] connect $leaf_net
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+    [$copy findITerm GCLK] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      set flop_clock [lindex $entry 0]
+      $flop_clock disconnect
+      $flop_clock connect $output
+      lassign [center_of [$flop_clock getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$copy getMaster]
+    $copy setLocation [expr {$sum_x / [llength $entries] - [$master getWidth] / 2}] [expr {$sum_y / [llength $entries] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+  }
+  set gates [lsort -unique [lmap entry $gated_flops {lindex $entry 1}]]
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gate getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $gate
+    if {$gated ne "NULL" && ![llength [$gated getITerms]]} {
+      odb::dbNet_destroy $gated
+    }
+  }
+  puts "cts: [llength $gates] clock gates replaced by [dict size $groups] copies at the leaves"
+}
+
+if {[llength $gated_flops]} {
+  gates_at_leaves $gated_flops
+}
+
 global_connect
+
+# the chains were stitched by location before the tree existed, so a link could join flops on far
+# leaves; where scan_restitch is set, each run of flops between a chain's fixed points (its port
+# buffers and lockup latches) is stitched again leaf by leaf, nearest leaf next
+# the scan input that a net reaches, through any buffers that repair put on the link
+proc scan_link_sink {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master]) || \
+          ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+        return $iterm
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+        lappend ::scan_link_buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  error "cts: scan net [$net getName] reaches no scan input"
+}
+
+# buffers left without a load once the links run straight from flop to flop
+proc remove_idle_scan_buffers {} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [lsort -unique $::scan_link_buffers] {
+      if {[catch {$inst findITerm Y} output] || $output eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set ::scan_link_buffers [lsearch -all -inline -not -exact $::scan_link_buffers $inst]
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+proc nearest_entry {entries x y} {
+  set best 0
+  set best_distance ""
+  for {set i 0} {$i < [llength $entries]} {incr i} {
+    lassign [lindex $entries $i] ex ey
+    set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# flops in the order of their leaves, each leaf walked from the flop nearest the point before it
+proc leaf_order {flops x y} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center_of $inst] fx fy
+      incr sum_x $fx
+      incr sum_y $fy
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
+  }
+  set order {}
+  while {[llength $centres]} {
+    set next [nearest_entry $centres $x $y]
+    set remaining {}
+    foreach inst [dict get $leaves [lindex $centres $next 2]] {
+      lappend remaining [concat [center_of $inst] $inst]
+    }
+    set centres [lreplace $centres $next $next]
+    while {[llength $remaining]} {
+      set pick [nearest_entry $remaining $x $y]
+      lassign [lindex $remaining $pick] x y inst
+      lappend order $inst
+      set remaining [lreplace $remaining $pick $pick]
+    }
+  }
+  return $order
+}
+
+proc restitch_run {flops entry_net exit_pin x y} {
+  set order [leaf_order $flops $x $y]
+  # a chain never ends on a synchronizer's first stage
+  if {[string match scan_out_buffer_* [[$exit_pin getInst] getName]] && [string match *synchronizer.meta* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  $exit_pin disconnect
+  set previous $entry_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $exit_pin connect $previous
+}
+
+proc restitch_chains {chains} {
+  set block [ord::get_db_block]
+  set ::scan_link_buffers {}
+  set links 0
+  set crossings_before 0
+  set crossings_after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set input_buffer [$block findInst scan_in_buffer_$chain]
+    set net [[$input_buffer findITerm Y] getNet]
+    set run {}
+    set entry_net $net
+    lassign [center_of $input_buffer] x y
+    set last_leaf ""
+    while {1} {
+      set sink [scan_link_sink $net]
+      set inst [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "SI"} {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$last_leaf ne "" && $leaf ne $last_leaf} {
+          incr crossings_before
+        }
+        set last_leaf $leaf
+        lappend run $inst
+        set net [[$inst findITerm QN] getNet]
+        incr links
+        continue
+      }
+      if {[llength $run]} {
+        restitch_run $run $entry_net $sink $x $y
+      }
+      set last_leaf ""
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        break
+      }
+      set run {}
+      set net [[$inst findITerm Q] getNet]
+      set entry_net $net
+      lassign [center_of $inst] x y
+    }
+  }
+  # leaf changes along the chains after stitching
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set last_leaf ""
+    while {1} {
+      set sink [scan_link_sink $net]
+      set inst [$sink getInst]
+      if {[[$sink getMTerm] getName] ne "SI"} {
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+          break
+        }
+        set last_leaf ""
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$last_leaf ne "" && $leaf ne $last_leaf} {
+        incr crossings_after
+      }
+      set last_leaf $leaf
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  puts "cts: $links scan flops stitched again by leaf, links between leaves $crossings_before before and $crossings_after after, [remove_idle_scan_buffers] buffers left without a load removed"
+}
+
+if {[info exists scan_restitch] && $scan_restitch} {
+  restitch_chains $scan_chains
+}
 
 write_stage 6_cts_tree
 
@@ -479,6 +782,9 @@ report_clock_min_period
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 

@@ -143,6 +143,9 @@ if {[sta::worst_slack -min -corner FF] < 0} {
     dict set nets_before [$net getName] 1
   }
   set cells_before [logic_cells]
+  if {[info exists hold_buffer_cells]} {
+    unset_dont_use $hold_buffer_cells
+  }
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
   set changes [changes_since $cells_before]
   expect_changes "hold buffering" $changes {added size vt}

@@ -115,6 +115,10 @@ if {$core_height < $table_stack} {
   set core_height [expr {$row_height * ceil($table_stack / $row_height)}]
 }
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# a configuration that must fit another's outline gives its core size
+if {[info exists core_size_um]} {
+  lassign $core_size_um core_width core_height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin_um

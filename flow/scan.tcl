@@ -7,13 +7,23 @@ read_db $out_dir/4_gpl.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the clock port behind a net, through any clock gates
+proc root_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [root_clock [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return [$net getName]
+}
+
 # scan flops by clock domain, from the ideal clock nets of the globally placed design
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [[[$inst findITerm CLK] getNet] getName]
+  set clock [root_clock [[$inst findITerm CLK] getNet]]
   if {$clock ni {clk pclk}} {
     error "scan: [$inst getName] is clocked by $clock"
   }

@@ -8,6 +8,11 @@ set clock_period_ps 980
 # abc sees no wire, so it maps for the plan's logic budget of a stage rather than the whole period
 set synth_delay_ps 760
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# a clock gate pays for itself in area from about four flops; eight keeps the gate count near 240
+set clock_gate_min_flops 8
+# the core side of the APB crossing keeps its load enable in the data path, where the crossing's
+# qualifier is expected
+set clock_gate_excluded {u_apb_regs.access_write u_apb_regs.access_addr u_apb_regs.access_wdata}
 
 # floorplan
 set core_utilization 0.52

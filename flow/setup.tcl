@@ -7,6 +7,19 @@ set root_dir [file dirname $flow_dir]
 set out_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/flow"}]
 source $flow_dir/settings.tcl
 
+# clock gates go in where the design file defines FOE_CLOCK_GATING
+package require json
+set design_file [file join $root_dir [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "design.json"}]]
+set channel [open $design_file]
+set design_description [json::json2dict [read $channel]]
+close $channel
+set clock_gating [expr {[dict exists $design_description defines] && [dict exists [dict get $design_description defines] FOE_CLOCK_GATING]}]
+
+# a configuration's own settings, read over the shared ones
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $root_dir/$::env(FLOW_SETTINGS)
+}
+
 # standard cells by threshold flavour and corner
 proc cell_libs {corner flavours} {
   global lib_dir

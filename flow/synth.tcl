@@ -11,6 +11,59 @@ opt_clean -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# clock gates
+# each bank of at least clock_gate_min_flops flops with one clock and one load enable loses its enable
+# multiplexers and takes its clock through a gate; scan_mode opens every gate for shift
+if {$clock_gating} {
+  select -set ungated {*}[lmap register $clock_gate_excluded {string cat c:${register}*}] t:*DFF* %i
+  select -assert-min 1 @ungated
+  dffunmap -ce-only @ungated
+  clockgate -pos foe_clock_gate enable:clk:gated_clk -min_net_size $clock_gate_min_flops
+  select -write $out_dir/clock_gates.txt t:foe_clock_gate
+  set channel [open $out_dir/clock_gates.txt]
+  set clock_gates [lsort [split [string trim [read $channel]] "\n"]]
+  close $channel
+
+  # the flops are named again for their new types
+  yosys rename -hide t:*DFF*
+  yosys rename -wire t:*DFF*
+
+  # each gate takes the name of the register bank that it clocks; selections can't name the gates
+  # that clockgate makes, so they are numbered first
+  yosys cd $design_top
+  set number 0
+  foreach gate $clock_gates {
+    set cell [lindex [split $gate /] 1]
+    connect -port $cell test_enable scan_mode
+    yosys rename $cell clock_gate_$number
+    incr number
+  }
+  set gate_names {}
+  for {set number 0} {$number < [llength $clock_gates]} {incr number} {
+    set cell clock_gate_$number
+    select -write $out_dir/clock_gate_bank.txt $cell %x2:+\[gated_clk,C\] t:*DFF* %i
+    set channel [open $out_dir/clock_gate_bank.txt]
+    set bank [lindex [lsort [split [string trim [read $channel]] "\n"]] 0]
+    close $channel
+    if {$bank eq ""} {
+      error "synth: clock gate $cell clocks no flop"
+    }
+    regsub {\$_.*$} [lindex [split $bank /] end] {} register
+    regsub {\[[0-9]+\]$} $register {} register
+    set name ${register}_clock_gate
+    set suffix 1
+    while {[dict exists $gate_names $name]} {
+      set name ${register}_clock_gate_$suffix
+      incr suffix
+    }
+    dict set gate_names $name $cell
+    yosys rename $cell $name
+  }
+  yosys cd ..
+  techmap -map $flow_dir/clock_gate_map.v
+  puts "synth: [llength $clock_gates] clock gates"
+}
+
 set seq_lib [lindex [cell_libs SS [lindex $synth_flavours 0]] end]
 set dont_use_args {}
 foreach pattern $dont_use_cells {

@@ -42,7 +42,7 @@ def physical_only(master):
     return not any(mterm.getSigType() not in ("POWER", "GROUND") for mterm in master.getMTerms())
 
 
-def check_slvt(report, block):
+def check_slvt(report, block, max_cells=None):
     logic = Counter()
     physical = Counter()
     for inst in block.getInsts():
@@ -61,6 +61,9 @@ def check_slvt(report, block):
     report.item("slvt share", share <= SLVT_LIMIT,
                 f"{logic['slvt']} of {logic['all']} cells SLVT, {100 * share:.2f}% (limit {100 * SLVT_LIMIT:.0f}%); "
                 f"{physical['all']} taps, fill and decap not counted, {100 * with_physical:.2f}% with them")
+    if max_cells is not None:
+        report.item("standard cells", logic["all"] <= max_cells,
+                    f"{logic['all']} standard cells placed and routed, taps, fill and decap not counted (limit {max_cells})")
 
 
 class Tracer:
@@ -336,9 +339,10 @@ def check_layers(report, block, tech, grid_path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: openroad -python -exit scripts/check_layout.py DATABASE SETTINGS GRID_SCRIPT")
-    database, settings_path, grid_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: openroad -python -exit scripts/check_layout.py DATABASE SETTINGS GRID_SCRIPT [MAX_CELLS]")
+    database, settings_path, grid_path = sys.argv[1:4]
+    max_cells = int(sys.argv[4]) if len(sys.argv) == 5 else None
     settings = floorplan.read_settings(settings_path)
     if not os.path.exists(database):
         raise SystemExit(f"check_layout: {database} missing")
@@ -348,7 +352,7 @@ def main():
     block = db.getChip().getBlock()
     report = floorplan.Report()
 
-    check_slvt(report, block)
+    check_slvt(report, block, max_cells)
     check_scan(report, block, Tracer(block))
     orientations = floorplan.setting(settings, "macro_orientations")
     channel = float(floorplan.setting(settings, "channel_um")[0])

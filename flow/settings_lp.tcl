@@ -1,0 +1,32 @@
+# foe_lp: the clock-gated configuration at B0's period
+
+# scan chains
+set scan_restitch 1
+
+# clock tree and hold repair
+# the kit's delay cells, which the don't-use pattern *xp* takes out of every other step, fix a hold miss
+# in one cell where plain buffers take several
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# on A0's tree, with placement estimates at FF, 2,288 of the 2,886 scan inputs under the 20 ps margin
+# were within 8 ps of it and 228 missed; the ECO stage repairs the rest on the extracted database
+set hold_margin_ps 12
+# the mac_rx port registers take their data straight from the pins with a minimum input delay of 0
+# at the mean clock arrival, so their subtree is tapped ahead of the mean
+set port_subtree_advance_ps {mac_rx 15}
+
+# floorplan
+# A0's core, so that the block keeps B0's outline, pins and LEF abstract with fewer cells
+set core_size_um {448.794 149.850}
+
+# clock gates
+# built through its gates, the tree reached them up to 280 ps ahead of their flops, and 1,020 enable
+# paths missed by up to 100 ps at 943 ps (placement estimate); the gates go in at the leaves instead
+set clock_gates_at_leaves 1
+# ICGx2, since a copy drives a whole leaf, up to 20 flops
+set leaf_clock_gate ICGx2_ASAP7_75t_R
+
+# macro clocks
+# every fakeram input has a flat 50 ps hold time, and on A0's tree the macro clock arrived 42 ps after
+# the registers that launch into it, so that 7,012 hold buffers went onto the macro pins; the macros'
+# buffers are fed two tree levels above the leaf buffers
+set macro_clock_levels_up 2
