@@ -16,7 +16,7 @@ close $channel
 set clock_gating [expr {[dict exists $design_description defines] && [dict exists [dict get $design_description defines] FOE_CLOCK_GATING]}]
 
 # a configuration's own settings, read over the shared ones
-if {[info exists ::env(FLOW_SETTINGS)]} {
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $root_dir/$::env(FLOW_SETTINGS)
 }
 
