@@ -17,7 +17,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # functional mode
 # scan shift and the reset bypass are not used in mission mode, so the test controls are held low
 set_case_analysis 0 [get_ports scan_en]
-# scan_mode low selects the synchronized resets and releases the clock gates' test enable
+# scan_mode low selects the synchronized resets; the clock gates of foe_lp take their test enable from scan_en
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads

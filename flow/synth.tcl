@@ -13,7 +13,9 @@ yosys rename -wire t:*DFF*
 
 # clock gates
 # each bank of at least clock_gate_min_flops flops with one clock and one load enable loses its enable
-# multiplexers and takes its clock through a gate; scan_mode opens every gate for shift
+# multiplexers and takes its clock through a gate; scan_en opens every gate for shift. The test enable
+# is scan_en and not scan_mode, since the chip may hold scan_mode high with the core running (to reach
+# the reset synchronizers' bypass), and an open gate would then load its bank in every cycle
 if {$clock_gating} {
   select -set ungated {*}[lmap register $clock_gate_excluded {string cat c:${register}*}] t:*DFF* %i
   select -assert-min 1 @ungated
@@ -34,7 +36,7 @@ if {$clock_gating} {
   set number 0
   foreach gate $clock_gates {
     set cell [lindex [split $gate /] 1]
-    connect -port $cell test_enable scan_mode
+    connect -port $cell test_enable scan_en
     yosys rename $cell clock_gate_$number
     incr number
   }

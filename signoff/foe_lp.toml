@@ -83,7 +83,7 @@ model = ["rtl/sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and with scan_en low every scan flop takes its functional input"
+reason = "the chains are stitched after placement, and with scan_en low every scan flop takes its functional input and every clock gate, whose test enable synthesis connects to scan_en, follows its bank's load enable"
 
 # registers that synthesis moves, merges or removes, so that the comparison with the RTL pairs them
 # over random runs and not by name; they are found in the registers item's unpaired lists
