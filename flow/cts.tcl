@@ -779,7 +779,15 @@ report_clock_min_period
 
 # repair against the built tree
 # scan_en is free during hold repair, so that the shift paths into the scan inputs get their buffers too
+# the gate copies hang thousands of test-enable pins on scan_en, which repair leaves alone while its
+# case analysis holds it constant
+if {[llength $gated_flops]} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
+if {[llength $gated_flops]} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 if {[info exists hold_buffer_cells]} {

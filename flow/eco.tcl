@@ -130,7 +130,9 @@ foreach miss $misses {
 # locked, and the changes go to a list that flow/eco_apply.tcl replays and routes in a session of its
 # own: the detailed route needs about 41 GB, which leaves no room for this session's timing data.
 set hold_changes {}
-if {[sta::worst_slack -min -corner FF] < 0} {
+# a configuration may ask for hold buffers below a margin of its own (eco_hold_repair_below_ps)
+set hold_repair_below [expr {[info exists eco_hold_repair_below_ps] ? $eco_hold_repair_below_ps : 0}]
+if {[sta::worst_slack -min -corner FF] < $hold_repair_below} {
   puts "eco: hold miss after the swaps, [timing_figures]"
   # the swaps above changed masters behind the resizer's back (EST-0104 in a0-7's first ECO run), so
   # the estimate is made again and the extracted values read over it

@@ -30,3 +30,7 @@ set leaf_clock_gate ICGx2_ASAP7_75t_R
 # the registers that launch into it, so that 7,012 hold buffers went onto the macro pins; the macros'
 # buffers are fed two tree levels above the leaf buffers
 set macro_clock_levels_up 2
+
+# eco
+# hold must end at A0's +4.7 ps at FF or better, so the ECO stage buffers below 5 ps
+set eco_hold_repair_below_ps 5
