@@ -328,10 +328,13 @@ setup-report-selftest: $(OUT)/9_final.gds
 check-layout-b0: $(B0)/9_final.gds
 	$(CHECK_LAYOUT) $(B0)/9_final.odb flow/settings.tcl flow/pdn.tcl
 
-check-clocks-b0: $(B0)/9_final.gds
-	status=0; for corner in SS FF; do \
-	  DATABASE=$(B0)/9_final.odb CORNER=$$corner SPEF=$(B0)/9_final.spef CLK_PERIOD=$(B0_PERIOD) $(CHECK_CLOCKS) || status=1; \
+# the clock check at SS and FF on a revision's final database: build folder, period in ps
+revision_clocks = status=0; for corner in SS FF; do \
+	  DATABASE=$(1)/9_final.odb CORNER=$$corner SPEF=$(1)/9_final.spef CLK_PERIOD=$(2) $(CHECK_CLOCKS) || status=1; \
 	done; exit $$status
+
+check-clocks-b0: $(B0)/9_final.gds
+	$(call revision_clocks,$(B0),$(B0_PERIOD))
 
 scan-shift-b0: $(B0)/9_final.gds
 	python3 scripts/scan_shift.py $(B0)/9_final.v $(CHECKS)/scan_shift_b0
@@ -352,9 +355,7 @@ check-layout-lp-selftest: $(LP)/9_final.gds
 	@echo "check_layout failed on a cell limit below the count, as it must"
 
 check-clocks-lp: $(LP)/9_final.gds
-	status=0; for corner in SS FF; do \
-	  DATABASE=$(LP)/9_final.odb CORNER=$$corner SPEF=$(LP)/9_final.spef CLK_PERIOD=$(LP_PERIOD) $(CHECK_CLOCKS) || status=1; \
-	done; exit $$status
+	$(call revision_clocks,$(LP),$(LP_PERIOD))
 
 scan-shift-lp: $(LP)/9_final.gds
 	python3 scripts/scan_shift.py $(LP)/9_final.v $(CHECKS)/scan_shift_lp
