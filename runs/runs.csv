@@ -50,3 +50,8 @@ a0-11,cts,-0.34,-0.34,6.02,n/a,n/a,36893
 a0-11,grt,29.61,0.00,19.65,0,n/a,36934
 a0-11,route,n/a,n/a,n/a,0,0,36934
 a0-11,final,34.66,0.00,4.74,0,n/a,36934
+lp-1,place,26.61,0.00,20.36,n/a,n/a,32952
+lp-1,cts,15.10,0.00,-1.07,n/a,n/a,34787
+lp-1,grt,31.88,0.00,12.00,0,n/a,34829
+lp-1,route,n/a,n/a,n/a,0,0,34829
+lp-1,final,-5.01,-5.01,3.02,0,n/a,34829

@@ -31,3 +31,4 @@ foe_b0,setup_slack_ns,0.012047
 foe_b0,synth_cells,107328
 foe_b0,timed_endpoints,89482
 foe_b0,wire_length_um,853635
+foe_lp,synth_cells,78316
