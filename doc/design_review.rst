@@ -353,3 +353,57 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        longer depend on ``dma_rx_tready``.
      - Every bench run, ``bench run test=backpressure`` (random back-pressure
        on ``dma_rx``), the next whole run for timing
+
+Review of release 1.0
+---------------------
+
+The rows below come from a review of release 1.0 (runs/release-1). Each is
+answered in the low-power configuration ``foe_lp``, which leaves A0 and B0 as
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The clock tree stage adds 13,608 hold buffers, 11% of the 123,026
+       placed cells, for 5,934 endpoints under its 20 ps margin, and only the
+       port-register subtree is traced as a cause. Every fix is built of plain
+       buffers, since the don't-use pattern ``*xp*`` also removes the kit's
+       delay cells.
+     - serious
+     - The buffers were counted by the class of the endpoint that each
+       serves (runs/measure-1): 7,012 on macro pins, 3,393 on port registers
+       behind ``mac_rx`` and ``dma_tx``, 3,183 on scan links and 20 between
+       functional flops. ``foe_lp`` repairs hold with the delay cells
+       HB1xp67 to HB4xp67, stitches the chains again leaf by leaf after the
+       tree, feeds the macro clocks two tree levels higher, taps the
+       ``mac_rx`` subtree ahead of the mean arrival and repairs to 12 ps at
+       the tree stage (specification, Low-power configuration).
+     - runs/measure-1, runs/lp-1
+   * - D2
+     - No register bank uses ``foe_clock_gate``: the 20,970 flops take every
+       clock edge, and each enabled bank holds through a feedback
+       multiplexer.
+     - moderate
+     - ``foe_lp`` gates every bank of 8 or more flops with one load enable,
+       16,264 flops behind 228 gates, with ``scan_en`` on every test enable;
+       the tree stage puts a copy of each gate at every leaf that holds its
+       flops. A0 and B0 stay ungated. The first build, with ``scan_mode`` on
+       the test enables, failed the bench's ``apb_reset`` run on its
+       netlists and is not signed off.
+     - the bench, coverage and mutants on ``foe_lp``'s design file, and
+       gate-level simulation of its netlists (runs/lp-1)
+   * - D3
+     - The integration notes say that the macros are analysed at 40 mW in
+       all, while the power and IR checks add those 40 mW to the power that
+       the fakeram Liberty gives in the workload (74.7 mW in all in A0).
+     - minor
+     - The integration notes give both figures, say which one the chip
+       budgets and that both are estimates.
+     - doc/integration.rst, Power

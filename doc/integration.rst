@@ -137,9 +137,14 @@ The block's supply pins are on M9, and the chip grid joins them from above.
 The block holds its own static IR drop within 2.5% of the supply on each rail,
 measured from its M9 pins. The chip grid's drop up to those pins adds to it,
 so the chip's own budget for each rail must leave room for the block's share.
-Each instance has 12 SRAM macros, analysed at 40 mW in all (6 mW for each of
-the four 256x256 banks, 2 mW for each other macro), in addition to its
-standard cells.
+Each instance has 12 SRAM macros, whose stated power is 40 mW in all (6 mW
+for each of the four 256x256 banks, 2 mW for each other macro). The power and
+IR checks of the sign-off add these 40 mW to the power that the fakeram
+Liberty gives the macros in the workload (34.7 mW in A0), so they analyse
+74.7 mW of macro power, and the IR drop and power figures below are upper
+bounds. The chip budgets the stated 40 mW for the macros of an instance, with
+the standard cells' power from the sign-off's workload. Both macro figures are
+estimates, since the fakeram views are placeholders.
 
 SRAM layout
 -----------
@@ -204,11 +209,43 @@ The chip balances its clock to the insertion delay of the revision's own
 Liberty models, since B0's swaps and buffers can move the registers' clock
 arrival even though its tree is A0's.
 
+Low-power configuration
+-----------------------
+
+``foe_lp`` is the same function at B0's period with clock gates
+(doc/specification.rst, Low-power configuration). It keeps A0's ports, pins,
+pin order and outline, so B0's LEF abstract fits it and the chip can take its
+views in place of B0's without a change to the floorplan. Its first build
+(runs/lp-1) is not signed off, and the chip must not take it until it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - ``foe_lp`` (runs/lp-1, extracted)
+   * - ``clk`` period
+     - 943 ps, as B0
+   * - insertion delay at ``clk``
+     - mean 387.5 ps, max 448.7 ps at SS; mean 248.5 ps, max 294.8 ps at FF
+   * - gated flops
+     - 16,264 of 20,970, behind 4,578 gate copies at the leaves, each one
+       gate delay after the free flops of its leaf
+   * - test mode
+     - ``scan_en`` high opens every gate, so that every flop shifts (in
+       runs/lp-1 the gates still took ``scan_mode``, see the record)
+   * - standard cells
+     - 89,648 placed and routed, fill and taps not counted
+
+The chip balances its clock to the insertion delay of ``foe_lp``'s own
+Liberty models when it takes them, as for B0.
+
 Hand-off views
 --------------
 
 ``make views`` builds the views of each revision under ``build/views/a0/``
-and ``build/views/b0/`` from the routed and signed-off database. None of them
+and ``build/views/b0/`` from the routed and signed-off database, and ``make
+views-lp`` those of ``foe_lp`` under ``build/views/lp/``. None of them
 is committed. The views of release 1.0 are those that ``make
 release`` builds from commit 02e8221, whose A0 and B0 databases signed off
 with the release bars (runs/release-1).

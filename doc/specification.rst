@@ -88,11 +88,10 @@ raw input while ``scan_mode`` is 1, so each internal reset follows its port
 directly in test. The two flops are still cleared asynchronously by the raw
 input in either mode.
 
-``scan_mode`` is also meant to force the test enable of every clock gate, but
-the RTL instantiates no ``foe_clock_gate`` today. The wrapper (a latch and an
-AND gate) and its mapping to ``ICGx1_ASAP7_75t_R`` in the synthesis flow
-exist, and no register bank uses them. Every flop is clocked by ``clk`` or
-``pclk`` directly.
+In A0 and B0 every flop is clocked by ``clk`` or ``pclk`` directly. The
+low-power configuration ``foe_lp`` gates its register banks through
+``foe_clock_gate`` (a latch and an AND gate, mapped to ``ICGx1_ASAP7_75t_R``),
+whose test enable is ``scan_en`` (Low-power configuration).
 
 Configuration registers and counters are in the ``clk`` domain. The ``pclk``
 domain registers the APB inputs, captures one access at a time and passes it
@@ -1076,3 +1075,97 @@ the first synthesis's 105,396). Each round is a script on the
 routed database, is proved equivalent to A0, and is signed off again with the
 same limits, a frozen table, a period goal of 943 ps and a receive goal of
 271 Gb/s. Each round records its WNS, TNS and cells touched.
+
+Low-power configuration
+-----------------------
+
+``foe_lp`` is the block with clock gates, built from the same RTL at B0's
+period of 943 ps. It can be placed on the chip in place of B0: its ports,
+pins, pin order and outline are those of A0, which B0 keeps, so B0's LEF
+abstract fits it, while its logic, clock tree and placement are its own. A0
+and B0 are built without clock gates.
+
+Clock gates are inserted by synthesis when the design file defines
+``FOE_CLOCK_GATING``. The rule is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - banks
+     - every group of flops that share one clock and one load enable, where
+       the enable is the condition under which the RTL assigns the register;
+       a synchronous reset that acts only when the register is enabled is part
+       of the enable, and a register whose reset acts without its enable
+       keeps its multiplexer
+   * - width
+     - at least 8 flops; an ICGx1 (0.26 um2) has the area of about two of
+       the enable multiplexers that it removes (0.17 um2 a flop in this
+       netlist), and at 8 the block has 228 gates over 16,264 of its 20,970
+       flops
+   * - enable
+     - the bank's load enable net, unchanged, on the gate's ``ENA``
+   * - test enable
+     - ``scan_en`` on every gate's ``SE``, so that each flop takes every
+       clock edge in shift. ``scan_mode`` is not used, since it may be high
+       with the core running (it selects the reset synchronizers' bypass, and
+       the testbench's ``apb_reset`` run sets it with traffic flowing), and a
+       gate held open would load its bank in every cycle
+   * - exceptions
+     - the core-side registers of the APB access (``access_write``,
+       ``access_addr``, ``access_wdata``) keep their multiplexers, so that
+       the synchronized request that qualifies the crossing stays in their
+       data path
+   * - cell
+     - ``foe_clock_gate``, mapped to ICGx1 (RVT) in synthesis; the tree stage
+       replaces each gate by ICGx2 copies at the leaves
+
+Each gate is named after the register bank that it clocks, for example
+``u_payload_buffer.pr_data_clock_gate``. A gated bank loads only in cycles
+with its enable high, so the gate does what the multiplexer did, and the
+feedback multiplexers leave the netlist (78,328 cells after synthesis against
+A0's 107,337).
+
+The tree is built as if no flop were gated. Before the tree builder runs,
+every gated flop takes its gate's clock, so that the builder clusters gated
+and free flops alike into leaves of up to 20 flops. Once the tree is built,
+each leaf that holds flops of a gate gets its own copy of that gate (ICGx2,
+since a copy may drive the whole leaf), on the leaf net between the leaf
+buffer and those flops, with the bank's enable and test enable. A gated flop
+is then clocked one gate delay after the free flops of its leaf, and each
+gate's enable is timed at SS, with the derates, against the leaf's own clock.
+The 228 gates of synthesis become 4,578 copies. The tree builder's own
+handling of gates was tried first: it put the gates on a tree of their own,
+balanced only coarsely against the registers, and reached them up to 280 ps
+ahead of their flops, which every enable path lost (runs/lp-1).
+
+Hold repair in ``foe_lp`` differs from A0 where the hold buffers of A0 have a
+cause that the configuration can remove.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Class
+     - Change
+   * - every class
+     - hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which
+       the don't-use pattern of the other steps removes; one delay cell does
+       the work of several buffers
+   * - scan links
+     - after the tree is built, each run of a chain between its port buffers
+       and lockup latches is stitched again leaf by leaf, nearest leaf next,
+       so that most links join flops of one leaf
+   * - margin
+     - the tree stage repairs hold to 12 ps over the uncertainty, in place of
+       20 ps, and the ECO stage repairs what remains on the extracted database
+   * - ``mac_rx`` port registers
+     - their subtree is tapped 15 ps ahead of the tree's mean arrival where a
+       tap allows it, since their data comes straight from the pins with a
+       minimum input delay of 0
+   * - macro pins
+     - every fakeram input has a hold time of 50 ps, and in A0 the macro
+       clock arrived 42 ps after the registers that launch into it, so each
+       macro's clock buffer is fed two tree levels above the leaf buffers

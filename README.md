@@ -48,30 +48,50 @@ runs/rtl-3) and the port-register skew (third attempt, a subtree of their own
 for the mac_rx and dma_rx port registers: 8.2 and 5.5 ps at SS, runs/a0-10).
 `signoff/pending` is empty.
 
-Open, outside the sign-off: the cell count of about twice the planned 50,000
-(most of the difference is flops of the 256-bit stream buffers and the
-pipeline copies, doc/specification.rst), and clock
-gates on the enabled register banks, which the flow does not insert. The
+`foe_lp`, the low-power configuration of the same RTL at 943 ps, is built by
+`make lp` (doc/specification.rst, Low-power configuration). Synthesis gates
+16,264 of the 20,970 flops through 228 gates, and the tree stage puts a copy
+of each gate at every leaf that holds its flops (4,578 copies). Its first
+build (runs/lp-1) has 89,648 standard cells placed and routed against A0's
+123,026 and 2,081 hold buffers against 13,864, and routes clean, but it is not
+signed off: on the extracted database `dma_tx_tready` misses its output budget
+by 4.9 ps at SS, the `scan_mode` net breaks the slew limit at 4,562 pins after
+the tree stage hung the gate copies on it, hold at FF ends at +3.0 ps against
+the +4.7 ps that it must keep, three interfaces' port registers spread over
+more than 30 ps, and the workload takes 125.0 mW against 120.0 mW (an
+estimate).
+The bench's `apb_reset` run also fails on its netlists, since its gates took
+their test enable from `scan_mode`, which that run holds high with traffic
+flowing; synthesis now takes `scan_en` instead. The measurements behind these
+changes are in runs/measure-1 (A0's 13,608 hold buffers by class) and
+runs/lp-1, and every open item of `foe_lp` is listed in `signoff/pending`.
+Release 1.1 is not made: A0, B0 and `foe_lp` have not yet been built and
+signed off together from one clean checkout.
+
+Open, outside the sign-off: A0's and B0's cell count of about twice the
+planned 50,000 (most of the difference is flops of the 256-bit stream buffers
+and the pipeline copies, doc/specification.rst), and their enabled register
+banks, which are gated only in `foe_lp`. The
 `rtl` pass rests partly on random simulation, with 822 registers behind the
 `[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
-| target | specification | A0 | B0 | run |
-|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0) at SS | met in every mode and corner by `signoff` slack; +34.7 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.0 ps in the final stage's timing after five SLVT swaps | runs/release-1 (a0-11, b0-4) |
-| hold | every mode and corner | met by `signoff` slack; +4.7 ps at FF in the final stage's timing | met by `signoff` slack; +4.7 ps at FF | runs/release-1 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | bench run test=workload, runs/signoff.csv |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | bench run test=workload, runs/signoff.csv |
-| size | about 50,000 cells | 107,337 cells after synthesis, 20,970 flops; 123,026 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 5 swapped | runs/release-1 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | runs/a0-10 |
-| outline | 3:1 strip | core 448.8 x 149.8 um (2.99:1), die 69,857 um2 | as A0 (`signoff` frozen) | runs/a0-10, runs/signoff.csv |
-| SLVT share | at most 28% of cells | 1.12% (1,373 of 123,026), the clock tree buffers | 1.12% (1,378) | runs/release-1 |
-| ECO budget | at most 5% of A0's cells | | 5 of 6,151 cells (0.08% of the budget) | runs/release-1, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | runs/a0-10, runs/release-1 |
-| clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | runs/release-1 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | runs/release-1 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | runs/release-1 |
-| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | runs/release-1 |
-| power | | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | runs/release-1, runs/signoff.csv |
+| target | specification | A0 | B0 | foe_lp | run |
+|---|---|---|---|---|---|
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +34.7 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.0 ps in the final stage's timing after five SLVT swaps | 943 ps: -4.9 ps in func at SS by `signoff`'s timing, at the `dma_tx_tready` output (open) | runs/release-1 (a0-11, b0-4), runs/lp-1 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +4.7 ps at FF in the final stage's timing | met by `signoff` slack; +4.7 ps at FF | +3.0 ps at FF in the final stage's timing, under the +4.7 ps it must keep | runs/release-1, runs/lp-1 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | 271.44 Gb/s at 943 ps (at least 271) | bench run test=workload, runs/signoff.csv, runs/lp-1 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/signoff.csv, runs/lp-1 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 107,337 cells after synthesis, 20,970 flops; 123,026 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 5 swapped | 78,328 cells after synthesis, 16,264 of 20,970 flops gated; 89,648 standard cells placed and routed (at most 100,000) | runs/release-1, runs/lp-1 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 52% routed | runs/a0-10, runs/lp-1 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 448.8 x 149.8 um (2.99:1), die 69,857 um2 | as A0 (`signoff` frozen) | A0's core from its settings; `signoff` frozen against A0's final database not yet run | runs/a0-10, runs/signoff.csv, runs/lp-1 |
+| SLVT share | at most 28% of cells | 1.12% (1,373 of 123,026), the clock tree buffers | 1.12% (1,378) | 1.50% (1,343 of 89,648) | runs/release-1, runs/lp-1 |
+| ECO budget | at most 5% of A0's cells | | 5 of 6,151 cells (0.08% of the budget) | | runs/release-1, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 14 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-10, runs/release-1, runs/lp-1 |
+| clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | mean 387.5 ps, max 448.7 ps, extracted | runs/release-1, runs/lp-1 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | mac_rx 3.8, dma_rx 7.7, APB outputs 7.2 ps; mac_tx 71.5, dma_tx 51.4, APB inputs 32.2 ps at SS (open) | runs/release-1, runs/lp-1 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations after 4 iterations; `signoff` lvs passes | runs/release-1, runs/lp-1 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | | runs/release-1 |
+| power | foe_lp at most 120.0 mW in the workload | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | 125.0 mW (estimate; open) | runs/release-1, runs/signoff.csv, runs/lp-1 |
 
 ![routed layout of A0](runs/a0-10-final.png)
 
@@ -86,8 +106,10 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 | command | what it does |
 |---|---|
 | `make check` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan check with its self-test on the stitched database (about 13 minutes on 4 threads, most of it the flow) |
-| `make signoff` | the flow from synthesis to GDS, the hand-off views, the whole `signoff` run and the project's own checks side by side, each check with its self-test (scan shift, four-state reset, floorplan, layout and clock targets) and its log in `build/logs/checks/`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make release` | `make signoff` with the release bars on both sign-off runs (`signoff run --release`, where an open item fails); from an empty build folder about 1 h 20 min of flow and 2 h of sign-off on this machine (runs/release-1) |
+| `make signoff` | every configuration from synthesis to GDS and its sign-off: A0 and B0 in one chain (`make signoff-a0`: A0's flow, the hand-off views, both `signoff` runs and the own checks, each with its self-test) and `foe_lp` in another (`make lp`, then `make signoff-lp`), with the detailed routes taking turns under a lock; logs in `build/logs/checks/`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make release` | `make signoff` with the release bars on every sign-off run (`signoff run --release`, where an open item fails); release 1.0's A0 and B0 part took about 1 h 20 min of flow and 2 h of sign-off from an empty build folder (runs/release-1) |
+| `make lp`, `make lp-STAGE` | `foe_lp` (clock gates, 943 ps) into `build/lp/`, the whole flow or up to a stage such as `lp-cts`; `make signoff-lp` signs it off and runs its own checks (layout with the cell limit, clocks, scan shift) and its views (`make views-lp`) |
+| `make hold-buffers`, `make hold-endpoints`, `make power-groups` | hold buffers by the class of endpoint that each serves, hold endpoints under the margin before the tree stage's repair, and power by group and unit from a sign-off run's instance table, into `build/measure/` (runs/measure-1) |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
