@@ -1169,3 +1169,10 @@ cause that the configuration can remove.
      - every fakeram input has a hold time of 50 ps, and in A0 the macro
        clock arrived 42 ps after the registers that launch into it, so each
        macro's clock buffer is fed two tree levels above the leaf buffers
+   * - ECO stage
+     - hold buffers are added on the extracted database wherever hold at FF
+       is under 5 ps, so that the block keeps A0's +4.7 ps
+
+The tree stage also repairs the nets of ``scan_en`` and ``scan_mode`` with
+their case analysis lifted, since the gate copies hang thousands of test
+enables on them after placement built their buffer trees.
