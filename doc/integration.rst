@@ -236,6 +236,12 @@ views in place of B0's without a change to the floorplan. Its first build
        runs/lp-1 the gates still took ``scan_mode``, see the record)
    * - standard cells
      - 89,648 placed and routed, fill and taps not counted
+   * - static IR drop, of the 2.5% per rail
+     - 1.61% (11.3 mV) on VDD and 1.57% on VSS, an estimate, since the
+       macros' powers are the stated ones
+   * - power in the workload at TT
+     - 125.0 mW with the stated 40 mW of the macros (85.0 mW from the power
+       check's instance table), against B0's 138.5 mW; estimates
 
 The chip balances its clock to the insertion delay of ``foe_lp``'s own
 Liberty models when it takes them, as for B0.

@@ -277,17 +277,20 @@ configuration was ``signoff/foe_lp.toml`` of this commit, except that the
        build/flow/9_final.odb``)
    * - simulation
      - gatesim, rtl
-     - both fail, for one cause (below)
+     - both fail, for one cause (below); ``rtl`` run again with
+       ``scan_mode`` also held at 0 passes (7 of 7 items, 1,743 of 66,257
+       compare points resting on 20,000 random cycles)
    * - timing, power and goals
      - corners to exceptions, power, ir, goals
-     - power passes (85.0 mW in the instance table, to which the check adds
-       the stated 40 mW of the macros); setup in func at SS -4.9 ps at
-       ``dma_tx_tready``, hold +3.0 ps at FF; 4,562 pins over the slew limit
-       at SS on the ``scan_mode`` net, up to 9.0 ns; the rest had not ended
+     - corners, parasitics, power and ir pass (IR drop 1.61% on VDD and
+       1.57% on VSS, an estimate); slack fails at one endpoint
+       (``output_setup/func/SS``, -4.9 ps from ``u_core_reset_sync.hold`` to
+       ``dma_tx_tready``; hold passes, +3.0 ps at FF); electrical fails with
+       4,561 pins over the slew limit at SS on the ``scan_mode`` net, up to
+       9.0 ns; clocks, sdc, constrained, exceptions and goals had not ended
    * - layout
      - placement, macros, grid, antenna, routing
-     - placement, macros and grid pass, antenna not applicable; routing had
-       not ended
+     - placement, macros, grid and routing pass, antenna not applicable
    * - decks
      - drc, lvs
      - lvs passes; drc had not ended
@@ -298,9 +301,15 @@ from every start (``BENCH FAIL apb read 100 = 00000000, expected
 the reset synchronizers' bypass, and the gates of lp-1 took their test enable
 from ``scan_mode``, so every gated bank loaded in every cycle and the frame
 counter lost its count. The ``rtl`` comparison, which holds only ``scan_en``
-low, found 16,209 of 20,552 registers different for the same reason. The
-synthesis script now connects the test enable to ``scan_en``, which gives the
-same 78,328 cells; no netlist with it has been simulated yet.
+low, found 16,209 of 20,552 registers different for the same reason; run again
+with ``scan_mode`` held at 0 as well (a configuration used only for that run),
+it passes, so the gated netlist does what the RTL does whenever the gates
+follow their enables. The synthesis script now connects the test enable to
+``scan_en``, which gives the same 78,328 cells; no netlist with it has been
+simulated yet.
+
+The one setup miss starts at the core reset synchronizer, whose output gates
+``dma_tx_tready``.
 
 Own checks on the final database (their self-tests on A0's databases were
 not run in this session; the new cell-limit item was seen to fail with a

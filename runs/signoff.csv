@@ -31,4 +31,8 @@ foe_b0,setup_slack_ns,0.012047
 foe_b0,synth_cells,107328
 foe_b0,timed_endpoints,89482
 foe_b0,wire_length_um,853635
+foe_lp,cell_area_um2,15406.6
+foe_lp,core_area_um2,67251.8
+foe_lp,die_area_um2,69856.6
 foe_lp,synth_cells,78316
+foe_lp,wire_length_um,753267

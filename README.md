@@ -55,7 +55,7 @@ of each gate at every leaf that holds its flops (4,578 copies). Its first
 build (runs/lp-1) has 89,648 standard cells placed and routed against A0's
 123,026 and 2,081 hold buffers against 13,864, and routes clean, but it is not
 signed off: on the extracted database `dma_tx_tready` misses its output budget
-by 4.9 ps at SS, the `scan_mode` net breaks the slew limit at 4,562 pins after
+by 4.9 ps at SS, the `scan_mode` net breaks the slew limit at 4,561 pins after
 the tree stage hung the gate copies on it, hold at FF ends at +3.0 ps against
 the +4.7 ps that it must keep, three interfaces' port registers spread over
 more than 30 ps, and the workload takes 125.0 mW against 120.0 mW (an
@@ -89,8 +89,8 @@ banks, which are gated only in `foe_lp`. The
 | scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 14 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-10, runs/release-1, runs/lp-1 |
 | clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | mean 387.5 ps, max 448.7 ps, extracted | runs/release-1, runs/lp-1 |
 | port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | mac_rx 3.8, dma_rx 7.7, APB outputs 7.2 ps; mac_tx 71.5, dma_tx 51.4, APB inputs 32.2 ps at SS (open) | runs/release-1, runs/lp-1 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations after 4 iterations; `signoff` lvs passes | runs/release-1, runs/lp-1 |
-| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | | runs/release-1 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations after 4 iterations; `signoff` routing and lvs pass, drc not ended in lp-1's run | runs/release-1, runs/lp-1 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | 1.61% (11.3 mV) on VDD, 1.57% on VSS, an estimate | runs/release-1, runs/lp-1 |
 | power | foe_lp at most 120.0 mW in the workload | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | 125.0 mW (estimate; open) | runs/release-1, runs/signoff.csv, runs/lp-1 |
 
 ![routed layout of A0](runs/a0-10-final.png)
