@@ -510,46 +510,142 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
-# one copy of a gate for each leaf that holds its flops
+# the flops of one gate, as groups that each get a copy of the gate: a group per leaf that holds its flops,
+# and where leaf_clock_gate_max_flops is set, the smallest group merged into the nearest group of the same
+# gate while the two together stay within that count and the span (half the perimeter of the box round
+# their flops) stays within leaf_clock_gate_span_um. A group is a list: leaf net, flop count, box
+# (x0 y0 x1 y1), sums of x and y, and the entries. The merged group is fed from the larger group's leaf.
+proc leaf_groups_of_gate {groups} {
+  if {![info exists ::leaf_clock_gate_max_flops]} {
+    return $groups
+  }
+  set span_limit [expr {$::leaf_clock_gate_span_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set open $groups
+  set closed {}
+  while {[llength $open]} {
+    set open [lsort -integer -index 1 $open]
+    set smallest [lindex $open 0]
+    lassign $smallest net count box sum_x sum_y entries
+    lassign $box x0 y0 x1 y1
+    set best ""
+    set best_distance ""
+    set index 0
+    foreach other [concat [lrange $open 1 end] $closed] {
+      lassign $other other_net other_count other_box other_x other_y
+      lassign $other_box ox0 oy0 ox1 oy1
+      if {$count + $other_count <= $::leaf_clock_gate_max_flops} {
+        set span [expr {max($x1, $ox1) - min($x0, $ox0) + max($y1, $oy1) - min($y0, $oy0)}]
+        set distance [expr {abs($sum_x / $count - $other_x / $other_count) + abs($sum_y / $count - $other_y / $other_count)}]
+        if {$span <= $span_limit && ($best eq "" || $distance < $best_distance)} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    set open [lrange $open 1 end]
+    if {$best eq ""} {
+      lappend closed $smallest
+      continue
+    }
+    if {$best < [llength $open]} {
+      set other [lindex $open $best]
+      set open [lreplace $open $best $best]
+    } else {
+      set position [expr {$best - [llength $open]}]
+      set other [lindex $closed $position]
+      set closed [lreplace $closed $position $position]
+    }
+    lassign $other other_net other_count other_box other_x other_y other_entries
+    lassign $other_box ox0 oy0 ox1 oy1
+    set feed [expr {$other_count >= $count ? $other_net : $net}]
+    lappend open [list $feed [expr {$count + $other_count}] \
+      [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]] \
+      [expr {$sum_x + $other_x}] [expr {$sum_y + $other_y}] [concat $entries $other_entries]]
+  }
+  return $closed
+}
+
+# the cell of a copy that drives the given number of flops: the first of leaf_clock_gate_sizes (pairs of
+# a count and a cell) whose count is not below it, else leaf_clock_gate
+proc leaf_gate_master {count} {
+  if {[info exists ::leaf_clock_gate_sizes]} {
+    foreach {limit master} $::leaf_clock_gate_sizes {
+      if {$count <= $limit} {
+        return $master
+      }
+    }
+  }
+  return $::leaf_clock_gate
+}
+
+# copies of each gate at the leaves that hold its flops
 proc gates_at_leaves {gated_flops} {
   set block [ord::get_db_block]
-  set groups [dict create]
+  set by_gate [dict create]
+  set leaf_count 0
   foreach entry $gated_flops {
     lassign $entry iterm gate
-    dict lappend groups [list [[$iterm getNet] getName] [$gate getName]] $entry
-  }
-  set copies [dict create]
-  dict for {key entries} $groups {
-    lassign [lindex $entries 0] iterm gate
     set leaf_net [$iterm getNet]
     if {![string match clknet_* [$leaf_net getName]]} {
       error "cts: [[$iterm getInst] getName] is not on a leaf of the tree"
     }
-    dict incr copies [$gate getName]
-    set number [dict get $copies [$gate getName]]
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_clock_gate] [$gate getName]_leaf$number]
-    if {$copy eq "NULL"} {
-      error "cts: no copy of [$gate getName] could be made"
-    }
-    set output [odb::dbNet_create $block [$gate getName]_leaf${number}_clk]
-    $output setSigType CLOCK
-    [$copy findITerm CLK] connect $leaf_net
-    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
-    [$copy findITerm GCLK] connect $output
-    set sum_x 0
-    set sum_y 0
+    dict lappend by_gate [$gate getName] $entry
+  }
+  set copies 0
+  set masters [dict create]
+  dict for {gate_name entries} $by_gate {
+    set gate [$block findInst $gate_name]
+    set by_leaf [dict create]
     foreach entry $entries {
-      set flop_clock [lindex $entry 0]
-      $flop_clock disconnect
-      $flop_clock connect $output
-      lassign [center_of [$flop_clock getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
+      dict lappend by_leaf [[[lindex $entry 0] getNet] getName] $entry
     }
-    set master [$copy getMaster]
-    $copy setLocation [expr {$sum_x / [llength $entries] - [$master getWidth] / 2}] [expr {$sum_y / [llength $entries] - [$master getHeight] / 2}]
-    $copy setPlacementStatus PLACED
+    incr leaf_count [dict size $by_leaf]
+    set groups {}
+    dict for {net_name leaf_entries} $by_leaf {
+      set x0 ""
+      set sum_x 0
+      set sum_y 0
+      foreach entry $leaf_entries {
+        lassign [center_of [[lindex $entry 0] getInst]] x y
+        if {$x0 eq ""} {
+          lassign [list $x $y $x $y] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lappend groups [list [$block findNet $net_name] [llength $leaf_entries] [list $x0 $y0 $x1 $y1] $sum_x $sum_y $leaf_entries]
+    }
+    set number 0
+    foreach group [leaf_groups_of_gate $groups] {
+      lassign $group leaf_net count box sum_x sum_y group_entries
+      incr number
+      set master_name [leaf_gate_master $count]
+      dict incr masters $master_name
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${gate_name}_leaf$number]
+      if {$copy eq "NULL"} {
+        error "cts: no copy of $gate_name could be made"
+      }
+      set output [odb::dbNet_create $block ${gate_name}_leaf${number}_clk]
+      $output setSigType CLOCK
+      [$copy findITerm CLK] connect $leaf_net
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+      [$copy findITerm GCLK] connect $output
+      foreach entry $group_entries {
+        set flop_clock [lindex $entry 0]
+        $flop_clock disconnect
+        $flop_clock connect $output
+      }
+      set master [$copy getMaster]
+      $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
   }
   set gates [lsort -unique [lmap entry $gated_flops {lindex $entry 1}]]
   foreach gate $gates {
@@ -562,7 +658,8 @@ proc gates_at_leaves {gated_flops} {
       odb::dbNet_destroy $gated
     }
   }
-  puts "cts: [llength $gates] clock gates replaced by [dict size $groups] copies at the leaves"
+  puts "cts: [llength $gates] clock gates replaced by $copies copies at the leaves ($leaf_count pairs of a gate and a leaf), by cell: $masters"
+  puts "cts: [remove_idle_tree_buffers] tree buffers left without a load removed"
 }
 
 if {[llength $gated_flops]} {

@@ -8,8 +8,10 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# swaps stay between R and L, the flavours of A0, and scan flops may take their L twins here
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] *_ASAP7_75t_SL]
+# swaps stay between R and L, the flavours of A0, and scan flops may take their L twins here; a
+# configuration that names SL in eco_swap_flavours may take SL twins too, as B0's rounds do
+set eco_slvt [expr {[info exists eco_swap_flavours] && "SL" in $eco_swap_flavours}]
+set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] [expr {$eco_slvt ? "" : "*_ASAP7_75t_SL"}]]
 
 # a swapped cell marks its nets for the global router, which crashes (signal 11 in addDirtyNet) unless
 # its grid is built, so the nets are routed globally once; the detailed wires stay as they are
@@ -67,7 +69,7 @@ dict for {name master} $masters_after {
   if {$master eq $original} {
     continue
   }
-  if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $original {}] || [flavour_of $master] eq "SL"
+  if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $original {}] || ([flavour_of $master] eq "SL" && !$eco_slvt)
       || [[$db findMaster $master] getWidth] != [[$db findMaster $original] getWidth]} {
     error "eco: $name changed from $original to $master, which is not a swap between R and L"
   }

@@ -30,6 +30,10 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+# a configuration that repairs hold with the kit's delay cells at the tree stage does so here too
+if {[info exists hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

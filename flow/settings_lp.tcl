@@ -24,6 +24,15 @@ set core_size_um {448.794 149.850}
 set clock_gates_at_leaves 1
 # ICGx2, since a copy drives a whole leaf, up to 20 flops
 set leaf_clock_gate ICGx2_ASAP7_75t_R
+# lp-1 made a copy for each pair of a gate and a leaf: 4,578 copies for 16,264 flops, 3.6 flops a copy.
+# A copy's clock pin takes 2.19 fF (a flop's 0.47 to 0.51 fF) and the gate draws internal power on every
+# clock edge, enabled or not (kit Liberty, TT), so a copy of three or four flops costs about what it
+# saves. A gate's groups on neighbouring leaves therefore share a copy, up to 12 flops within a span of
+# 30 um, fed from the leaf that holds most of them, and the copy's drive follows its load, so that the
+# gated clock keeps to the 60 ps slew limit at TT (ICGx4 reaches 55 ps at 23 fF from a 40 ps input)
+set leaf_clock_gate_max_flops 12
+set leaf_clock_gate_span_um 30
+set leaf_clock_gate_sizes {4 ICGx2_ASAP7_75t_R 8 ICGx3_ASAP7_75t_R 12 ICGx4_ASAP7_75t_R}
 
 # macro clocks
 # every fakeram input has a flat 50 ps hold time, and on A0's tree the macro clock arrived 42 ps after
@@ -32,5 +41,11 @@ set leaf_clock_gate ICGx2_ASAP7_75t_R
 set macro_clock_levels_up 2
 
 # eco
+# lp-1 ended 5.0 ps short at dma_tx_tready with no R to L swap left on the path; SL twins, which B0's
+# rounds use, are allowed here too (SLVT was 1.5% of the cells against the 28% cap)
+set eco_swap_flavours {R L SL}
 # hold must end at A0's +4.7 ps at FF or better, so the ECO stage buffers below 5 ps
 set eco_hold_repair_below_ps 5
+
+# port registers stay ungated, so that an interface's registers are clocked alike
+set clock_gate_free_ports {mac_* dma_* apb_*}

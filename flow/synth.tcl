@@ -19,6 +19,25 @@ yosys rename -wire t:*DFF*
 if {$clock_gating} {
   select -set ungated {*}[lmap register $clock_gate_excluded {string cat c:${register}*}] t:*DFF* %i
   select -assert-min 1 @ungated
+  # port registers: the flops that capture an interface input or launch an interface output through
+  # logic alone, found as the timer finds them for the port budgets (a flop's Q and a macro's read data
+  # end the search). A gate would clock them one gate delay after the free flops of the same interface,
+  # and lp-1's port skew then reached 71.5 ps on mac_tx against 30 ps
+  if {[info exists clock_gate_free_ports] && [llength $clock_gate_free_ports]} {
+    select -set port_inputs {*}[lmap port $clock_gate_free_ports {string cat i:$port}]
+    select -set port_outputs {*}[lmap port $clock_gate_free_ports {string cat o:$port}]
+    select -set capture @port_inputs %co*:-\[Q,rd_out\] t:*DFF* %i
+    select -set launch @port_outputs %ci*:-\[Q,rd_out\] %ci1:+\[Q\] t:*DFF* %i
+    select -set ungated @ungated @capture @launch %u %u
+    set counts {}
+    foreach set {capture launch ungated} {
+      select -write $out_dir/port_flops.txt @$set
+      set channel [open $out_dir/port_flops.txt]
+      lappend counts [llength [split [string trim [read $channel]] "\n"]]
+      close $channel
+    }
+    puts "synth: [lindex $counts 0] flops capture and [lindex $counts 1] launch at the ports, [lindex $counts 2] left ungated"
+  }
   dffunmap -ce-only @ungated
   clockgate -pos foe_clock_gate enable:clk:gated_clk -min_net_size $clock_gate_min_flops
   select -write $out_dir/clock_gates.txt t:foe_clock_gate
