@@ -1103,8 +1103,8 @@ Clock gates are inserted by synthesis when the design file defines
    * - width
      - at least 8 flops; an ICGx1 (0.26 um2) has the area of about two of
        the enable multiplexers that it removes (0.17 um2 a flop in this
-       netlist), and at 8 the block has 228 gates over 16,264 of its 20,970
-       flops
+       netlist), and at 8, with the exceptions below, the block has 223 gates
+       over 14,682 of its 20,970 flops
    * - enable
      - the bank's load enable net, unchanged, on the gate's ``ENA``
    * - test enable
@@ -1117,26 +1117,41 @@ Clock gates are inserted by synthesis when the design file defines
      - the core-side registers of the APB access (``access_write``,
        ``access_addr``, ``access_wdata``) keep their multiplexers, so that
        the synchronized request that qualifies the crossing stays in their
-       data path
+       data path. The port registers of every ``mac_``, ``dma_`` and
+       ``apb_`` port keep theirs too: the flops that capture an input, or
+       launch an output, through logic alone, as the timer traces them for
+       the port budgets (a flop's output and a macro's read data end the
+       trace). A gate would clock them one gate delay after the free port
+       registers of the same interface, which breaks the 30 ps port skew
+       (71.5 ps on ``mac_tx`` in runs/lp-1); 2,382 flops are left ungated by
+       the two exceptions
    * - cell
      - ``foe_clock_gate``, mapped to ICGx1 (RVT) in synthesis; the tree stage
-       replaces each gate by ICGx2 copies at the leaves
+       replaces each gate by copies at the leaves, ICGx2, ICGx3 or ICGx4 by
+       the number of flops that a copy drives (up to 4, 8 and 12)
 
 Each gate is named after the register bank that it clocks, for example
 ``u_payload_buffer.pr_data_clock_gate``. A gated bank loads only in cycles
 with its enable high, so the gate does what the multiplexer did, and the
-feedback multiplexers leave the netlist (78,328 cells after synthesis against
+feedback multiplexers leave the netlist (81,335 cells after synthesis against
 A0's 107,337).
 
 The tree is built as if no flop were gated. Before the tree builder runs,
 every gated flop takes its gate's clock, so that the builder clusters gated
 and free flops alike into leaves of up to 20 flops. Once the tree is built,
-each leaf that holds flops of a gate gets its own copy of that gate (ICGx2,
-since a copy may drive the whole leaf), on the leaf net between the leaf
-buffer and those flops, with the bank's enable and test enable. A gated flop
-is then clocked one gate delay after the free flops of its leaf, and each
-gate's enable is timed at SS, with the derates, against the leaf's own clock.
-The 228 gates of synthesis become 4,578 copies. The tree builder's own
+the flops of each gate are grouped by leaf, and each group gets a copy of the
+gate on its leaf net, between the leaf buffer and those flops, with the bank's
+enable and test enable. A gate's groups on neighbouring leaves share one copy:
+the smallest group joins the nearest group of the same gate while the two
+together hold at most 12 flops within a span (half the perimeter of the box
+round their flops) of 30 um, and the copy is fed from the leaf that holds
+most of them. A copy's clock pin takes 2.19 fF, four flops' worth, and the
+gate draws internal power on every clock edge whether enabled or not (kit
+Liberty at TT), so a copy of three or four flops costs about what it saves:
+one copy for each pair of a gate and a leaf gave 4,578 copies of 3.6 flops
+each in runs/lp-1. A gated flop is clocked one gate delay after the free
+flops of its leaf, and each gate's enable is timed at SS, with the derates,
+against the leaf's own clock. The tree builder's own
 handling of gates was tried first: it put the gates on a tree of their own,
 balanced only coarsely against the registers, and reached them up to 280 ps
 ahead of their flops, which every enable path lost (runs/lp-1).
