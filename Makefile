@@ -18,7 +18,9 @@ export VIEWS
 
 OPENROAD = openroad -no_splash -exit
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
+# a configuration's own flow inputs beside its settings, such as foe_lp's pin table
+FLOW_INPUTS ?=
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS)
 
 .PHONY: synth floorplan pdn gpl scan place cts grt route eco final early check-floorplan check-floorplan-selftest paths image image-final
 
@@ -127,7 +129,7 @@ b0-bench: $(B0)/design.json
 # folder of its own; its design file defines FOE_CLOCK_GATING
 LP ?= build/lp
 LP_PERIOD = 943
-LP_MAKE = CLK_PERIOD=$(LP_PERIOD) $(MAKE) DESIGN=$(LP)/design.json OUT=$(LP) FLOW_SETTINGS=flow/settings_lp.tcl
+LP_MAKE = CLK_PERIOD=$(LP_PERIOD) $(MAKE) DESIGN=$(LP)/design.json OUT=$(LP) FLOW_SETTINGS=flow/settings_lp.tcl FLOW_INPUTS=constraints/foe_pins.tsv
 
 .PHONY: lp lp-%
 lp: $(LP)/design.json

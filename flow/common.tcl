@@ -166,8 +166,64 @@ proc port_names {pattern} {
   return $names
 }
 
-# receive ports under and over the payload banks, transmit ports over the last bank and the segmenter, the rest west
+# the pins of a table that scripts/write_pin_table.py wrote: every signal port gets exactly the shapes
+# that the table gives it, and a port that the table leaves out, or a row for a port that the design
+# lacks, is an error
+proc place_ports_from_table {table} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $table]
+  set shapes [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      close $channel
+      error "pins: $table: a row without 6 fields: $line"
+    }
+    dict lappend shapes [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $channel
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} {
+      error "pins: $table has no pin for port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "pins: $table names layer $layer_name, which the technology lacks"
+      }
+      odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus PLACED
+    dict unset shapes $name
+    incr placed
+  }
+  if {[dict size $shapes]} {
+    error "pins: $table names ports that the design lacks: [dict keys $shapes]"
+  }
+  puts "pins: $placed ports placed from $table"
+}
+
+# receive ports under and over the payload banks, transmit ports over the last bank and the segmenter, the rest west;
+# a configuration that keeps another's pins names their table in port_table
 proc place_ports {} {
+  if {[info exists ::port_table]} {
+    place_ports_from_table $::root_dir/$::port_table
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bank_edges {}

@@ -49,3 +49,8 @@ set eco_hold_repair_below_ps 5
 
 # port registers stay ungated, so that an interface's registers are clocked alike
 set clock_gate_free_ports {mac_* dma_* apb_*}
+
+# pins
+# A0's pins, which B0 keeps and B0's LEF abstract shows: lp-2's own pin placement moved 1,457 of them
+# (signoff frozen), since the pin placer follows the cells that it finds at each port
+set port_table constraints/foe_pins.tsv
