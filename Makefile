@@ -79,8 +79,9 @@ ECO_THREADS ?= 6
 # threshold-voltage swaps and hold buffers on the unfilled routed database, which route writes beside 8_route
 # the swaps are chosen on the extracted database and applied to the routed one in a session of its
 # own, since extraction drops the router's patches
-$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc
+$(OUT)/8_eco.odb: $(OUT)/8_route.odb flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/eco_common.tcl scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc constraints/foe_shift.sdc
 	$(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(OUT)/eco_shift.log flow/eco_shift.tcl
 	THREADS=$(ECO_THREADS) $(ROUTE_LOCK) $(OPENROAD) -log $(OUT)/eco_apply.log flow/eco_apply.tcl
 
 $(OUT)/9_final.gds: $(OUT)/8_eco.odb flow/final.tcl flow/gds.py scripts/setup_by_unit.tcl $(FLOW_COMMON) constraints/foe_func.sdc

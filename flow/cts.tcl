@@ -238,6 +238,7 @@ proc port_tree_level {registers level levels name} {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   if {$level == $levels} {
+    lappend ::port_leaf_buffers $buffer
     set sum_x 0
     set sum_y 0
     foreach entry $registers {
@@ -288,10 +289,25 @@ proc port_subtree_advance {group} {
 # its net spread the leaves over 27 ps on placement parasitics, so the tree is balanced in wire too.
 proc port_subtree {group pattern direction cluster_size} {
   set registers {}
+  set outliers {}
   set ancestors {}
   set pins {}
   dict for {inst timer_pin} [port_register_instances $pattern $direction] {
     set clock [$inst findITerm CLK]
+    # registers that a configuration gives a leaf buffer of their own (port_subtree_own_leaf, name
+    # patterns), beside them on the subtree, since they lie away from the group
+    set own_leaf 0
+    if {[info exists ::port_subtree_own_leaf]} {
+      foreach name_pattern $::port_subtree_own_leaf {
+        if {[string match $name_pattern [$inst getName]]} {
+          set own_leaf 1
+        }
+      }
+    }
+    if {$own_leaf} {
+      lappend outliers [list $inst $clock]
+      continue
+    }
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match clknet_* [[$clock getNet] getName]]} {
       continue
     }
@@ -325,7 +341,39 @@ proc port_subtree {group pattern direction cluster_size} {
   while {[llength $registers] > $cluster_size << $levels} {
     incr levels
   }
+  set ::port_leaf_buffers {}
   set root [port_tree_level $registers 0 $levels $group]
+
+  # each register with a leaf buffer of its own hangs beside it on the net above the subtree's nearest
+  # leaf buffer, so that it is clocked at the depth of the group's other registers
+  set block [ord::get_db_block]
+  set number 0
+  foreach outlier $outliers {
+    lassign $outlier inst clock
+    lassign [center_of $inst] x y
+    set nearest ""
+    foreach leaf $::port_leaf_buffers {
+      lassign [center_of $leaf] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set master [$nearest getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_port_${group}_own$number]
+    set net [odb::dbNet_create $block clknet_port_${group}_own$number]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock disconnect
+    $clock connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on a leaf buffer of its own in the %s subtree, beside it, fed from the net of %s, %.1f um away" \
+      [$inst getName] $group [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+    incr number
+  }
 
   # the tap buffer sits beside the driver of the tap net and drives the wire to the subtree, since
   # in the first trial that wire hung on the tap net itself slowed every branch below the tap
@@ -567,7 +615,8 @@ proc leaf_groups_of_gate {groups} {
 }
 
 # the cell of a copy that drives the given number of flops: the first of leaf_clock_gate_sizes (pairs of
-# a count and a cell) whose count is not below it, else leaf_clock_gate
+# a count and a cell) whose count is not below it, and the last of them for a larger group (one leaf can
+# hold up to the cluster size of a gate's flops); leaf_clock_gate where no sizes are set
 proc leaf_gate_master {count} {
   if {[info exists ::leaf_clock_gate_sizes]} {
     foreach {limit master} $::leaf_clock_gate_sizes {
@@ -575,6 +624,7 @@ proc leaf_gate_master {count} {
         return $master
       }
     }
+    return $master
   }
   return $::leaf_clock_gate
 }
@@ -860,6 +910,44 @@ proc restitch_chains {chains} {
 
 if {[info exists scan_restitch] && $scan_restitch} {
   restitch_chains $scan_chains
+}
+
+# leaf buffers sized by their load: where leaf_buffer_sizes is set (cells from the smallest up), each
+# buffer of a leaf net takes the smallest cell whose output slew stays within leaf_buffer_slew_ps at SS on
+# the placement estimate, and keeps its cell where none does; the port subtrees keep theirs
+proc size_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set sized [dict create]
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [tree_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    set pin [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    set chosen $original
+    foreach master $::leaf_buffer_sizes {
+      $driver swapMaster [$db findMaster $master]
+      if {[get_property $pin slew_max] <= $::leaf_buffer_slew_ps} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen ne [[$driver getMaster] getName]} {
+      $driver swapMaster [$db findMaster $chosen]
+    }
+    dict incr sized $chosen
+  }
+  puts "cts: leaf buffers by cell after sizing for their loads: $sized"
+}
+if {[info exists leaf_buffer_sizes]} {
+  set_propagated_clock [all_clocks]
+  size_leaf_buffers
 }
 
 write_stage 6_cts_tree

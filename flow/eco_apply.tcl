@@ -15,18 +15,30 @@ foreach fields [read_fields $out_dir/eco_swaps.txt 4] {
 }
 puts "eco_apply: [swap_masters $swaps $out_dir/8_route_unfilled.odb] swaps applied"
 
-# hold buffers
+# hold buffers, those of the functional step and then those of scan shift (flow/eco_shift.tcl), where a
+# configuration asks for them
 # the nets that the buffers touch lose their wires and get new guides, and only they are routed again;
 # every other net keeps its wires and the guides of the route stage
-if {[file size $out_dir/eco_hold.txt] > 0} {
+set hold_lists {}
+foreach list [list $out_dir/eco_hold.txt $out_dir/eco_hold_shift.txt] {
+  if {[file exists $list] && [file size $list] > 0} {
+    lappend hold_lists $list
+  }
+}
+if {[llength $hold_lists]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_macro_extension 2
   global_route -start_incremental
-  lassign [apply_connection_changes $out_dir/eco_hold.txt] changes nets
-  puts "eco_apply: [llength $changes] cells added or changed for hold, [llength $nets] nets to route again"
+  set nets {}
+  foreach list $hold_lists {
+    lassign [apply_connection_changes $list] list_changes list_nets
+    puts "eco_apply: [llength $list_changes] cells added or changed for hold ([file tail $list]), [llength $list_nets] nets to route again"
+    set nets [concat $nets $list_nets]
+  }
+  set nets [lsort -unique $nets]
   destroy_wires $nets
   global_connect
   global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt

@@ -54,3 +54,23 @@ set clock_gate_free_ports {mac_* dma_* apb_*}
 # A0's pins, which B0 keeps and B0's LEF abstract shows: lp-2's own pin placement moved 1,457 of them
 # (signoff frozen), since the pin placer follows the cells that it finds at each port
 set port_table constraints/foe_pins.tsv
+
+# the core reset synchronizer's output register launches into the mac_tx and dma_rx ports, but it fans
+# out to every unit and the placer puts it away from them: on lp-2's dma_rx subtree its clock came from a
+# leaf buffer 34.5 ps of wire away (107.6 ps slew), 24 ps after the other port registers (port skew 39.1
+# ps on mac_tx and 35.6 ps on dma_rx at SS). Left on the main tree in a trial, it was still 28 ps after
+# the dma_rx registers on the placement estimate, so it takes a leaf buffer of its own beside it on the
+# subtree, fed from the net above the nearest leaf buffer of the subtree
+set port_subtree_own_leaf {u_core_reset_sync.*}
+
+# leaf buffers
+# with the gates at the leaves a leaf buffer drives gate copies and free flops, and the tree's 1,391
+# BUFx12 (SLVT) took 11.6 mW of internal power in lp-2's workload, the largest share of its standard
+# cells; each leaf buffer takes the smallest cell that keeps its slew within 45 ps at SS (the limit is
+# 60 ps at TT)
+set leaf_buffer_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set leaf_buffer_slew_ps 45
+# lp-2 missed removal in scan shift at the core reset synchronizer by up to 43 ps at FF (rst_n has a
+# minimum input delay of 0 there), which the functional constraints leave untimed; the ECO stage repairs
+# hold in shift as well (flow/eco_shift.tcl)
+set eco_hold_modes {func shift}
