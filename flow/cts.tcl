@@ -238,7 +238,6 @@ proc port_tree_level {registers level levels name} {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   if {$level == $levels} {
-    lappend ::port_leaf_buffers $buffer
     set sum_x 0
     set sum_y 0
     foreach entry $registers {
@@ -289,23 +288,20 @@ proc port_subtree_advance {group} {
 # its net spread the leaves over 27 ps on placement parasitics, so the tree is balanced in wire too.
 proc port_subtree {group pattern direction cluster_size} {
   set registers {}
-  set outliers {}
   set ancestors {}
   set pins {}
   dict for {inst timer_pin} [port_register_instances $pattern $direction] {
     set clock [$inst findITerm CLK]
-    # registers that a configuration gives a leaf buffer of their own (port_subtree_own_leaf, name
-    # patterns), beside them on the subtree, since they lie away from the group
-    set own_leaf 0
-    if {[info exists ::port_subtree_own_leaf]} {
-      foreach name_pattern $::port_subtree_own_leaf {
+    # registers that a configuration keeps off the subtree (port_subtree_excluded, name patterns)
+    set excluded 0
+    if {[info exists ::port_subtree_excluded]} {
+      foreach name_pattern $::port_subtree_excluded {
         if {[string match $name_pattern [$inst getName]]} {
-          set own_leaf 1
+          set excluded 1
         }
       }
     }
-    if {$own_leaf} {
-      lappend outliers [list $inst $clock]
+    if {$excluded} {
       continue
     }
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match clknet_* [[$clock getNet] getName]]} {
@@ -341,39 +337,8 @@ proc port_subtree {group pattern direction cluster_size} {
   while {[llength $registers] > $cluster_size << $levels} {
     incr levels
   }
-  set ::port_leaf_buffers {}
   set root [port_tree_level $registers 0 $levels $group]
 
-  # each register with a leaf buffer of its own hangs beside it on the net above the subtree's nearest
-  # leaf buffer, so that it is clocked at the depth of the group's other registers
-  set block [ord::get_db_block]
-  set number 0
-  foreach outlier $outliers {
-    lassign $outlier inst clock
-    lassign [center_of $inst] x y
-    set nearest ""
-    foreach leaf $::port_leaf_buffers {
-      lassign [center_of $leaf] lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $leaf
-        set nearest_distance $distance
-      }
-    }
-    set master [$nearest getMaster]
-    set buffer [odb::dbInst_create $block $master clkbuf_port_${group}_own$number]
-    set net [odb::dbNet_create $block clknet_port_${group}_own$number]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $clock disconnect
-    $clock connect $net
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on a leaf buffer of its own in the %s subtree, beside it, fed from the net of %s, %.1f um away" \
-      [$inst getName] $group [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
-    incr number
-  }
 
   # the tap buffer sits beside the driver of the tap net and drives the wire to the subtree, since
   # in the first trial that wire hung on the tap net itself slowed every branch below the tap
@@ -557,6 +522,60 @@ foreach entry $macro_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# registers that a configuration clocks ahead of their leaf (early_clock_registers, name patterns): a
+# tree buffer of their own beside them, fed from the net that feeds the nearest leaf buffer, or from
+# early_clock_levels_up levels above the leaf
+if {[info exists early_clock_registers]} {
+  set tree_master [[ord::get_db] findMaster [lindex $tree_buffers 0]]
+  set leaf_buffers {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk [$net getName]] && [tree_driver $net] ne "NULL"} {
+      lappend leaf_buffers [list [tree_driver $net] {*}[center_of [tree_driver $net]]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set early 0
+    foreach name_pattern $early_clock_registers {
+      if {[string match $name_pattern [$inst getName]]} {
+        set early 1
+      }
+    }
+    set clock [$inst findITerm CLK]
+    if {!$early || $clock eq "NULL"} {
+      continue
+    }
+    lassign [center_of $inst] reg_x reg_y
+    set best ""
+    foreach leaf $leaf_buffers {
+      lassign $leaf leaf_buffer x y
+      set distance [expr {abs($x - $reg_x) + abs($y - $reg_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [[$leaf_buffer findITerm A] getNet]
+        set best_distance $distance
+      }
+    }
+    for {set level 1} {$level < $early_clock_levels_up} {incr level} {
+      set driver [tree_driver $best]
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set best [[$driver findITerm A] getNet]
+    }
+    set name [string map {. _ / _ \[ _ \] _ $ _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $tree_master clkbuf_early_${name}]
+    set net [odb::dbNet_create $block clknet_early_${name}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $clock disconnect
+    $clock connect $net
+    $buffer setLocation [expr {$reg_x - [$tree_master getWidth] / 2}] [expr {$reg_y - [$tree_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by %s from %s, %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  }
+  puts "cts: [remove_idle_tree_buffers] tree buffers left without a load removed"
 }
 # the flops of one gate, as groups that each get a copy of the gate: a group per leaf that holds its flops,
 # and where leaf_clock_gate_max_flops is set, the smallest group merged into the nearest group of the same
@@ -918,14 +937,33 @@ if {[info exists scan_restitch] && $scan_restitch} {
 proc size_leaf_buffers {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  # the leaves of port registers keep their cells, so that every interface's registers stay at the depth
+  # of the port subtrees, which were tapped for the tree as built
+  set port_registers [dict create]
+  foreach {pattern direction} {mac_* input mac_* output dma_* input dma_* output apb_* input apb_* output} {
+    dict for {inst pin} [port_register_instances $pattern $direction] {
+      dict set port_registers [$inst getName] 1
+    }
+  }
   estimate_parasitics -placement
   set sized [dict create]
+  set kept 0
   foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} {
       continue
     }
     set driver [tree_driver $net]
     if {$driver eq "NULL"} {
+      continue
+    }
+    set drives_port_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $port_registers [[$iterm getInst] getName]]} {
+        set drives_port_register 1
+      }
+    }
+    if {$drives_port_register} {
+      incr kept
       continue
     }
     set original [[$driver getMaster] getName]
@@ -943,7 +981,7 @@ proc size_leaf_buffers {} {
     }
     dict incr sized $chosen
   }
-  puts "cts: leaf buffers by cell after sizing for their loads: $sized"
+  puts "cts: leaf buffers by cell after sizing for their loads: $sized; $kept leaves of port registers kept"
 }
 if {[info exists leaf_buffer_sizes]} {
   set_propagated_clock [all_clocks]

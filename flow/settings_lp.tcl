@@ -56,18 +56,24 @@ set clock_gate_free_ports {mac_* dma_* apb_*}
 set port_table constraints/foe_pins.tsv
 
 # the core reset synchronizer's output register launches into the mac_tx and dma_rx ports, but it fans
-# out to every unit and the placer puts it away from them: on lp-2's dma_rx subtree its clock came from a
-# leaf buffer 34.5 ps of wire away (107.6 ps slew), 24 ps after the other port registers (port skew 39.1
-# ps on mac_tx and 35.6 ps on dma_rx at SS). Left on the main tree in a trial, it was still 28 ps after
-# the dma_rx registers on the placement estimate, so it takes a leaf buffer of its own beside it on the
-# subtree, fed from the net above the nearest leaf buffer of the subtree
-set port_subtree_own_leaf {u_core_reset_sync.*}
+# out to every unit and the placer puts it 132 um from the nearest dma_rx register: on lp-2's dma_rx
+# subtree its clock came from a leaf buffer 34.5 ps of wire away (107.6 ps slew), 24 ps after the other
+# port registers (port skew 39.1 ps on mac_tx and 35.6 ps on dma_rx at SS). On the main tree (a trial)
+# its leaf came 39 ps after the subtree, which the gate copies and the smaller leaf buffers leave early,
+# on a leaf buffer of its own fed from the subtree 78 ps after, through the 132 um of wire, and on a
+# buffer of its own fed two levels above its nearest leaf 46 ps before the mac_tx registers.
+# Both of its registers leave the subtree and take a buffer of their own beside them fed from the net
+# above the nearest leaf buffer, between the two, which also takes their clock ahead for removal
+set port_subtree_excluded {u_core_reset_sync.*}
+set early_clock_registers {u_core_reset_sync.*}
+set early_clock_levels_up 1
 
 # leaf buffers
 # with the gates at the leaves a leaf buffer drives gate copies and free flops, and the tree's 1,391
 # BUFx12 (SLVT) took 11.6 mW of internal power in lp-2's workload, the largest share of its standard
 # cells; each leaf buffer takes the smallest cell that keeps its slew within 45 ps at SS (the limit is
-# 60 ps at TT)
+# 60 ps at TT). The leaves of port registers keep BUFx12: in a trial the smaller leaves took the main
+# tree some 20 ps behind the port subtrees, which were tapped for the tree as built
 set leaf_buffer_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set leaf_buffer_slew_ps 45
 # lp-2 missed removal in scan shift at the core reset synchronizer by up to 43 ps at FF (rst_n has a
