@@ -384,21 +384,26 @@ released.
        HB1xp67 to HB4xp67, stitches the chains again leaf by leaf after the
        tree, feeds the macro clocks two tree levels higher, taps the
        ``mac_rx`` subtree ahead of the mean arrival and repairs to 12 ps at
-       the tree stage (specification, Low-power configuration).
-     - runs/measure-1, runs/lp-1
+       the tree stage (specification, Low-power configuration). lp-2 ends
+       with 1,840 hold buffers (800 scan links, 650 port registers, 365 flop
+       to flop, 25 macro pins) against B0's 13,864.
+     - runs/measure-1, runs/lp-1, runs/lp-2
    * - D2
      - No register bank uses ``foe_clock_gate``: the 20,970 flops take every
        clock edge, and each enabled bank holds through a feedback
        multiplexer.
      - moderate
      - ``foe_lp`` gates every bank of 8 or more flops with one load enable,
-       16,264 flops behind 228 gates, with ``scan_en`` on every test enable;
-       the tree stage puts a copy of each gate at every leaf that holds its
-       flops. A0 and B0 stay ungated. The first build, with ``scan_mode`` on
-       the test enables, failed the bench's ``apb_reset`` run on its
-       netlists and is not signed off.
-     - the bench, coverage and mutants on ``foe_lp``'s design file, and
-       gate-level simulation of its netlists (runs/lp-1)
+       the port registers excepted: 14,682 flops behind 223 gates, with
+       ``scan_en`` on every test enable; the tree stage puts copies of each
+       gate at the leaves that hold its flops. A0 and B0 stay ungated. The
+       first build, with ``scan_mode`` on the test enables, failed the
+       bench's ``apb_reset`` run on its netlists; the second passes it, the
+       ``rtl`` comparison and the equivalence proof, and is not yet signed
+       off for other items (runs/lp-2).
+     - the bench, coverage and mutants on ``foe_lp``'s design file,
+       gate-level simulation of its netlists, ``signoff`` rtl and equiv
+       (runs/lp-1, runs/lp-2)
    * - D3
      - The integration notes say that the macros are analysed at 40 mW in
        all, while the power and IR checks add those 40 mW to the power that

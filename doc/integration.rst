@@ -213,34 +213,36 @@ Low-power configuration
 -----------------------
 
 ``foe_lp`` is the same function at B0's period with clock gates
-(doc/specification.rst, Low-power configuration). It keeps A0's ports, pins,
-pin order and outline, so B0's LEF abstract fits it and the chip can take its
-views in place of B0's without a change to the floorplan. Its first build
-(runs/lp-1) is not signed off, and the chip must not take it until it is.
+(doc/specification.rst, Low-power configuration). It is to keep A0's ports,
+pins, pin order and outline, so that B0's LEF abstract fits it and the chip
+can take its views in place of B0's without a change to the floorplan; its
+flow places the pins from A0's pin table for that. Its second build
+(runs/lp-2) kept the ports and the outline but not the pins, which it placed
+itself, and is not signed off; the chip must not take it until a build is.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - Item
-     - ``foe_lp`` (runs/lp-1, extracted)
+     - ``foe_lp`` (runs/lp-2, extracted)
    * - ``clk`` period
      - 943 ps, as B0
    * - insertion delay at ``clk``
-     - mean 387.5 ps, max 448.7 ps at SS; mean 248.5 ps, max 294.8 ps at FF
+     - mean 400.0 ps, max 447.7 ps at SS; mean 257.0 ps, max 288.0 ps at FF
    * - gated flops
-     - 16,264 of 20,970, behind 4,578 gate copies at the leaves, each one
-       gate delay after the free flops of its leaf
+     - 14,682 of 20,970, behind 1,535 gate copies at the leaves, each one
+       gate delay after the free flops of its leaf; the port registers are
+       not gated
    * - test mode
-     - ``scan_en`` high opens every gate, so that every flop shifts (in
-       runs/lp-1 the gates still took ``scan_mode``, see the record)
+     - ``scan_en`` high opens every gate, so that every flop shifts
    * - standard cells
-     - 89,648 placed and routed, fill and taps not counted
+     - 88,976 placed and routed, fill and taps not counted
    * - static IR drop, of the 2.5% per rail
-     - 1.61% (11.3 mV) on VDD and 1.57% on VSS, an estimate, since the
+     - 1.45% (10.1 mV) on VDD and 1.39% on VSS, an estimate, since the
        macros' powers are the stated ones
    * - power in the workload at TT
-     - 125.0 mW with the stated 40 mW of the macros (85.0 mW from the power
+     - 122.5 mW with the stated 40 mW of the macros (82.5 mW from the power
        check's instance table), against B0's 138.5 mW; estimates
 
 The chip balances its clock to the insertion delay of ``foe_lp``'s own

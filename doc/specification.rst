@@ -1083,7 +1083,11 @@ Low-power configuration
 period of 943 ps. It can be placed on the chip in place of B0: its ports,
 pins, pin order and outline are those of A0, which B0 keeps, so B0's LEF
 abstract fits it, while its logic, clock tree and placement are its own. A0
-and B0 are built without clock gates.
+and B0 are built without clock gates. Its floorplan takes A0's core from its
+settings and A0's pins from a table (``constraints/foe_pins.tsv``, written by
+``scripts/write_pin_table.py`` from A0's final database), since the pin placer
+follows the cells that it finds at each port and placed 1,457 pins of lp-2
+elsewhere (runs/lp-2).
 
 Clock gates are inserted by synthesis when the design file defines
 ``FOE_CLOCK_GATING``. The rule is as follows.
@@ -1133,7 +1137,7 @@ Clock gates are inserted by synthesis when the design file defines
 Each gate is named after the register bank that it clocks, for example
 ``u_payload_buffer.pr_data_clock_gate``. A gated bank loads only in cycles
 with its enable high, so the gate does what the multiplexer did, and the
-feedback multiplexers leave the netlist (81,335 cells after synthesis against
+feedback multiplexers leave the netlist (81,344 cells after synthesis against
 A0's 107,337).
 
 The tree is built as if no flop were gated. Before the tree builder runs,
@@ -1151,7 +1155,23 @@ Liberty at TT), so a copy of three or four flops costs about what it saves:
 one copy for each pair of a gate and a leaf gave 4,578 copies of 3.6 flops
 each in runs/lp-1. A gated flop is clocked one gate delay after the free
 flops of its leaf, and each gate's enable is timed at SS, with the derates,
-against the leaf's own clock. The tree builder's own
+against the leaf's own clock. A copy's cell follows the number of flops
+that it drives (ICGx2 up to 4, ICGx3 up to 8, ICGx4 above), which keeps the
+gated clock under the 60 ps slew limit at TT.
+
+Each leaf buffer then takes the smallest cell, from BUFx4f up to BUFx12
+(SLVT), that keeps its output slew within 45 ps at SS on the placement
+estimate, since a leaf now drives gate copies and free flops rather than 20
+flops, and the tree's buffers, all BUFx12, were the largest part of the
+standard cells' power in runs/lp-2 (11.6 mW of internal power).
+
+The two registers of the core reset synchronizer are clocked as the macros
+are, from a tree buffer of their own beside them fed two levels above the
+nearest leaf, and stay off the ``dma_rx`` port subtree. The output register
+is a port register of ``mac_tx`` and ``dma_rx`` (it forces their ``tvalid``
+low in reset), but it fans out to every unit and lies away from the ports,
+and on the subtree its clock came late enough to break the port skew and
+the removal check in scan shift (runs/lp-2). The tree builder's own
 handling of gates was tried first: it put the gates on a tree of their own,
 balanced only coarsely against the registers, and reached them up to 280 ps
 ahead of their flops, which every enable path lost (runs/lp-1).
@@ -1186,7 +1206,12 @@ cause that the configuration can remove.
        macro's clock buffer is fed two tree levels above the leaf buffers
    * - ECO stage
      - hold buffers are added on the extracted database wherever hold at FF
-       is under 5 ps, so that the block keeps A0's +4.7 ps
+       is under 5 ps, so that the block keeps A0's +4.7 ps; then, in a
+       session of its own with the scan shift constraints, wherever hold or
+       removal in shift is under 5 ps on the paths between registers and
+       from ``rst_n`` and ``presetn`` (the other ports keep their functional
+       budgets). The functional constraints make the reset inputs' paths
+       false for hold, and in shift ``rst_n`` has a minimum input delay of 0
 
 The tree stage also repairs the nets of ``scan_en`` and ``scan_mode`` with
 their case analysis lifted, since the gate copies hang thousands of test

@@ -305,6 +305,114 @@ runs/release-1 records no change in A0's ECO stage and five threshold-voltage
 swaps in B0's round 1, so the final databases of release 1.0 should hold the
 13,864 buffers of ``7_grt``. This was not checked on a final database here.
 
+B0's final database (second session)
+------------------------------------
+
+A later session built A0 from an empty build folder in a clean checkout of
+commit 07173ae (release 1.0's flow: A0's synthesized netlist has 107,337
+cells), then B0 on it with ``make signoff-a0``, whose ``signoff run
+signoff/foe_b0.toml`` ended in ``SIGNOFF PASS foe_b0: 29 passed; not
+applicable: lock, antenna, rebuilt, levels, faults`` (lock is not applicable
+in that checkout, which has no lock beside it). Its record check held every
+figure within the bounds of runs/signoff.csv, so B0 is release 1.0's B0.
+
+Power by group and by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/power_groups.py build/signoff/foe_b0 --netlist
+build/b0/9_final.v --limits signoff/foe.limits.toml``, on that run's
+instance table (the workload at TT), in mW; the macros' line holds their
+Liberty power and the stated 40 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+   * - clock tree
+     - 1,367
+     - 10.803
+     - 9.246
+     - 0.049
+     - 20.098
+   * - flops
+     - 20,970
+     - 28.459
+     - 1.663
+     - 0.006
+     - 30.128
+   * - latches
+     - 6
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.002
+   * - hold buffers
+     - 13,864
+     - 0.812
+     - 0.489
+     - 0.001
+     - 1.302
+   * - other buffers and inverters
+     - 18,319
+     - 1.066
+     - 3.969
+     - 0.005
+     - 5.040
+   * - combinational
+     - 68,500
+     - 2.933
+     - 2.981
+     - 0.013
+     - 5.928
+   * - macros
+     - 12
+     - 74.387
+     - 0.102
+     - 1.547
+     - 76.036
+   * - all
+     -
+     - 118.462
+     - 18.451
+     - 1.621
+     - 138.534
+
+The tool's own lines::
+
+    instances.tsv                                        98.534 mW
+    stated macro power, signoff/foe.limits.toml          40.000 mW
+    instances.tsv and macro power                       138.534 mW
+    report power_mw                                     138.534 mW
+    report clock_power_mw                                20.134 mW
+    report sequential_power_mw                           30.130 mW
+
+By unit (cells outside every unit, such as the tree, the repair buffers and
+the hold buffers, are under ``top``): top 33.102, ``u_payload_buffer``
+38.009, ``u_flow_table`` 28.910, ``u_segmenter`` 17.044,
+``u_buffer_manager`` 10.649, ``u_readout`` 5.131, ``u_rx_parser`` 4.662,
+``u_apb_regs`` 1.023, the reset synchronizers 0.003. The standard cells take
+62.5 mW; of them the flops 30.1 mW (48%) and the tree 20.1 mW (32%), which
+are what clock gates and a smaller tree can reduce. The hold buffers take
+1.3 mW, 2% of the standard cells: their cost is area and cell count more
+than power. All figures are estimates, since the macros' power is the
+stated one.
+
+Hold buffers on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffers.tcl`` on ``build/b0/9_final.odb`` with
+``build/b0/9_final.spef`` (FF, ``scan_en`` free, each buffer at the served
+endpoint with the least slack): 13,864 buffers for 5,718 endpoints, 6,988 on
+macro pins, 3,452 on scan links, 3,398 on port registers and 26 flop to flop;
+13,858 are BUFx2 (RVT) and 6 BUFx2 (LVT). The classes on the extraction
+differ from those of ``7_grt`` by under 2%, since a buffer counts where its
+least slack lies.
+
 Not run
 -------
 
@@ -313,10 +421,10 @@ Not run
   needs the final database. ``hold_buffers.tcl`` writes the slack of every
   served endpoint to ``<report>_slack.tsv`` with ``SPEF=placement`` or a SPEF
   file, so the gap is a join of two such tables on the endpoint.
-- Power by group and by unit. ``scripts/power_groups.py`` needs the power
-  check's ``instances.tsv`` from ``signoff run signoff/foe_b0.toml --only
-  power``, which needs B0's final database. It was run only on a made-up table
-  of six instances, on which it added up and failed on a line of one field.
+- Power by group and by unit in the first session (see the section above for
+  the later one). ``scripts/power_groups.py`` was run then only on a made-up
+  table of six instances, on which it added up and failed on a line of one
+  field.
 - The shift mode of ``constraints/foe_shift.sdc`` was not timed. The func
   constraints with scan_en free time the same scan links.
 

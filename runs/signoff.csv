@@ -31,8 +31,19 @@ foe_b0,setup_slack_ns,0.012047
 foe_b0,synth_cells,107328
 foe_b0,timed_endpoints,89482
 foe_b0,wire_length_um,853635
-foe_lp,cell_area_um2,15406.6
+foe_lp,bench_cycles,14532
+foe_lp,bench_rx_gbps,271.44
+foe_lp,bench_tx_gbps,260.78
+foe_lp,cell_area_um2,14799.9
 foe_lp,core_area_um2,67251.8
 foe_lp,die_area_um2,69856.6
-foe_lp,synth_cells,78316
-foe_lp,wire_length_um,753267
+foe_lp,excepted_endpoints,308
+foe_lp,exceptions,14
+foe_lp,hold_slack_ns,-0.043415
+foe_lp,max_delays_ns,10.943
+foe_lp,period_ns,0.943
+foe_lp,power_mw,122.505
+foe_lp,setup_slack_ns,0.014027
+foe_lp,synth_cells,81335
+foe_lp,timed_endpoints,92544
+foe_lp,wire_length_um,758220

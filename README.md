@@ -50,23 +50,36 @@ for the mac_rx and dma_rx port registers: 8.2 and 5.5 ps at SS, runs/a0-10).
 
 `foe_lp`, the low-power configuration of the same RTL at 943 ps, is built by
 `make lp` (doc/specification.rst, Low-power configuration). Synthesis gates
-16,264 of the 20,970 flops through 228 gates, and the tree stage puts a copy
-of each gate at every leaf that holds its flops (4,578 copies). Its first
-build (runs/lp-1) has 89,648 standard cells placed and routed against A0's
-123,026 and 2,081 hold buffers against 13,864, and routes clean, but it is not
-signed off: on the extracted database `dma_tx_tready` misses its output budget
-by 4.9 ps at SS, the `scan_mode` net breaks the slew limit at 4,561 pins after
-the tree stage hung the gate copies on it, hold at FF ends at +3.0 ps against
-the +4.7 ps that it must keep, three interfaces' port registers spread over
-more than 30 ps, and the workload takes 125.0 mW against 120.0 mW (an
-estimate).
-The bench's `apb_reset` run also fails on its netlists, since its gates took
-their test enable from `scan_mode`, which that run holds high with traffic
-flowing; synthesis now takes `scan_en` instead. The measurements behind these
-changes are in runs/measure-1 (A0's 13,608 hold buffers by class) and
-runs/lp-1, and every open item of `foe_lp` is listed in `signoff/pending`.
-Release 1.1 is not made: A0, B0 and `foe_lp` have not yet been built and
-signed off together from one clean checkout.
+14,682 of the 20,970 flops through 223 gates, the port registers stay
+ungated, and the tree stage puts copies of each gate at the leaves that hold
+its flops, neighbouring leaves sharing one copy. Its second build (runs/lp-2)
+has 88,976 standard cells placed and routed against A0's 123,026 and 1,840
+hold buffers against 13,864, meets setup (+14.0 ps at SS) and functional
+hold (+7.6 ps at FF, above A0's +4.7 ps), and passes 21 of `signoff`'s
+checks, the bench (271.44 Gb/s), the gated netlists' simulation, the `rtl`
+comparison, the equivalence proof and the scan shift of its final netlist.
+It is not signed off: its pins are not A0's (frozen), removal in scan shift
+misses at the core reset synchronizer by up to 43.4 ps, 418 clock pins break
+the 60 ps slew limit at TT, two interfaces' port skew is over 30 ps at that
+synchronizer, and the workload takes 122.5 mW against 120.0 mW (an estimate;
+lp-1: 125.0 mW). The flow now has a fix for each (A0's pin table, hold repair
+in shift at the ECO stage, gate copies sized by their load, leaf buffers
+sized by their load, the synchronizer clocked from a buffer of its own); each
+was tried at the tree stage or the ECO stage on lp-2's databases, and no
+whole build with them has run yet. Every open item of `foe_lp` is listed in
+`signoff/pending`. The measurements behind these changes are in
+runs/measure-1 (A0's and B0's hold buffers by class, B0's power by group and
+unit), runs/lp-1 and runs/lp-2.
+
+A0 and B0 still build and sign off from main: in a clean checkout of commit
+07173ae, on an empty build folder, A0's synthesized netlist has release
+1.0's 107,337 cells and its final stage repeats release 1.0's figures, B0
+ends in `SIGNOFF PASS foe_b0: 29 passed` with its record check, and every own
+check of `make signoff-a0` passes; A0's own `signoff` run in that session
+left out the routing check, for want of memory beside the other runs, and
+its result is in runs/lp-2. Release 1.1 is not made: `foe_lp` is not signed
+off, and A0, B0 and `foe_lp` have not been built and signed off together
+from one clean checkout.
 
 Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
@@ -77,21 +90,21 @@ banks, which are gated only in `foe_lp`. The
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +34.7 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.0 ps in the final stage's timing after five SLVT swaps | 943 ps: -4.9 ps in func at SS by `signoff`'s timing, at the `dma_tx_tready` output (open) | runs/release-1 (a0-11, b0-4), runs/lp-1 |
-| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +4.7 ps at FF in the final stage's timing | met by `signoff` slack; +4.7 ps at FF | +3.0 ps at FF in the final stage's timing, under the +4.7 ps it must keep | runs/release-1, runs/lp-1 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | 271.44 Gb/s at 943 ps (at least 271) | bench run test=workload, runs/signoff.csv, runs/lp-1 |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/signoff.csv, runs/lp-1 |
-| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 107,337 cells after synthesis, 20,970 flops; 123,026 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 5 swapped | 78,328 cells after synthesis, 16,264 of 20,970 flops gated; 89,648 standard cells placed and routed (at most 100,000) | runs/release-1, runs/lp-1 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 52% routed | runs/a0-10, runs/lp-1 |
-| outline | 3:1 strip; foe_lp keeps A0's | core 448.8 x 149.8 um (2.99:1), die 69,857 um2 | as A0 (`signoff` frozen) | A0's core from its settings; `signoff` frozen against A0's final database not yet run | runs/a0-10, runs/signoff.csv, runs/lp-1 |
-| SLVT share | at most 28% of cells | 1.12% (1,373 of 123,026), the clock tree buffers | 1.12% (1,378) | 1.50% (1,343 of 89,648) | runs/release-1, runs/lp-1 |
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +34.7 ps in the final stage's timing | met in every mode and corner by `signoff` slack; +12.0 ps in the final stage's timing after five SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/release-1 (a0-11, b0-4), runs/lp-2 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +4.7 ps at FF in the final stage's timing | met by `signoff` slack; +4.7 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/release-1, runs/lp-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp) | 261.2 Gb/s at 980 ps | 271.44 Gb/s at 943 ps | 271.44 Gb/s at 943 ps (at least 271) | bench run test=workload, runs/signoff.csv, runs/lp-2 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/signoff.csv, runs/lp-2 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 107,337 cells after synthesis, 20,970 flops; 123,026 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 5 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/release-1, runs/lp-2 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-10, runs/lp-2 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 448.8 x 149.8 um (2.99:1), die 69,857 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against A0's final database; pins and pin order not (1,457 pins moved; open) | runs/a0-10, runs/signoff.csv, runs/lp-2 |
+| SLVT share | at most 28% of cells | 1.12% (1,373 of 123,026), the clock tree buffers | 1.12% (1,378) | 1.56% (1,392 of 88,976) | runs/release-1, runs/lp-2 |
 | ECO budget | at most 5% of A0's cells | | 5 of 6,151 cells (0.08% of the budget) | | runs/release-1, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 14 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-10, runs/release-1, runs/lp-1 |
-| clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | mean 387.5 ps, max 448.7 ps, extracted | runs/release-1, runs/lp-1 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | mac_rx 3.8, dma_rx 7.7, APB outputs 7.2 ps; mac_tx 71.5, dma_tx 51.4, APB inputs 32.2 ps at SS (open) | runs/release-1, runs/lp-1 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations after 4 iterations; `signoff` routing and lvs pass, drc not ended in lp-1's run | runs/release-1, runs/lp-1 |
-| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | 1.61% (11.3 mV) on VDD, 1.57% on VSS, an estimate | runs/release-1, runs/lp-1 |
-| power | foe_lp at most 120.0 mW in the workload | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | 125.0 mW (estimate; open) | runs/release-1, runs/signoff.csv, runs/lp-1 |
+| scan | 16 chains within 10% | 16 chains of 1,310 or 1,311 flops, 6 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-10, runs/release-1, runs/lp-2 |
+| clock insertion (own target) | at most 500 ps at SS | mean 368.9 ps, max 399.8 ps, extracted | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/release-1, runs/lp-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 8.2, mac_tx 16.2, dma_rx 5.5, dma_tx 10.5, APB 7.7 and 5.1 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/release-1, runs/lp-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` routing, drc and lvs pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/release-1, runs/lp-2 |
+| static IR drop | 2.5% per rail | 1.46% (10.2 mV) on VDD, 1.39% on VSS, an estimate, since the macro powers are the stated ones | 1.49% (10.4 mV) on VDD, 1.42% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/release-1, runs/lp-2 |
+| power | foe_lp at most 120.0 mW in the workload | 135.0 mW in the workload at TT (estimate, since the macro powers are the stated ones) | 138.5 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/release-1, runs/signoff.csv, runs/lp-2 |
 
 ![routed layout of A0](runs/a0-10-final.png)
 
