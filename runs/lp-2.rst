@@ -152,6 +152,9 @@ Later stages
      - +7.56 ps
      - ``worst slack max 14.03``, ``worst slack min 7.56``; 34,223 um2
 
+.. image:: lp-2-final.png
+   :alt: routed layout of foe_lp, lp-2
+
 Sign-off
 --------
 
