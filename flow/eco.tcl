@@ -142,21 +142,7 @@ if {[sta::worst_slack -min -corner FF] < $hold_repair_below} {
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_routed.spef
   }
-  set nets_before [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    dict set nets_before [$net getName] 1
-  }
-  set cells_before [logic_cells]
-  if {[info exists hold_buffer_cells]} {
-    unset_dont_use $hold_buffer_cells
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
-  set changes [changes_since $cells_before]
-  expect_changes "hold buffering" $changes {added size vt}
-  legalise $changes
-  set hold_changes [changes_since $cells_before]
-  expect_changes "hold buffering" $hold_changes {added size vt moved}
-  write_connection_changes $out_dir/eco_hold.txt $hold_changes $nets_before
+  set hold_changes [repair_hold_to_list "hold buffering" $out_dir/eco_hold.txt]
   # the new nets are estimated from placement, every other net keeps its extracted values
   estimate_parasitics -placement
   foreach corner {SS FF} {

@@ -78,6 +78,29 @@ proc changes_since {before} {
   return $changes
 }
 
+# hold buffers from repair_timing on the database in memory, with the kit's delay cells where the
+# configuration names them; each new or resized cell is placed with every other cell locked, and the
+# changes are written to path for flow/eco_apply.tcl. Gives the changes
+proc repair_hold_to_list {step path} {
+  global hold_buffer_cells eco_hold_margin_ps
+  set nets_before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets_before [$net getName] 1
+  }
+  set cells_before [logic_cells]
+  if {[info exists hold_buffer_cells]} {
+    unset_dont_use $hold_buffer_cells
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+  set changes [changes_since $cells_before]
+  expect_changes $step $changes {added size vt}
+  legalise $changes
+  set changes [changes_since $cells_before]
+  expect_changes $step $changes {added size vt moved}
+  write_connection_changes $path $changes $nets_before
+  return $changes
+}
+
 # a step may only make the kinds of change that it is named for
 proc expect_changes {step changes allowed} {
   foreach change $changes {

@@ -62,21 +62,7 @@ report_checks -path_delay min -corner FF -group_path_count 5 -format end
 
 set hold_repair_below [expr {[info exists eco_hold_repair_below_ps] ? $eco_hold_repair_below_ps : 0}]
 if {min([sta::worst_slack -min -corner FF], [sta::worst_slack -min -corner SS]) < $hold_repair_below} {
-  set nets_before [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    dict set nets_before [$net getName] 1
-  }
-  set cells_before [logic_cells]
-  if {[info exists hold_buffer_cells]} {
-    unset_dont_use $hold_buffer_cells
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
-  set changes [changes_since $cells_before]
-  expect_changes "shift hold buffering" $changes {added size vt}
-  legalise $changes
-  set changes [changes_since $cells_before]
-  expect_changes "shift hold buffering" $changes {added size vt moved}
-  write_connection_changes $shift_changes $changes $nets_before
+  repair_hold_to_list "shift hold buffering" $shift_changes
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/eco_routed.spef
