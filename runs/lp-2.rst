@@ -309,6 +309,31 @@ the 1,582 port registers that are now ungated added 1.2 mW to the flops. The
 largest group left is the internal power of the tree's buffers, all BUFx12
 in SLVT. All figures are estimates, since the macro power is the stated one.
 
+A0 and B0 from main
+-------------------
+
+A0 was built in a clean checkout of commit 07173ae from an empty build folder
+(``make build/flow/9_final.gds``, 2 h 13 min beside lp-2's build), and ``make
+signoff-a0 SIGNOFF_ARGS=--release`` ran on it. A0's synthesized netlist has
+107,337 cells, release 1.0's count, and its ECO stage ended at +34.7 ps of
+setup and +4.7 ps of hold, release 1.0's figures. In that chain, B0's build,
+``signoff run signoff/foe_b0.toml --release`` and every own check passed
+(17 of 18 entries)::
+
+    SIGNOFF PASS foe_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+(lock is not applicable in a checkout without the lock beside it). A0's own
+run in the chain was stopped after 55 minutes, since with lp-2's ECO route
+beside it the kernel killed that route; it was run again afterwards, without
+``--release`` (which runs every check) and without the routing check, whose
+15 GB did not fit beside the sign-off runs of B0 and ``foe_lp``::
+
+    SIGNOFF PARTIAL foe (not signed off): 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; not run: routing
+
+Its record check passed (16 of 16 figures within the bounds of
+runs/signoff.csv, wire length among them). The routing check of A0 was not
+run in this session.
+
 Trials for the next build
 -------------------------
 

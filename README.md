@@ -77,7 +77,8 @@ A0 and B0 still build and sign off from main: in a clean checkout of commit
 ends in `SIGNOFF PASS foe_b0: 29 passed` with its record check, and every own
 check of `make signoff-a0` passes; A0's own `signoff` run in that session
 left out the routing check, for want of memory beside the other runs, and
-its result is in runs/lp-2. Release 1.1 is not made: `foe_lp` is not signed
+passed the other 27 checks with its record check (`SIGNOFF PARTIAL`,
+runs/lp-2). Release 1.1 is not made: `foe_lp` is not signed
 off, and A0, B0 and `foe_lp` have not been built and signed off together
 from one clean checkout.
 
