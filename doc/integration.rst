@@ -115,8 +115,8 @@ Scan
      - Use
    * - ``scan_mode``
      - 1 in test. It bypasses the reset synchronizers, so each internal reset
-       follows its port directly. The block has no clock gate, so it gates
-       nothing else.
+       follows its port directly. It gates nothing else, and the clock gates
+       of ``foe_lp`` take ``scan_en``.
    * - ``scan_en``
      - 1 to shift, 0 to capture
    * - ``scan_in[15:0]``

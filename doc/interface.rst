@@ -217,9 +217,10 @@ following holds.
 * ``tkeep`` breaks the rule above.
 * It is shorter than 60 bytes or longer than 1518 bytes.
 * It is IPv4 and the header fails any of these checks: version 4, IHL at
-  least 5, header checksum correct, total length at least IHL x 4, total
-  length within the bytes after the Ethernet header, fragment offset x 8 plus
-  payload at most 65,535.
+  least 5, header checksum correct (the ones' complement sum of the header's
+  16-bit words, checksum field included, is 0xFFFF), total length at least
+  IHL x 4, total length within the bytes after the Ethernet header, fragment
+  offset x 8 plus payload at most 65,535.
 * It is an IPv4 fragment with MF set whose payload is zero or not a multiple
   of 8, or a fragment with a nonzero offset and no payload.
 
@@ -414,6 +415,9 @@ other beats its value is not specified.
    * - [127:96]
      - 0
 
+The 16-bit fields are numbers, and in the headers their high byte comes first
+(network order).
+
 The payload sum is the 16-bit ones' complement sum, with end-around carry and
 not inverted, of the delivery's IPv4 payload taken as big-endian 16-bit words
 from its first payload byte. An odd last byte is the high byte of a word whose
@@ -464,6 +468,9 @@ beat.
    * - [95:72]
      - 0
 
+The 16-bit fields are numbers, and in the headers their high byte comes first
+(network order).
+
 Templates
 ~~~~~~~~~
 
@@ -472,9 +479,10 @@ one 0x8100 tag at bytes 12 and 13), an IPv4 header of IHL x 4 bytes and a
 UDP header of 8 bytes. Its header length is H = L2 + IHL x 4 + 8.
 The template's IPv4 header checksum field is not used, because the block
 computes each frame's checksum from the header as sent. A datagram waits, with
-``dma_tx_tready`` low once its first two beats have been taken, until its
-template's valid bit is set, and then reads the template once, so all its
-frames use the same copy.
+``dma_tx_tready`` low once two beats from its first beat on have been taken
+(behind a 1-beat datagram, the second is the next datagram's first beat),
+until its template's valid bit is set, and then reads the template once, so
+all its frames use the same copy.
 
 Rejection
 ~~~~~~~~~
@@ -489,8 +497,8 @@ its template is valid, it is also rejected when any of the following holds.
 * The template's header length H exceeds 64 bytes.
 
 A rejected datagram's data is taken up to its ``tlast`` and discarded, no frame
-is sent, and ``TX_REJECTED`` counts it. It does not count in
-``TX_DATAGRAMS``.
+is sent, and ``TX_REJECTED`` counts it. It counts in neither ``TX_DATAGRAMS``
+nor ``TX_LENGTH_ERRORS``.
 
 Frames
 ~~~~~~
@@ -661,7 +669,7 @@ ignore writes.
      - ``TX_LENGTH_ERRORS``
      - counter
      - 0
-     - datagrams whose data length differed from the descriptor
+     - datagrams sent whose data length differed from the descriptor
 
 Counters are 32 bits and wrap. A write of any value clears a counter. An
 access to any other address, or a write to a read-only register, completes with
