@@ -191,11 +191,10 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        since its reset, and the APB side waits for an acknowledge that never
        comes, so the bus hangs.
      - serious
-     - ``rst_n`` is also synchronized into ``pclk``. While that copy is
-       asserted, a pending or new access completes at once with
-       ``apb_pslverr`` set and read data 0, and the request is lowered. A
-       pulse of any length is caught because the copy asserts
-       asynchronously.
+     - The core reset also has a copy in ``pclk``, set by the core domain's
+       synchronized reset (F5) and taken by the bridge through a synchronizer
+       (F4). While that copy is high, a pending or new access completes with
+       ``apb_pslverr`` set and read data 0, and the request is lowered.
      - ``bench run test=apb_reset`` (short core reset during an access),
        ``bench run test=core_reset``
    * - S4
@@ -307,7 +306,7 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
      - serious
      - The pressure threshold and the context reserve are 24 granules, two
        maximum frames. The readout also starts each link read the cycle the
-       previous entry returns (3 cycles a granule).
+       previous entry returns (2 cycles a granule, F3).
      - ``bench run test=large`` (interleaved large datagrams at the full bus
        rate, no drop)
    * - R26
@@ -412,3 +411,106 @@ released.
      - The integration notes give both figures, say which one the chip
        budgets and that both are estimates.
      - doc/integration.rst, Power
+
+Faults found after release 1.0
+-------------------------------
+
+The rows below come from faults reported against the released RTL. Neither
+reset case (F4, F5) can be shown in simulation, so both are covered by the
+crossings check of ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The free ring's read reserved four places of the 8-entry prefetch FIFO
+       while a single push entered it in the same cycle. The count reached 5,
+       the 4-bit free-place count wrapped to 15, and the ring word then
+       overwrote granules not yet handed out, so a granule was given out
+       twice, released twice or lost. ``FREE_GRANULES`` read up to 280,
+       frames were dropped as no buffer with the buffer far from full, and a
+       delivery carried another frame's bytes.
+     - serious
+     - The FIFO's places are counted as its count plus four while a ring word
+       is in flight, with no subtraction, and a ring read needs room for its
+       four granules after any single push of the same cycle. Assertions
+       bound the FIFO's count and ``FREE_GRANULES``. No other wrapping
+       difference or reservation that misses a same-cycle push was found in
+       the buffer manager, readout, job queue, flow table, parser,
+       segmenter, reorder contexts, skid buffers or APB registers.
+     - extra run ``rx_free_ring``; the FIFO assertion in every run
+   * - F2
+     - At the line rate, minimum frames that arrive while a 16 KB piece
+       (up to 561 beats) is delivered need about 176 delivery jobs, since
+       deliveries leave in event order. The 16-entry job queue fills after
+       about 14, and ``mac_rx_tready`` falls for up to 775 cycles with the
+       host ready.
+     - serious
+     - Open. A queue of 200 jobs that spills into rows 64 to 255 of the
+       free-ring macro, widened to ``fakeram_256x128``, held the worst case in
+       a trial on a copy of the RTL, for about 140 flops. The wider macro adds
+       1,053 um2, which at the 52% starting utilization takes the die over
+       the 70,000 um2 goal, so it is not built. The job queue's pointers now
+       wrap at any depth.
+     - extra run ``rx_line_rate_jobs`` (fails, listed in signoff/pending)
+   * - F3
+     - In-order 60-byte fragments offered at one beat per cycle. The chain
+       walk took 3 cycles a granule, one link read in flight, against one
+       granule every 2 cycles in, so the job queue filled and ``mac_rx``
+       stalled in 4,923 of 12,923 cycles (161.7 Gb/s at 980 ps).
+     - serious
+     - The link memory's read data goes to the readout unregistered and is
+       sent back as the next address in the same cycle, so the walk takes 2
+       cycles a granule, and the next job waits in the readout so that its
+       head's link is read in the cycle the last link returns. Minimum-size
+       fragments that fill gaps need two link writes each and still reach
+       only about 199 Gb/s at 980 ps (listed in signoff/pending).
+     - extra run ``rx_small_fragments``, ``bench run test=min_frames``
+   * - F4
+     - ``rst_n`` set the ``pclk`` copy of the core reset at any point of the
+       ``pclk`` cycle, and the bridge took that copy as a synchronous input of
+       ``apb_pready``, ``apb_pslverr``, ``apb_prdata``, ``pending`` and
+       ``request``. With ``rst_n`` falling about 20 ps before the edge at
+       which a read's acknowledge is taken, each of these flops takes the
+       reset branch or the acknowledge branch on its own, which gives an OKAY
+       response with some read data bits 0, or ``apb_pready`` high with the
+       access still pending and a second ``apb_pready`` at the next edge.
+     - serious
+     - The copy is one flop, and the bridge takes it only through a two-flop
+       ``foe_sync``, so all its flops see each edge of the copy at the same
+       ``pclk`` edge. The ``pclk`` side then acts on a core reset at the third
+       or fourth ``pclk`` edge after it and can raise a request before that,
+       so the synchronized copy returns to the core domain through a
+       ``foe_sync``, and the core side arms only after it has risen and
+       fallen again. The copy is released on the third to fifth ``pclk``
+       edge after ``rst_n`` rises (interface, Resets).
+     - ``signoff`` crossings: the entry for the ``pclk`` copy asks for three
+       stages, so the check fails when any flop but the synchronizer's first
+       stage takes the copy. ``bench run test=core_reset``, ``bench run
+       test=apb_reset`` and the extra run ``apb_held`` for the new release
+       timing.
+   * - F5
+     - ``rst_n`` set the ``clk`` and the ``pclk`` copies of the core reset
+       separately, and the layout places them apart. A pulse near the set
+       pin's minimum width (40 to 81 ps at SS) can set the ``clk`` copy and
+       not the ``pclk`` copy. With a write waiting for its acknowledge, the
+       core side clears its handshake and then waits for the request to
+       fall, while the APB side keeps the request high and waits for the
+       acknowledge, so ``apb_pready`` never rises until ``presetn`` is
+       asserted, the hang of S3.
+     - serious
+     - The ``pclk`` copy is set by the ``clk`` copy's output, not by the pin.
+       A reset that the core domain acts on stays on that output for at least
+       its delay through the reset tree plus the setup time, which is more
+       than the set pin's minimum width, and the copy then holds until the
+       first ``pclk`` edge after the core's release. The integration notes
+       give the minimum width of a pulse on ``rst_n`` and ``presetn``.
+     - ``signoff`` crossings: ``rst_n`` may reach only ``u_core_reset_sync``,
+       and the ``pclk`` copy's entry names that synchronizer as its only
+       source.

@@ -34,8 +34,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low, assert asynchronously and are
-synchronized inside the block. They may come from any source, and they may be
-asserted for any length of time, even shorter than a clock period.
+synchronized inside the block. They may come from any source, and a pulse may
+be shorter than a clock period. It must still meet the minimum pulse width of
+the synchronizer flops' set pin (DFFASRHQNx1, 81 ps at SS with an 80 ps input
+slew), since a shorter pulse can leave a synchronizer metastable. A core reset
+that reaches the core domain always reaches the APB front end as well.
 
 The stream interfaces of the port's MAC (receive and transmit) and of the host
 DMA (receive and transmit) must be reset together with the block's core

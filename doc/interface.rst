@@ -197,9 +197,11 @@ The four streams follow AXI4-Stream with the following rules.
   beat follows directly on the last beat of another frame, while the flow table
   holds a request back because the job queue lacks room for the jobs of the
   slots in flight (16 entries, two reserved for each slot), which happens when
-  deliveries are held up by host back-pressure on ``dma_rx``, and during the
-  256 cycles after a core reset while the flow table clears its entries. A
-  full buffer never lowers it, and frames are dropped instead.
+  deliveries are held up by host back-pressure on ``dma_rx`` or wait behind a
+  long delivery (at the line rate, minimum frames that arrive during a 16 KB
+  piece fill it after about 48 cycles), and during the 256 cycles after a
+  core reset while the flow table clears its entries. A full buffer never
+  lowers it, and frames are dropped instead.
 * ``dma_tx_tready`` is low while the segmenter cannot take data, which
   includes fragment header insertion, back-pressure on ``mac_tx`` and a
   datagram waiting for its template to become valid.
@@ -704,7 +706,10 @@ Resets
    * - core in reset
      - No stream transfer is taken or offered. An APB access that is pending
        or begins completes with ``apb_pslverr`` set and read data 0, and has no
-       effect.
+       effect. The APB side acts on the reset at the third or fourth ``pclk``
+       rising edge after ``rst_n`` falls, so an access that the core had
+       already carried out can still complete normally before that, with the
+       value that it read.
    * - ``rst_n`` rises
      - The internal reset is released on the second or third ``clk`` rising
        edge. The
@@ -714,10 +719,10 @@ Resets
        are invalid (their contents are kept), and the first beat on each input
        stream is taken as the start of a frame or datagram.
    * - APB after ``rst_n`` rises
-     - The APB side releases its copy of the core reset on the second or third
-       ``pclk`` rising edge. An access that begins in the first ``pclk`` cycle
-       after ``rst_n`` rises completes with ``apb_pslverr`` set, and one that
-       begins three or more cycles later completes normally.
+     - The APB side releases its copy of the core reset on the third, fourth
+       or fifth ``pclk`` rising edge. An access that begins in the first two
+       ``pclk`` cycles after ``rst_n`` rises completes with ``apb_pslverr``
+       set, and one that begins five or more cycles later completes normally.
    * - ``presetn`` low
      - From the first ``pclk`` rising edge, ``apb_pready``, ``apb_pslverr``
        and ``apb_prdata`` are 0. An access in

@@ -58,8 +58,9 @@ Both clocks enter on the west edge. There are no divided or generated clocks.
    * - ``rst_n``
      - Core reset. A ``foe_reset_sync`` in the ``clk`` domain asserts the
        internal active-high ``reset`` asynchronously and releases it after two
-       ``clk`` edges. A second ``foe_reset_sync`` clocked by ``pclk`` gives
-       the APB front end its own copy of the core reset.
+       ``clk`` edges. A second ``foe_reset_sync`` of one flop, clocked by
+       ``pclk`` and set by ``reset``, gives the APB front end its own copy of
+       the core reset.
    * - ``presetn``
      - APB reset, synchronized into the ``pclk`` domain in the same way.
 
@@ -83,10 +84,11 @@ wrappers ``foe_clock_gate``, ``foe_sync``, ``foe_reset_sync`` and
      - 1, 1
      - scan shift, ``clk`` and ``pclk`` driven in phase at 100 MHz
 
-In ``foe_reset_sync`` a multiplexer after the two flops selects the inverted
-raw input while ``scan_mode`` is 1, so each internal reset follows its port
-directly in test. The two flops are still cleared asynchronously by the raw
-input in either mode.
+In ``foe_reset_sync`` a multiplexer after the flops selects the inverted
+input while ``scan_mode`` is 1, so each internal reset follows its port
+directly in test (the ``pclk`` copy of the core reset follows ``reset``, which
+then follows ``rst_n``). The flops are still set asynchronously by the input
+in either mode.
 
 In A0 and B0 every flop is clocked by ``clk`` or ``pclk`` directly. The
 low-power configuration ``foe_lp`` gates its register banks through
@@ -105,19 +107,34 @@ fell inside an APB reset is still served. ``apb_pready`` is high for one
 ``pclk`` cycle at the end of each access.
 
 Each side's reset clears its own signal. A ``foe_sync`` holds its reset value
-for two edges after its reset, so each side trusts the other side's
-synchronized signal only from the second edge after its own reset. The
-``pclk`` side raises the request only after it has seen the acknowledge low,
-and the core side acts only on a request that has risen after it has seen the
-request low. A request that falls while the core side is carrying out the
-access (an APB reset) gets no acknowledge, although the access itself may
-still take effect. A reset of either side therefore neither replays an access
-nor leaves the handshake waiting.
+for two edges after its reset, so the ``pclk`` side trusts the synchronized
+acknowledge only from the second edge after its own reset. The ``pclk`` side
+raises the request only after it has seen the acknowledge low, and the core
+side acts only on a request that has risen after it has seen the request low.
+A request that falls while the core side is carrying out the access (an APB
+reset) gets no acknowledge, although the access itself may still take effect.
+A reset of either side therefore neither replays an access nor leaves the
+handshake waiting.
 
-While the ``pclk`` copy of the core reset is asserted, a pending access
-completes at once with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and its request
-is lowered, and an access that starts meanwhile completes the same way without
-a request. In the core domain a write to the template staging buffer or to
+The ``pclk`` copy of the core reset is set by ``reset`` and not by the pin, so
+it is asserted for every core reset that the core domain acts on, however
+short the pulse on ``rst_n``. Its one flop asserts at any point of the
+``pclk`` cycle and is released at the first ``pclk`` edge after ``reset``
+falls. The bridge takes the copy only through a two-flop ``foe_sync``, which
+delays both edges by two ``pclk`` cycles, so that no flop of the bridge
+samples the copy as it changes. While the synchronized copy is high, a
+pending access completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and its
+request is lowered, and an access that starts meanwhile completes the same
+way without a request. The ``pclk`` side acts on a core reset at the third
+or fourth ``pclk`` edge after it and may raise a request before that. The synchronized
+copy therefore also returns to the core domain through a ``foe_sync``, and
+after its reset the core side arms only once the returned copy has risen and
+fallen again, when every request raised before the ``pclk`` side saw the
+reset has been withdrawn. An access whose acknowledge was on its way when
+the reset began can still complete normally in those cycles, with the value
+that the core read before the reset.
+
+In the core domain a write to the template staging buffer or to
 ``TEMPLATE_CONTROL`` waits while a template command is in progress, and every
 other access is carried out at once.
 
@@ -552,13 +569,25 @@ written before it is walked.
 Readout
 ~~~~~~~
 
-The readout takes one job at a time and walks its chain with one link read in
-flight. The read of the next link is issued in the cycle in which the previous
-entry returns, so the walk takes 3 cycles per granule, the link read latency,
-and stays ahead of the payload reads of a full granule. The next job is taken
-once the walk has reached the tail. The payload beats are read through the
-bank arbiter, up to one per cycle, and a 3-beat landing buffer takes the beats
-in flight when the output stalls. The readout packs the granule ranges into 32-byte beats, so the parser never shifts
+The readout walks the chain of one job at a time and holds the next job in a
+staging register. A link read returns its entry 2 cycles after the request,
+unregistered from the link macro, and in that cycle the readout sends the
+entry's next granule back as the address of the following read. The walk
+therefore takes 2 cycles per granule. The tail's link is not read. In the
+cycle in which the last link of a chain returns, the staged job's head link is
+read instead, so a chain of n granules takes n - 1 link reads and the reads of
+consecutive jobs stay 2 cycles apart. A read that loses its cycle to a queued
+link write is issued in the next cycle. The staged job joins the walk in the
+cycle after its head link is read, or, when its head is also its tail, once
+the previous walk has reached its tail, so such jobs follow at one every 2
+cycles. Its head granule then enters a 4-entry segment FIFO, and its rewrite
+and descriptor fields a 6-entry delivery FIFO. A link read is issued only
+while the segment FIFO has a place for it beside its entries, the reads in
+flight and a head not yet pushed.
+
+The payload beats are read through the bank arbiter, up to one per cycle, and
+a 3-beat landing buffer takes the beats in flight when the output stalls. The
+readout packs the granule ranges into 32-byte beats, so the parser never shifts
 data. For a rewritten delivery it sets the IPv4 total length to IHL x 4 plus
 the payload bytes, sets MF and the offset, and updates the header checksum
 incrementally. These fields lie in bytes 16 to 25 (20 to 29 with a VLAN tag),
@@ -714,9 +743,13 @@ its first) and from the flow table in F6 (up to two in one slot), and enter an
 in every cycle in which it is not empty. A readout link read is granted only
 in a cycle in which the queue is empty, and the readout waits for the grant.
 Since every job also waits for an empty queue, a chain is complete before it
-is walked, and gap fills slow delivery rather than the input. With one read in
-flight the readout walks one granule every 3 cycles, so the link memory is
-never asked for more than one access per cycle.
+is walked, and gap fills slow delivery rather than the input. The walk reads at
+most one link every 2 cycles. Minimum-size fragments in order bring one link
+write every 2 cycles, so writes and reads alternate, and a read that meets a
+write moves by one cycle and stays out of phase with the writes after that. A
+gap fill writes two links in consecutive cycles and leaves the walk one read in
+4 cycles, so a stream of minimum-size fragments that all fill gaps is limited
+by the link memory to about three quarters of the bus rate.
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read
@@ -725,10 +758,18 @@ and one write per 8 cycles, 0.25 accesses per cycle. After reset granules 0 to
 pass and the buffer manager never holds the parser after reset. Free granules
 reach the parser through an 8-entry prefetch FIFO. A released granule goes
 straight into it when it has room, and otherwise into a 4-entry staging
-register that is written to the ring as one word when full.
+register that is written to the ring as one word when full. A ring word is
+read only while the FIFO keeps room for its four granules after any single
+granule that enters in the same cycle, and the four places stay claimed until
+the word is pushed, 3 cycles after the read.
 
 Every macro input is launched from a flop placed at the macro, and every macro
-output is registered with at most one mux ahead of the flop. The macros' only
+output is registered with at most one mux ahead of the flop. The link macro's
+read data is the exception. It reaches the readout unregistered, and its next
+granule returns to the link address register through the readout's address
+select and the write select, which an 8-bit compare with the walk's tail
+steers. These and the wire to the readout's logic and back must fit the
+590 ps left after the macro read at B0. The macros' only
 Liberty view is typical, so their timing carries a 10% derate and figures that
 rest on it are estimates.
 
@@ -1025,7 +1066,7 @@ repair use RVT and LVT cells only.
 Test
 ----
 
-Every flop but the six of the reset synchronizers, which have an asynchronous
+Every flop but the five of the reset synchronizers, which have an asynchronous
 set, is a scan flop (SDFH). After global placement the scan flops are cut
 into 16 horizontal bands of equal count, and each band is one chain. Timing
 repair and detailed placement follow, so they see the shift paths. A chain runs east

@@ -67,10 +67,14 @@ module foe
     .reset     (preset)
   );
 
-  // a core reset pulse shorter than a pclk period must still end a pending access
-  foe_reset_sync u_core_reset_pclk_sync (
+  // the pclk copy is set by the clk copy and not by the pin, so that every pulse on rst_n that resets
+  // the core reaches the APB side too. It asserts at any point of the pclk cycle, and the bridge takes
+  // it through a synchronizer of its own
+  foe_reset_sync #(
+    .STAGES (1)
+  ) u_core_reset_pclk_sync (
     .clk       (pclk),
-    .rst_n     (rst_n),
+    .rst_n     (!reset),
     .scan_mode (scan_mode),
     .reset     (core_reset_pclk)
   );

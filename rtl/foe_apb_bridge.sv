@@ -58,12 +58,22 @@ module foe_apb_bridge (
   logic [31:0] response_rdata;
   logic        ready_delayed;
   logic        start_access;
+  logic        core_reset_sync;
 
   foe_sync ack_synchronizer (
     .clk   (pclk),
     .reset (preset),
     .d     (ack),
     .q     (ack_sync)
+  );
+
+  // the core reset copy is set at any point of the pclk cycle. An apb reset leaves this
+  // synchronizer running, because the core side waits for its output
+  foe_sync core_reset_synchronizer (
+    .clk   (pclk),
+    .reset (1'b0),
+    .d     (core_reset_pclk),
+    .q     (core_reset_sync)
   );
 
   // the registered select still shows a finished transfer for two cycles after pready, so only a
@@ -93,7 +103,7 @@ module foe_apb_bridge (
 
       if (!pending) begin
         if (start_access) begin
-          if (core_reset_pclk) begin
+          if (core_reset_sync) begin
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata <= 32'h0;
@@ -101,7 +111,7 @@ module foe_apb_bridge (
             pending <= 1'b1;
           end
         end
-      end else if (core_reset_pclk) begin
+      end else if (core_reset_sync) begin
         pending <= 1'b0;
         request <= 1'b0;
         apb_pready <= 1'b1;
@@ -132,12 +142,13 @@ module foe_apb_bridge (
   end
 
   // clk side of the handshake
-  logic       request_sync;
-  logic [1:0] clk_settle;
-  logic       armed;
-  logic       active;
-  logic       abandoned;
-  logic       start;
+  logic request_sync;
+  logic core_reset_returned;
+  logic reset_copy_seen;
+  logic armed;
+  logic active;
+  logic abandoned;
+  logic start;
 
   foe_sync request_synchronizer (
     .clk   (clk),
@@ -146,21 +157,33 @@ module foe_apb_bridge (
     .q     (request_sync)
   );
 
+  foe_sync core_reset_return_synchronizer (
+    .clk   (clk),
+    .reset (reset),
+    .d     (core_reset_sync),
+    .q     (core_reset_returned)
+  );
+
   assign start = armed && request_sync && !active && !ack;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      clk_settle <= 2'b00;
+      reset_copy_seen <= 1'b0;
       armed <= 1'b0;
       active <= 1'b0;
       abandoned <= 1'b0;
       ack <= 1'b0;
       access_valid <= 1'b0;
     end else begin
-      clk_settle <= {clk_settle[0], 1'b1};
       access_valid <= start;
 
-      if (!request_sync && clk_settle[1]) begin
+      // the apb side learns of a core reset some pclk cycles late and may raise a request meanwhile,
+      // which it then withdraws, so arm only after its copy of the reset has risen and fallen again
+      if (core_reset_returned) begin
+        reset_copy_seen <= 1'b1;
+      end
+
+      if (!request_sync && reset_copy_seen && !core_reset_returned) begin
         armed <= 1'b1;
       end
 

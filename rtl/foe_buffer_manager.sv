@@ -49,7 +49,8 @@ module foe_buffer_manager
   logic [PW-1:0] prefetch_read;
   logic [PW-1:0] prefetch_write;
   logic [PW:0]   prefetch_count;
-  logic [PW:0]   prefetch_space;
+  logic [PW+1:0] prefetch_claimed;
+  logic          prefetch_room;
   logic       push_word;
   logic       push_one;
   logic [7:0] push_granule;
@@ -84,17 +85,22 @@ module foe_buffer_manager
   logic [31:0] ring_data;
   logic        ring_busy;
 
+  // a ring word in flight holds four places until it is pushed
   assign ring_busy = ring_read_macro | ring_read_capture | ring_data_valid;
-  assign prefetch_space = (PW+1)'(PREFETCH_DEPTH) - prefetch_count - (ring_busy ? (PW+1)'(4) : '0);
+  assign prefetch_claimed = (PW+2)'(prefetch_count) + (ring_busy ? (PW+2)'(4) : '0);
+  assign prefetch_room = prefetch_claimed < (PW+2)'(PREFETCH_DEPTH);
   assign staging_full = staging_count == 3'd4;
-  assign ring_read = ~staging_full & (ring_words != '0) & ~ring_busy & (prefetch_space >= (PW+1)'(4));
 
   // one push a cycle, a ring word of four or a single granule
   assign push_word = ring_data_valid;
-  assign push_fresh = ~ring_data_valid & (prefetch_space != '0) & fresh_left;
-  assign push_release = ~ring_data_valid & (prefetch_space != '0) & ~fresh_left & rel_valid;
-  assign push_staging = ~ring_data_valid & (prefetch_space != '0) & ~fresh_left & ~rel_valid & (staging_count != '0) & ~staging_full;
+  assign push_fresh = ~ring_data_valid & prefetch_room & fresh_left;
+  assign push_release = ~ring_data_valid & prefetch_room & ~fresh_left & rel_valid;
+  assign push_staging = ~ring_data_valid & prefetch_room & ~fresh_left & ~rel_valid & (staging_count != '0) & ~staging_full;
   assign push_one = push_fresh | push_release | push_staging;
+
+  // the read leaves room for its word after a single push of the same cycle
+  assign ring_read = ~staging_full & (ring_words != '0) & ~ring_busy
+                   & (prefetch_count + (PW+1)'(push_one) <= (PW+1)'(PREFETCH_DEPTH - 4));
 
   always_comb begin
     if (fresh_left) begin
@@ -259,7 +265,9 @@ module foe_buffer_manager
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (32'(link_count) + 32'(link_pushes) - 32'(link_pop) <= LINK_QUEUE_DEPTH);
+      assert (32'(prefetch_count) + (push_word ? 32'd4 : 32'(push_one)) - 32'(take) <= PREFETCH_DEPTH);
       assert (!(take && !free_valid));
+      assert (free_count <= 9'(GRANULES));
     end
   end
 
@@ -272,7 +280,6 @@ module foe_buffer_manager
   logic [31:0] link_rdata;
   // verilator lint_on UNUSEDSIGNAL
   logic        link_read_macro;
-  logic        link_read_capture;
   link_write_t link_head;
 
   assign link_head = link_queue[link_read];
@@ -283,31 +290,28 @@ module foe_buffer_manager
       link_ce <= 1'b0;
       link_we <= 1'b0;
       link_read_macro <= 1'b0;
-      link_read_capture <= 1'b0;
       lrd_valid <= 1'b0;
     end else begin
       link_ce <= link_pop | lrd_req;
       link_we <= link_pop;
       link_read_macro <= lrd_gnt;
-      link_read_capture <= link_read_macro;
-      lrd_valid <= link_read_capture;
+      lrd_valid <= link_read_macro;
     end
   end
 
+  // the readout can send the read data straight back as the address, so it takes no hold mux
+  // here, and the address matters only in a cycle that enables the macro
   always_ff @(posedge clk) begin
     if (link_pop) begin
       link_addr <= link_head.granule;
       link_wdata <= {8'h00, link_head.entry};
-    end else if (lrd_req) begin
+    end else begin
       link_addr <= lrd_granule;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (link_read_capture) begin
-      lrd_entry <= link_rdata[23:0];
-    end
-  end
+  // read data leaves unregistered, and the readout registers it
+  assign lrd_entry = link_rdata[23:0];
 
   foe_sram_256x32 u_link (
     .clk   (clk),

@@ -34,11 +34,12 @@ module foe_job_queue
       read_pointer <= '0;
       count <= '0;
     end else begin
+      // the pointers wrap at DEPTH, which need not be a power of two
       if (push) begin
-        write_pointer <= write_pointer + AW'(1);
+        write_pointer <= write_pointer == AW'(DEPTH - 1) ? '0 : write_pointer + AW'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer + AW'(1);
+        read_pointer <= read_pointer == AW'(DEPTH - 1) ? '0 : read_pointer + AW'(1);
       end
       count <= count + ($bits(count))'(push) - ($bits(count))'(pop);
     end

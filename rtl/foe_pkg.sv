@@ -10,7 +10,7 @@ package foe_pkg;
   localparam int MAX_DATAGRAM_BYTES = 65507;
   localparam int TEMPLATES = 64;
   localparam int TIME_BITS = 9;
-  localparam int LINK_READ_LATENCY = 3;
+  localparam int LINK_READ_LATENCY = 2;
   localparam int PAYLOAD_READ_LATENCY = 3;
   localparam int JOB_QUEUE_DEPTH = 16;
 

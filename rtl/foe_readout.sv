@@ -81,77 +81,145 @@ module foe_readout
   localparam int DELIVERY_DEPTH = 6;
   localparam int LANDING_DEPTH = 3;
 
-  // job intake
-  job_t walk_job;
-  logic walk_start;
-  logic walk_active;
-  logic link_pending;
-  logic [7:0] link_granule;
-  logic [2:0] segment_count;
-  logic [2:0] delivery_count;
+  // job intake, one job staged behind the walk
+  job_t staged_job;
+  logic staged_valid;
+  logic staged_single;
+  logic staged_granted;
   logic intake;
+  logic promote;
+  logic [2:0] segment_count;
+  logic [2:0] segment_pending;
+  logic [2:0] pending_held;
+  logic [3:0] segment_claims;
+  logic segment_pop;
+  logic [2:0] delivery_count;
+  logic claim_one;
+  logic claim_two;
+  logic delivery_room;
 
-  assign job_ready = !walk_active && segment_count < 3'(SEGMENT_DEPTH) && delivery_count < 3'(DELIVERY_DEPTH);
+  assign job_ready = !staged_valid;
   assign intake = job_valid && job_ready;
 
-  // chain walk, one link read in flight
+  // segment places held by the fifo, the reads in flight and a head not yet pushed
+  assign segment_claims = 4'(segment_count) + 4'(segment_pending);
+  assign claim_one = segment_claims < 4'(SEGMENT_DEPTH);
+  assign claim_two = segment_claims < 4'(SEGMENT_DEPTH - 1);
+  assign delivery_room = staged_job.release_only || delivery_count < 3'(DELIVERY_DEPTH);
+
+  // chain walk, two cycles a link
+  logic [7:0] walk_head;
+  range_t walk_head_range;
+  logic walk_single;
+  logic [7:0] walk_tail;
+  logic walk_release_only;
+  logic walk_start;
+  logic walk_active;
+  logic walk_reading;
+  logic walk_clear;
+  logic chase_pending;
+  link_t return_entry;
+  logic return_valid;
+  logic return_last;
+  logic ends;
+  logic chase;
+  logic retry;
+  logic head_request;
   segment_t segment_in;
   logic segment_push;
-  logic chase;
 
-  assign lrd_req = (link_pending || chase) && segment_count + 3'(segment_push) < 3'(SEGMENT_DEPTH);
-  assign lrd_granule = link_pending ? link_granule : lrd_entry.next;
+  // the returned link is chased in the cycle it leaves the macro, and the staged job's head
+  // link is read in the cycle the walk's last link returns, so reads stay two cycles apart
+  assign ends = lrd_valid && lrd_entry.next == walk_tail;
+  assign chase = lrd_valid && !ends && claim_one;
+  assign retry = chase_pending && claim_one;
+  assign head_request = staged_valid && !staged_single && !staged_granted && (!walk_reading || ends)
+                     && !chase_pending && claim_two && delivery_room;
+  assign lrd_req = chase || retry || head_request;
+  assign lrd_granule = chase ? lrd_entry.next : chase_pending ? return_entry.next : staged_job.head;
+
+  // the grant follows the read data, so it selects between counts formed ahead of it
+  assign pending_held = segment_pending + 3'(promote) - 3'(segment_push);
+
+  // a staged job whose head link is read moves to the walk in the next cycle
+  assign walk_clear = !walk_active || (segment_push && segment_in.tail);
+  assign promote = staged_valid && walk_clear && (staged_granted || (staged_single && claim_one && delivery_room));
 
   always_comb begin
-    segment_push = 1'b0;
-    segment_in.release_only = walk_job.release_only;
+    segment_in.release_only = walk_release_only;
     if (walk_start) begin
       segment_push = 1'b1;
-      segment_in.granule = walk_job.head;
-      segment_in.range = walk_job.head_range;
-      segment_in.tail = walk_job.head == walk_job.tail;
+      segment_in.granule = walk_head;
+      segment_in.range = walk_head_range;
+      segment_in.tail = walk_single;
       segment_in.job_head = 1'b1;
     end else begin
-      segment_push = lrd_valid;
-      segment_in.granule = lrd_entry.next;
-      segment_in.range = lrd_entry.next_range;
-      segment_in.tail = lrd_entry.next == walk_job.tail;
+      segment_push = return_valid;
+      segment_in.granule = return_entry.next;
+      segment_in.range = return_entry.next_range;
+      segment_in.tail = return_last;
       segment_in.job_head = 1'b0;
     end
   end
 
-  // the read of the next link leaves in the cycle its predecessor returns, so
-  // the walk takes 3 cycles a granule and stays ahead of the payload reads
-  assign chase = lrd_valid && lrd_entry.next != walk_job.tail;
-
   always_ff @(posedge clk) begin
     if (intake) begin
-      walk_job <= job;
-      link_granule <= job.head;
-    end else if (lrd_valid) begin
-      link_granule <= lrd_entry.next;
+      staged_job <= job;
+      staged_single <= job.head == job.tail;
+    end
+    if (promote) begin
+      walk_head <= staged_job.head;
+      walk_head_range <= staged_job.head_range;
+      walk_single <= staged_single;
+      walk_tail <= staged_job.tail;
+      walk_release_only <= staged_job.release_only;
+    end
+    if (lrd_valid) begin
+      return_entry <= lrd_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      staged_valid <= 1'b0;
+      staged_granted <= 1'b0;
       walk_start <= 1'b0;
       walk_active <= 1'b0;
-      link_pending <= 1'b0;
+      walk_reading <= 1'b0;
+      chase_pending <= 1'b0;
+      return_valid <= 1'b0;
+      return_last <= 1'b0;
+      segment_pending <= 3'd0;
     end else begin
-      walk_start <= intake;
       if (intake) begin
+        staged_valid <= 1'b1;
+      end else if (promote) begin
+        staged_valid <= 1'b0;
+      end
+      if (promote) begin
+        staged_granted <= 1'b0;
+      end else if (head_request && lrd_gnt) begin
+        staged_granted <= 1'b1;
+      end
+      walk_start <= promote;
+      if (promote) begin
         walk_active <= 1'b1;
       end else if (segment_push && segment_in.tail) begin
         walk_active <= 1'b0;
       end
-      if (intake) begin
-        link_pending <= job.head != job.tail;
-      end else if (lrd_valid) begin
-        link_pending <= chase && !lrd_gnt;
-      end else if (lrd_gnt) begin
-        link_pending <= 1'b0;
+      if (head_request && lrd_gnt) begin
+        walk_reading <= 1'b1;
+      end else if (ends) begin
+        walk_reading <= 1'b0;
       end
+      if (lrd_valid && !ends) begin
+        chase_pending <= !(chase && lrd_gnt);
+      end else if (retry && lrd_gnt) begin
+        chase_pending <= 1'b0;
+      end
+      return_valid <= lrd_valid;
+      return_last <= ends;
+      segment_pending <= lrd_req && lrd_gnt ? pending_held + 3'd1 : pending_held;
     end
   end
 
@@ -159,7 +227,6 @@ module foe_readout
   segment_t segments [SEGMENT_DEPTH];
   logic [1:0] segment_write;
   logic [1:0] segment_read;
-  logic segment_pop;
   segment_t segment_head;
 
   assign segment_head = segments[segment_read];
@@ -199,23 +266,23 @@ module foe_readout
   logic [15:0] adjust_carry;
   logic plain_status;
 
-  assign delivery_push = walk_start && !walk_job.release_only;
-  assign adjust_sum = {1'b0, walk_job.payload_bytes} + {3'd0, walk_job.mf, walk_job.offset[15:3]};
-  assign adjust_carry = walk_job.payload_bytes + {2'd0, walk_job.mf, walk_job.offset[15:3]} + 16'd1;
-  assign plain_status = walk_job.status == STATUS_UNFRAGMENTED || walk_job.status == STATUS_NON_IPV4;
+  assign delivery_push = promote && !staged_job.release_only;
+  assign adjust_sum = {1'b0, staged_job.payload_bytes} + {3'd0, staged_job.mf, staged_job.offset[15:3]};
+  assign adjust_carry = staged_job.payload_bytes + {2'd0, staged_job.mf, staged_job.offset[15:3]} + 16'd1;
+  assign plain_status = staged_job.status == STATUS_UNFRAGMENTED || staged_job.status == STATUS_NON_IPV4;
 
   always_comb begin
-    rewrite_in.rewrite = walk_job.rewrite;
-    rewrite_in.vlan = walk_job.vlan;
-    rewrite_in.mf = walk_job.mf;
-    rewrite_in.fragment_offset = walk_job.offset[15:3];
-    rewrite_in.payload_bytes = walk_job.payload_bytes;
+    rewrite_in.rewrite = staged_job.rewrite;
+    rewrite_in.vlan = staged_job.vlan;
+    rewrite_in.mf = staged_job.mf;
+    rewrite_in.fragment_offset = staged_job.offset[15:3];
+    rewrite_in.payload_bytes = staged_job.payload_bytes;
     rewrite_in.adjust = adjust_sum[16] ? adjust_carry : adjust_sum[15:0];
-    descriptor_in.status = walk_job.status;
-    descriptor_in.offset = plain_status ? 16'd0 : walk_job.offset;
-    descriptor_in.flow = plain_status ? 9'd0 : walk_job.flow;
-    descriptor_in.csum = walk_job.status == STATUS_NON_IPV4 ? 16'd0 : walk_job.csum;
-    descriptor_in.ident = walk_job.status == STATUS_NON_IPV4 ? 16'd0 : walk_job.ident;
+    descriptor_in.status = staged_job.status;
+    descriptor_in.offset = plain_status ? 16'd0 : staged_job.offset;
+    descriptor_in.flow = plain_status ? 9'd0 : staged_job.flow;
+    descriptor_in.csum = staged_job.status == STATUS_NON_IPV4 ? 16'd0 : staged_job.csum;
+    descriptor_in.ident = staged_job.status == STATUS_NON_IPV4 ? 16'd0 : staged_job.ident;
   end
 
   always_ff @(posedge clk) begin
@@ -652,7 +719,10 @@ module foe_readout
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (pr_valid == read_pipe_valid[2]);
-      assert (!(lrd_valid && walk_start));
+      assert (!(return_valid && walk_start));
+      assert (!(lrd_valid && !walk_reading));
+      assert (!(staged_granted && !promote));
+      assert (segment_claims <= 4'(SEGMENT_DEPTH));
       assert (!(segment_push && !segment_pop && segment_count == 3'(SEGMENT_DEPTH)));
       assert (!(delivery_push && !delivery_pop && delivery_count == 3'(DELIVERY_DEPTH)));
       assert (!(to_landing && !from_landing && landing_count == 2'(LANDING_DEPTH)));

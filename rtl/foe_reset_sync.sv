@@ -1,4 +1,6 @@
-module foe_reset_sync (
+module foe_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -8,14 +10,25 @@ module foe_reset_sync (
   logic meta;
   logic hold;
 
-  // the only asynchronous reset in the design
+  // the only asynchronous resets in the design
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b1;
-      hold <= 1'b1;
     end else begin
       meta <= 1'b0;
-      hold <= meta;
+    end
+  end
+
+  // one stage catches the pulse for a synchronizer behind it, which carries both edges
+  if (STAGES == 1) begin : catch_only
+    assign hold = meta;
+  end else begin : release_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold <= 1'b1;
+      end else begin
+        hold <= meta;
+      end
     end
   end
 
