@@ -49,8 +49,8 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The thirteen
-files hold about 2 MB.
+frame that is dropped can be offered many times from one record. The sixteen
+files hold about 3.3 MB.
 
 Checker
 -------
@@ -145,10 +145,11 @@ Runs
 ----
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
-``apb_held`` is an extra run of the same testbench, listed in
-``signoff/foe.toml``. The sign-off coverage and mutants checks run it with the
-twelve, but the bench check (``make bench``) and the checks of a release do
-not.
+``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs`` and
+``rx_small_fragments`` are extra runs of the same testbench, listed in
+``signoff/foe.toml`` and ``signoff/foe_lp.toml``. The sign-off coverage and
+mutants checks run them with the twelve, but the bench check (``make bench``)
+and the checks of a release do not.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +281,36 @@ not.
        input spaced to half the line rate while the host holds off
      - all of the above
      - none
+   * - ``rx_free_ring``
+     - 3,000 unfragmented IPv4 frames of 0 to 1,480 payload bytes and
+       non-IPv4 frames of 60 to 1,518 bytes, half back to back and half after
+       0 to 19 idle cycles, in groups of 8 that each wait for
+       ``FREE_GRANULES`` to read 128 to 255, with ``dma_rx_tready`` low at
+       random in 20% to 60% of the cycles and one parked fragment holding a
+       granule throughout
+     - every frame delivered whole and in order, ``FREE_GRANULES`` within 0
+       to 256 and ``RX_DROP_NO_BUFFER`` at 0 in reads during the traffic,
+       counters, 256 free granules at the end
+     - F1
+   * - ``rx_line_rate_jobs``
+     - 600 frames with the host ready from 400 cycles after reset, at 94% of
+       the 200 Gb/s line rate (98% at 943 ps): every eighth frame the next
+       1,480-byte fragment of a 65,000-byte and then a 45,880-byte datagram
+       (48 beats, then 16 idle cycles), the others 60-byte unfragmented
+       frames (2 beats, then 2 idle cycles), about 40 delivery jobs behind
+       each 16 KB delivery. Then a 16 KB delivery of 557 beats with 200
+       60-byte frames behind it at the full line rate of 980 ps (one every
+       3.43 cycles), about 165 jobs during that delivery.
+     - ``mac_rx_tready`` never low, exact pieces at each 16 KB point and at
+       completion, every frame delivered, no drop
+     - F2
+   * - ``rx_small_fragments``
+     - 4,006 back-to-back 60-byte fragments (16 payload bytes, 2 beats, one
+       granule each) of 155 datagrams of 10 to 40 fragments in order, with
+       the host ready, from 400 cycles after reset
+     - ``mac_rx_tready`` never low, every datagram complete in order, no
+       drop, 256 free granules at the end
+     - F3
 
 Coverage
 --------

@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import math
 import os
 import random
 import sys
@@ -1973,6 +1974,124 @@ def run_random(case):
     assert case.most_open <= 2, case.most_open
 
 
+def run_rx_free_ring(case, frames_wanted=3000, group=8):
+    prologue(case)
+
+    # A parked fragment holds one granule for the whole run, so that FREE_GRANULES
+    # stays below 256 and the poll below, which matches 128 to 255, cannot wait
+    # on an idle block.
+    case.write(TIMER_TICK, 0xFFFF)
+    held = case.datagram(48, source=0x0A005001)
+    case.send([held.fragment(24, 24)])
+    case.settle()
+    case.read(FREE_GRANULES)
+    case.read(CONTEXTS_IN_USE)
+
+    # unfragmented IPv4 and non-IPv4 frames under random host stalls
+    rng = case.random
+    sent = 0
+    while sent < frames_wanted:
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("APB_POLL", FREE_GRANULES, 0x180, 0x080, 4000)
+        case.cmd("HOST_READY", READY_RANDOM, rng.randrange(102, 206))
+        frames = []
+        for _ in range(min(group, frames_wanted - sent)):
+            idle = 0 if rng.random() < 0.5 else rng.randrange(20)
+            if rng.random() < 0.5:
+                frames.append(case.unfragmented(rng.randrange(0, 1481), idle=idle))
+            else:
+                frames.append(case.non_ipv4(rng.randrange(60, 1519), idle=idle))
+        case.send(frames)
+        sent += len(frames)
+        case.read_range(FREE_GRANULES, 0, 256, flags=NO_WAIT)
+        case.read_expect(0x10C, 0, flags=NO_WAIT)
+        case.read_range(FREE_GRANULES, 0, 256, flags=NO_WAIT)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("HOST_READY", READY_ALWAYS, 0)
+    case.settle()
+    case.read(FREE_GRANULES)
+    case.read(0x10C)
+
+    case.send([held.fragment(0, 24)])
+    case.write(TIMER_TICK, 1024)
+    case.end_checks()
+
+
+def run_rx_line_rate_jobs(case, frames_wanted=600):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Every eighth frame is the next 1,480-byte fragment of a 64 KB datagram,
+    # and the others are 60-byte frames. With 24 bytes of preamble, FCS and gap
+    # a frame, gaps of 2 and 16 idle cycles offer about 94% of the 200 Gb/s
+    # line rate at 980 ps and 98% at 943 ps.
+    first = case.datagram(65000, source=0x0A006001)
+    second = case.datagram(1480 * 31, source=0x0A006002)
+    pieces = first.split(1480) + second.split(1480)
+    frames = []
+    idle = 0
+    for n in range(frames_wanted):
+        if n % 8 == 7:
+            frame = pieces.pop(0)
+            frame.idle_before = idle
+            idle = 16
+        else:
+            frame = case.unfragmented(26, idle=idle)
+            idle = 2
+        frames.append(frame)
+    assert not pieces
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.settle()
+
+    # The longest delivery, a 16 KB piece of about 560 beats, followed by
+    # 60-byte frames at the full line rate of 980 ps, one every 3.43 cycles,
+    # which brings about 165 delivery jobs during that delivery.
+    third = case.datagram(1480 * 12 + 8, source=0x0A006003)
+    frames = third.split(1480)
+    last = frames.pop()
+    frames += [case.unfragmented(26) for _ in range(200)] + [last]
+    line_rate(frames, 0.98)
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.end_checks()
+
+
+def line_rate(frames, period_ns, gbps=200, overhead=24):
+    # each frame starts at the first cycle edge after the line's time for the frames before it
+    wire_ns = 0.0
+    cycle = 0
+    for frame in frames:
+        start = max(cycle, math.ceil(wire_ns / period_ns - 1e-9))
+        frame.idle_before = start - cycle
+        cycle = start + frame.beats()
+        wire_ns += (frame.length() + overhead) * 8 / gbps
+
+
+def run_rx_small_fragments(case, frames_wanted=4000):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # datagrams of 10 to 40 in-order fragments of 16 bytes, each a 60-byte frame
+    rng = case.random
+    frames = []
+    while len(frames) < frames_wanted:
+        count = rng.randrange(10, 41)
+        dg = case.datagram(16 * count, source=0x0A007001)
+        frames += dg.split(16)
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames, idle=0)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -1987,6 +2106,9 @@ RUNS = {
     "apb_reset": run_apb_reset,
     "apb_held": run_apb_held,
     "random_seed1": run_random,
+    "rx_free_ring": run_rx_free_ring,
+    "rx_line_rate_jobs": run_rx_line_rate_jobs,
+    "rx_small_fragments": run_rx_small_fragments,
 }
 
 
@@ -2008,7 +2130,7 @@ def main():
             RUNS[name](case)
         path, count = case.write_file(args.out)
         total += count
-        print("%-14s %7d words %5d frames %4d datagrams %4d tx" % (
+        print("%-18s %7d words %5d frames %4d datagrams %4d tx" % (
             name, count, len(case.frames), len(case.datagrams), len(case.txds)))
     print("total %d words" % total)
 

@@ -158,8 +158,22 @@ reason = "the response is held until the acknowledge falls again, and the APB si
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset_sync.*"]
 modes = ["func"]
-reason = "the core reset asserts at once and is released through its own synchronizer in clk and in pclk"
+reason = "the core reset asserts at once at its clk synchronizer and is released through it, and every other register takes the core reset from that synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.hold"]
+to = ["u_core_reset_pclk_sync.*"]
+stages = 3
+modes = ["func"]
+reason = "the synchronized core reset sets the pclk copy at once, a single flop that feeds only the two-flop synchronizer through which the bridge takes both of its edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.bridge.core_reset_synchronizer.q"]
+reason = "the bridge returns its synchronized copy of the core reset to clk through a two-flop synchronizer, and the core side arms the handshake only after that copy has risen and fallen"
 
 [[crossing]]
 scheme = "reset"
