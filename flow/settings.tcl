@@ -24,6 +24,8 @@ set macro_halo_um 2.0
 # abutted, a pin in the bottom row of the upper macro lies within the M4 spacing of the lower
 # macro's obstruction (DRT Metal Spacing in a0-2); the gap is 16 rows and 90 M4 pitches
 set macro_stack_gap_um 4.32
+# the free ring is the buffer manager's second macro, beside the link memory
+set free_ring_instance u_buffer_manager.u_ring.memory
 
 # power grid
 set grid_top_pin_layer M9
@@ -32,6 +34,8 @@ set grid_top_pin_layer M9
 set place_corner SS
 set place_flavours {R L}
 set place_density 0.60
+# the core reset gates the four stream handshakes on their way to the pins
+set reset_synchronizer_anchors {u_core_reset_sync.* {mac_rx_tready dma_rx_tvalid dma_tx_tready mac_tx_tvalid}}
 set setup_margin_ps 35
 # a0-2 routed 29 scan-input pins up to 18% over the slew limit that repair at global route had met,
 # so repair after the tree and at global route aims this far under the limits. With 20%, a0-6
