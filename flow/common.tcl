@@ -268,3 +268,48 @@ proc place_fill {} {
   check_placement
   check_supplies
 }
+
+# centre of a list of ports
+proc port_centre {names} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "no port $name"
+    }
+    set box [$bterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
+}
+
+# a reset synchronizer's flops and the single gate behind each of them (the scan bypass)
+proc synchronizer_cells {pattern} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || ![$iterm isOutputSignal]} continue
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1} continue
+      set gate [lindex $loads 0]
+      if {[string match {u_*reset*sync.*} [$gate getName]] || [[$gate getMaster] isSequential]} continue
+      lappend cells $gate
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "no reset synchronizer matches $pattern"
+  }
+  return $cells
+}

@@ -28,7 +28,25 @@ foreach port {scan_en scan_mode} {
 global_placement -skip_io -density $place_density
 place_ports
 
+# the core reset synchronizer and its bypass gate are held at the centre of the stream handshakes
+# that its reset gates while the placer runs, so that the reset's first gates gather between them
+# and the pins: left free, the short net to the pclk copy drew it to the west edge in a0-12, 175 to
+# 345 um from those pins (dma_tx_tready -65.6 ps after the tree stage)
+set anchored {}
+foreach {pattern ports} $reset_synchronizer_anchors {
+  lassign [port_centre $ports] anchor_x anchor_y
+  foreach inst [synchronizer_cells $pattern] {
+    $inst setLocation $anchor_x $anchor_y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+  }
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_design_area

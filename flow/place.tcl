@@ -16,26 +16,8 @@ set_dont_use $dont_use_cells
 # nearest other register on the same clock net; detailed placement below legalizes them. The
 # nearest register, not the centre of the clock's registers: moved to the centre of clk, the core
 # synchronizer took its reset 200 um from dma_tx_tready, which it gates, and missed by 158 ps.
-# a synchronizer whose reset gates output ports starts its search from their centre instead, since
-# its own place follows the short nets to the other clock's copy: in a0-12 the core synchronizer
-# went to the west edge beside the APB bridge, and the four stream handshakes that it gates missed
-# by up to 66 ps after the tree stage
-proc port_centre {names} {
-  set block [ord::get_db_block]
-  set sum_x 0
-  set sum_y 0
-  foreach name $names {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || $bterm eq ""} {
-      error "place: no port $name"
-    }
-    set box [$bterm getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
-}
-
+# a synchronizer whose reset gates output ports starts its search from their centre instead
+# (reset_synchronizer_anchors), where global placement held it
 proc place_reset_synchronizers {} {
   set block [ord::get_db_block]
   set moved 0
