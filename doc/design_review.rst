@@ -180,11 +180,11 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
        With readout reads ahead of queued writes, sustained delivery also lets
        the queue overflow.
      - serious
-     - Queued link writes have priority over readout link reads and use the
-       idle read slots. A job is passed to the readout only while the
-       link-write queue is empty.
+     - Queued link writes go first, except that a chase takes the cycle after
+       a write while two or fewer writes are queued. A job is passed to the
+       readout only while the link-write queue is empty.
      - ``model flow_pipeline``, ``bench run test=reorder``,
-       ``bench run test=min_frames``
+       ``bench run test=min_frames``, buffer manager assertions
    * - S3
      - A core reset while an APB access waits for its acknowledge. After the
        reset the core side ignores the request, which it has not seen low
@@ -452,26 +452,45 @@ crossings check of ``signoff``.
        about 14, and ``mac_rx_tready`` falls for up to 775 cycles with the
        host ready.
      - serious
-     - Open. A queue of 200 jobs that spills into rows 64 to 255 of the
-       free-ring macro, widened to ``fakeram_256x128``, held the worst case in
-       a trial on a copy of the RTL, for about 140 flops. The wider macro adds
-       1,053 um2, which at the 52% starting utilization takes the die over
-       the 70,000 um2 goal, so it is not built. The job queue's pointers now
-       wrap at any depth.
-     - extra run ``rx_line_rate_jobs`` (fails, listed in signoff/pending)
+     - The job queue keeps 4 jobs on the readout side and 4 on the push side
+       in flops, and up to 192 rows between them in rows 64 to 255 of the
+       free-ring macro, now a ``fakeram_256x64`` (12 macros still). A
+       release, unfragmented or non-IPv4 job takes one row and any other
+       delivery two. The flow table starts a slot only if both the flop
+       places and the rows have room for every job that can still arrive.
+       At the line rate the queue holds the jobs behind the longest 16 KB
+       piece (183 frames), and about 94 single-fragment deliveries, such as
+       partial deliveries under buffer pressure, fill it there
+       (doc/specification.rst, Job queue). Fewer flops pay for the wider
+       macro, and the die stays within 70,000 um2.
+     - extra run ``rx_line_rate_jobs``; ``bench run test=large`` and the
+       extra run ``rx_free_ring`` also pass two-row and one-row jobs through
+       the rows
    * - F3
      - In-order 60-byte fragments offered at one beat per cycle. The chain
        walk took 3 cycles a granule, one link read in flight, against one
        granule every 2 cycles in, so the job queue filled and ``mac_rx``
-       stalled in 4,923 of 12,923 cycles (161.7 Gb/s at 980 ps).
+       stalled in 4,923 of 12,923 cycles (161.7 Gb/s at 980 ps). Minimum
+       fragments that fill gaps then brought two link writes in one cycle,
+       which took the link port in consecutive cycles and left the walk one
+       read in 4 cycles.
      - serious
-     - The link memory's read data goes to the readout unregistered and is
-       sent back as the next address in the same cycle, so the walk takes 2
-       cycles a granule, and the next job waits in the readout so that its
-       head's link is read in the cycle the last link returns. Minimum-size
-       fragments that fill gaps need two link writes each and still reach
-       only about 199 Gb/s at 980 ps (listed in signoff/pending).
-     - extra run ``rx_small_fragments``, ``bench run test=min_frames``
+     - The link read data goes to the readout unregistered and returns as the
+       next address in the same cycle (2 cycles a granule), and the next job
+       is staged so that its head link is read in the cycle the last link
+       returns. The link port gives the cycle after a write to the chase of a
+       returned entry, or of one refused in the cycle before, while two or
+       fewer writes are queued, so a gap fill's two writes leave the walk one
+       read every 2 cycles. Jobs still reach the readout only with the
+       link-write queue empty, so no read passes a write of its own chain.
+       Assertions check every granted read against queued and entering
+       writes, and the queue stays within 7 of its 8 entries. Still open
+       (signoff/pending): three or more gap fills back to back (245 to
+       250 Gb/s at 980 ps), and minimum fragments mixed with 60-byte
+       unfragmented frames (2.75% to 6.2% of cycles stalled), since each job
+       waits for an empty link-write queue.
+     - extra runs ``rx_small_fragments`` and ``rx_gap_fills``, ``bench run
+       test=min_frames``, ``model flow_pipeline``
    * - F4
      - ``rst_n`` set the ``pclk`` copy of the core reset at any point of the
        ``pclk`` cycle, and the bridge took that copy as a synchronous input of

@@ -196,12 +196,15 @@ The four streams follow AXI4-Stream with the following rules.
 * ``mac_rx_tready`` is otherwise low for about one cycle when a frame of one
   beat follows directly on the last beat of another frame, while the flow table
   holds a request back because the job queue lacks room for the jobs of the
-  slots in flight (16 entries, two reserved for each slot), which happens when
-  deliveries are held up by host back-pressure on ``dma_rx`` or wait behind a
-  long delivery (at the line rate, minimum frames that arrive during a 16 KB
-  piece fill it after about 48 cycles), and during the 256 cycles after a
-  core reset while the flow table clears its entries. A full buffer never
-  lowers it, and frames are dropped instead.
+  slots in flight, and during the 256 cycles after a core reset while the flow
+  table clears its entries. The job queue lacks room when deliveries are held
+  up by host back-pressure on ``dma_rx``. With the host ready it holds the
+  jobs of every frame that arrives at the 200 Gb/s line rate during the
+  longest 16 KB piece (183 minimum frames at 980 ps), where an unfragmented,
+  non-IPv4 or dropped frame takes one of its 192 rows and a reassembled
+  delivery two. Deliveries of a single fragment each, such as partial
+  deliveries under buffer pressure, can fill it there after 94 frames. A full
+  buffer never lowers ``mac_rx_tready``, and frames are dropped instead.
 * ``dma_tx_tready`` is low while the segmenter cannot take data, which
   includes fragment header insertion, back-pressure on ``mac_tx`` and a
   datagram waiting for its template to become valid.

@@ -68,7 +68,8 @@ through release jobs.
      - 512
    * - job queue
      - 3
-     - ``JOB_QUEUE_DEPTH``
+     - 4 + 4 jobs in flops (``JOB_FRONT_DEPTH``, ``JOB_BACK_DEPTH``) and 192
+       rows (``JOB_SPILL_ROWS``)
    * - fragments sent
      - 3 in all
      - unbounded
@@ -89,10 +90,15 @@ newest of the F5 entry of the request 2 cycles ahead, the held write-back of the
 4 cycles ahead and the table data, each matched on way and set index. F4 computes the
 update, times out expired entries, and searches and writes the reorder context flops at
 the end of the cycle, with the same cap and free-granule reserve as the message model. F6 writes both ways' tables, pushes the jobs into the job queue and
-the link writes into the link-write queue. The link memory port gives a queued write
-every cycle in which the queue is not empty, and a readout link read only in an odd cycle
-with the queue empty. The readout takes a job only while the queue is empty, reads the
-link of each granule but the last, and releases a granule after its link has returned.
+the link writes into the link-write queue. The readout stages the next job only while the
+link-write queue is empty, and the walk takes the staged job once it is idle. The walk
+reads the link of each granule but the last, at most one every 2 cycles and in either
+parity, may hold a read in any cycle, as the readout does while its segment FIFO is full,
+and releases a granule after its link has returned. The link memory port gives each cycle
+to a queued write, except that a wanted readout read takes the cycle after a write while
+two or fewer writes are queued. The RTL yields only to a read whose entry returns or whose
+chase was refused in the cycle before, so the model lets reads pass writes at least as
+often.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -104,7 +110,7 @@ link of each granule but the last, and releases a granule after its link has ret
    * - ways and sets
      - 2 ways of 2 sets (way 0 hashes every key to set 0, way 1 hashes key k to set k)
    * - granules
-     - 3, one per fragment
+     - 3, one per fragment (4 in the four-fragment run)
    * - datagram length
      - 3 fragments
    * - partial delivery threshold
@@ -118,9 +124,9 @@ link of each granule but the last, and releases a granule after its link has ret
    * - job queue
      - 12 (3 jobs for each of 4 slots in flight)
    * - link-write queue
-     - 4
+     - 4, a read takes the cycle after a write with at most 2 queued
    * - link read latency
-     - 1 cycle
+     - 1 cycle, one read every 2 cycles
    * - timer
      - 1 bit, an entry expires one tick after its last hit
    * - fragments sent
@@ -128,7 +134,12 @@ link of each granule but the last, and releases a granule after its link has ret
 
 The model reaches F5 and held write-back forwarding, gap fills with two link writes,
 partial and pressure deliveries, timeouts by sweep and by lookup, a request that finds no
-usable way, reaper releases, and deliveries that wait for the link-write queue.
+usable way, reaper releases, and deliveries that wait for the link-write queue. With four
+granules a readout read meets a queued link write, which then goes first. A read that
+takes the cycle from a queued write needs a slot with two link writes during a walk, that
+is five fragments and five granules, and is not reached. A copy with five granules and four
+fragments (2,172,250 states) reached no such read, and one with five fragments stopped at
+the 300-second limit after 5.7 million states.
 
 Checks
 ------
@@ -188,20 +199,20 @@ checked-in models, rumur 2025.02.02, 4 threads.
      - no error
      - 577,816
      - 1,645,757
-     - 38.1
+     - 30.3
    * - ``flow_pipeline``
      - no error
-     - 193,112
-     - 327,975
-     - 18.3
-   * - ``flow_pipeline_4`` (4 fragments, no drain property)
+     - 248,624
+     - 820,334
+     - 32.5
+   * - ``flow_pipeline_4`` (4 fragments and 4 granules, no drain property)
      - no error
-     - 1,597,702
-     - 2,894,581
-     - 39.1
+     - 2,707,112
+     - 10,013,886
+     - 133.9
 
-The seconds are those of the verifier. Translation and compilation add about two
-minutes to the script.
+The seconds are those of the verifier. Translation and compilation bring the script to
+about four and a half minutes.
 
 Each check was seen to fail on a copy of a model with one rule broken. The copies are
 made in ``build/model/`` and are not kept in the repository.
@@ -249,21 +260,28 @@ made in ``build/model/`` and are not kept in the repository.
      - pipeline
      - invariant: two contexts never hold the same flow data (without it, and with
        4 granules: two requests claim the same free context)
-   * - readout link reads ahead of queued writes in every cycle, jobs not held
+   * - readout link reads ahead of queued writes in every cycle, a walk of one link a
+       cycle, jobs staged without waiting for the link-write queue
      - pipeline
-     - link read returns an entry whose write is queued
+     - link read returns an entry whose write is queued (both runs)
    * - no sweep requests
      - pipeline
      - liveness: traffic drains and every granule returns to the free ring
 
 ``run.sh`` itself, run on broken copies of both models, reported each failure and
-exited with status 1.
+exited with status 1. The pipeline rows were repeated on the present model, which stages
+the next job, walks one link every 2 cycles and yields the link port, except the row for
+contexts written at the end of F6, which comes from the model before these changes.
 
-Three further copies gave no error: readout reads ahead of queued writes in odd cycles
-only (with and without holding jobs), and jobs not held for the queue. The writes of a
-job's own request reach the link memory in the even cycles before the walk's first odd
-read, and either rule alone then keeps reads behind writes at these sizes. Both rules
-are kept in the design, since longer queues than the model can build are possible.
+Five further copies at four granules and four fragments gave no error: readout reads
+ahead of queued writes in every cycle with a walk of one link a cycle and jobs staged only
+behind an empty queue; the same with the two-cycle walk and jobs staged at once; the yield
+with jobs staged at once, with either walk; and the yield at any number of queued writes.
+The gate on staging alone keeps every read behind the writes of its chain, whatever the
+order at the link port. With the two-cycle walk, the writes of a job's own slot also
+leave the queue in the cycles between its reads, so at these sizes the walk never reaches
+an entry that is still queued. Both rules are kept in the design, since longer queues than
+the model can build are possible.
 
 Rules decided by the models
 ---------------------------
@@ -309,6 +327,12 @@ Deliveries and headers
    ahead of its range, and every delivered granule is released by the walk. The walk
    releases a granule only after that granule's link entry has been read.
 
+Link port
+   A job is staged for the readout only while the link-write queue is empty. Readout
+   reads may then go ahead of queued writes in any cycle without returning an entry whose
+   write is queued. Without the gate, reads ahead of writes with a walk of one link a
+   cycle return such an entry.
+
 Forwarding
    The F3 select needs all three sources. The held write-back is kept per way, because
    one slot can write both ways (a lookup that times out one way and updates the other,
@@ -320,7 +344,10 @@ Job queue reservation
    F5 and F6, and three jobs for each slot in F0 to F4 including the new one fit the job
    queue. With 12 entries, requests run back to back from an empty queue. The reaper
    queues a release job only in an odd cycle, when F6 is idle and the same reservation
-   leaves room.
+   leaves room. The RTL's queue is split into flop places and macro rows, and its flow
+   table counts both, with two rows for a delivery of a reassembled datagram. The model
+   keeps the single FIFO and its one count, so that split and its counts are not checked
+   by the models.
 
 Timer
    The models assume that an expired entry is swept or hit before the timer wraps, as

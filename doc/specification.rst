@@ -201,9 +201,9 @@ unit is one module named ``foe_UNIT`` in its own file.
      - 2 x 256x128, 2 x 256x64
      - 8k
    * - ``buffer_manager``
-     - free-pointer ring with prefetch and release staging, link memory and
-       link-write queue
-     - 2 x 256x32
+     - free-pointer ring with prefetch and release staging, the job queue's
+       rows beside the ring, link memory and link-write queue
+     - 256x32, 256x64
      - 9k
    * - ``payload_buffer``
      - four payload banks and the per-cycle bank arbiter
@@ -228,7 +228,7 @@ The estimates add up to 50,000 cells. The first synthesis gave 108,047 cells
 with 12 reorder contexts and 105,396 with 8, about twice the plan. Most of the
 difference is flops, 20,811 after synthesis besides the six reset-synchronizer
 stages: the 256-bit stream skid buffers, the flow table's copies of both ways'
-entries from F2 to F5 with the request beside them, the 16-entry job queue,
+entries from F2 to F5 with the request beside them, the job queue,
 the readout's landing buffer and the segmenter's template registers.
 ``foe`` therefore sets ``REORDER_CONTEXTS`` to 8, the smallest legal count
 (12 planned, 8 to 16 accepted). The number of contexts changes only how many
@@ -386,10 +386,10 @@ request waits beyond its own slot the table raises ``req_hold``, and the
 parser stalls once its next request is ready.
 
 A slot adds at most two jobs, a timeout's delivery and its request's job. A
-slot therefore starts only if the queue's count plus two for every slot in
-flight leaves room for two more of the 16 entries, that is at most 14
-reserved. The orphan reaper puts its release jobs into odd cycles that F7
-leaves free, under the same count.
+slot therefore starts only if the job queue has room for every job that the
+slots in flight and the new one can still add (see Job queue). The orphan
+reaper puts its release jobs into odd cycles that F7 leaves free, under the
+same rule.
 
 For 256 cycles after the core reset the loop writes zeros into both ways' key
 and state banks, one set per cycle, and starts no slot. The first request
@@ -566,6 +566,94 @@ order they entered. Every job, delivery or release, is passed to the readout
 only while the link-write queue is empty, so every link of its chain has been
 written before it is walked.
 
+Job queue
+~~~~~~~~~
+
+The job queue keeps its two ends in flops and its middle in rows 64 to 255 of
+the free ring's ``fakeram_256x64``, so that the jobs behind the longest
+delivery at the line rate fit without some 180 entries of flops. The readout
+takes jobs from the readout side, which holds 4 (``JOB_FRONT_DEPTH``). Jobs
+waiting to be written to the macro are held on the push side, which also
+holds 4 (``JOB_BACK_DEPTH``). Up to 192 rows (``JOB_SPILL_ROWS``) lie between
+the two.
+
+A pushed job goes straight to the readout side while the push side, the rows
+and the reads in flight are all empty and the readout side has a place.
+Otherwise it joins the push side. The oldest job on the push side moves to the
+readout side without a macro access when nothing lies between them, and is
+otherwise written to the rows, one row in each cycle that the macro grants. The
+oldest row is read while the readout side has a place for it beside the reads
+in flight. Its job reaches the readout side 3 cycles after the grant, because
+the macro reads in the next cycle and the buffer manager registers the row
+beside the macro in the cycle after that.
+
+.. list-table:: Job rows
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Job
+     - Rows
+     - Fields kept
+   * - release
+     - 1
+     - head, head range, tail
+   * - unfragmented delivery
+     - 1
+     - head, end byte and start bank of the head range, tail, payload check,
+       identification
+   * - non-IPv4 delivery
+     - 1
+     - head, end byte and start bank of the head range, tail
+   * - any other delivery
+     - 2
+     - the whole 112-bit job
+
+Bits 63 and 62 of a row give its kind. A one-row delivery starts at byte 0 of
+its head granule, and the readout rewrites no header for it, so its payload
+byte count, VLAN flag, offset, MF and flow index are not used. The flow table
+sets them to zero, so that every job read back equals the job pushed. A
+two-row job keeps bits 111 to 50 in its first row, after the kind, and bits
+49 to 0 in the second. The first row waits in the readout side's next entry,
+which is counted only once the second row has arrived.
+
+The macro serves the free ring's write of a full staging register first and
+the job queue's row next. A free-ring read waits for a cycle without either,
+but never more than one cycle, since a read that has waited goes ahead of the
+next row (see Memory map and access budget). The queue asks for a read first
+while the readout side and the reads in flight hold fewer than 2 jobs, and for
+a write first otherwise.
+
+The flow table counts two kinds of places, and a slot starts only if both
+leave room for every job that the slots in flight and the new slot can still
+add. The flop places taken are the readout side's count while it holds every
+queued job, and otherwise 4 plus the push side's count. Since every job that
+can arrive is counted, the push side never holds more than 4 jobs, however
+the macro grants. The rows taken are the rows written and the rows of the jobs
+on the push side, and they never exceed 192, so a write always finds a free
+row. A slot in F0 to F4 counts 2 jobs of 2 rows each if it reads the table
+(a fragment or a sweep) and 1 job of 1 row otherwise. A slot in F5 or later
+counts the jobs it has decided, at 2 rows each unless the slot reads no
+table, and the reaper's release counts 1 job of 1 row. A sweep also leaves
+2 places of each kind free for the requests that can start while it is in
+flight. The counts are formed from flops in the odd cycle before a slot can
+start, so a job that leaves the queue in that cycle frees its place for the
+slot after. The reaper's room is formed the same way in the even cycle before
+its odd cycle.
+
+At the 200 Gb/s line rate a minimum frame (84 bytes on the wire) arrives at
+most once every 3.43 cycles at 980 ps. The longest 16 KB piece is 561 beats
+and takes about 627 cycles with the host ready, because the parser's writes
+take bank cycles from the readout, so at most 183 minimum frames arrive while
+it is delivered. Each adds one row (an unfragmented, non-IPv4 or dropped
+frame) or half of a two-row delivery (a datagram of two fragments). While no
+entry times out, the slots in flight and the new one count at most 14 rows,
+so a request starts with up to 178 rows taken. With the readout side's 4 jobs
+and the readout's staged job, the queue therefore holds at least 183 one-row
+jobs or 94 two-row deliveries before ``mac_rx_tready`` can fall. A delivery
+of a single fragment, as partial deliveries under buffer pressure and
+timed-out deliveries can be, takes two rows for one frame, and 94 of them
+behind a 16 KB piece fill the queue.
+
 Readout
 ~~~~~~~
 
@@ -577,13 +665,15 @@ therefore takes 2 cycles per granule. The tail's link is not read. In the
 cycle in which the last link of a chain returns, the staged job's head link is
 read instead, so a chain of n granules takes n - 1 link reads and the reads of
 consecutive jobs stay 2 cycles apart. A read that loses its cycle to a queued
-link write is issued in the next cycle. The staged job joins the walk in the
-cycle after its head link is read, or, when its head is also its tail, once
-the previous walk has reached its tail, so such jobs follow at one every 2
-cycles. Its head granule then enters a 4-entry segment FIFO, and its rewrite
-and descriptor fields a 6-entry delivery FIFO. A link read is issued only
-while the segment FIFO has a place for it beside its entries, the reads in
-flight and a head not yet pushed.
+link write is requested again in the next cycle. If it lost in the cycle in
+which its entry returned, the link port gives it that next cycle unless more
+than two writes are queued (Memory map and access budget). The staged job
+joins the walk in the cycle after its head link is read, or, when its head is
+also its tail, once the previous walk has reached its tail, so such jobs
+follow at one every 2 cycles. Its head granule then enters a 4-entry segment
+FIFO, and its rewrite and descriptor fields a 6-entry delivery FIFO. A link
+read is issued only while the segment FIFO has a place for it beside its
+entries, the reads in flight and a head not yet pushed.
 
 The payload beats are read through the bank arbiter, up to one per cycle, and
 a 3-beat landing buffer takes the beats in flight when the output stalls. The
@@ -615,8 +705,8 @@ cycles, 200 ticks) that is at most 204,800 cycles, 200.7 us at 980 ps.
 Expired entries are found by lookups and by the sweep, which reads both ways
 of one set in every slot that carries no request. A lookup times out at most
 one way and the sweep both. Sweeps, like requests, start only when the job
-queue has room. Idle, the sweep visits every
-set once per 256 slots (512 cycles). Under traffic it gets only the free
+queue has room, and they leave room for two more requests. Idle, the sweep
+visits every set once per 256 slots (512 cycles). Under traffic it gets only the free
 slots, and the bound on timeout delivery rests on the line rate.
 
 A minimum Ethernet frame occupies 84 bytes on the wire (64 bytes of frame, 8 of
@@ -725,10 +815,11 @@ Memory map and access budget
      - link entry per granule (next granule, its range and start bank, 24 of
        32 bits)
      - 1, a queued write or a readout read
-   * - ``fakeram7_256x32``
+   * - ``fakeram_256x64``
      - 1
-     - free-pointer ring, four 8-bit pointers per word, 64 words used
-     - 0.25
+     - free-pointer ring, four 8-bit pointers in bits 31 to 0 of rows 0 to 63,
+       and the job queue's rows 64 to 255
+     - 1, the ring 0.25 and job rows the rest
    * - ``fakeram7_64x256``
      - 2
      - header templates, 32 bytes each per bank
@@ -739,17 +830,48 @@ entry is written once, when the successor of its granule is known, and it
 holds the successor's range. A flow or context keeps the range of its own
 head. Link writes come from the parser (one for each granule of a frame after
 its first) and from the flow table in F6 (up to two in one slot), and enter an
-8-entry link-write queue, up to three in one cycle. The queue writes one entry
-in every cycle in which it is not empty. A readout link read is granted only
-in a cycle in which the queue is empty, and the readout waits for the grant.
-Since every job also waits for an empty queue, a chain is complete before it
-is walked, and gap fills slow delivery rather than the input. The walk reads at
-most one link every 2 cycles. Minimum-size fragments in order bring one link
-write every 2 cycles, so writes and reads alternate, and a read that meets a
-write moves by one cycle and stays out of phase with the writes after that. A
-gap fill writes two links in consecutive cycles and leaves the walk one read in
-4 cycles, so a stream of minimum-size fragments that all fill gaps is limited
-by the link memory to about three quarters of the bus rate.
+8-entry link-write queue, up to three in one cycle. The link port serves one
+access per cycle, and the walk reads at most one link every 2 cycles. A queued
+write takes the port, except in a cycle that follows a write while at most two
+writes are queued and a link entry returns to the readout or the chase of one
+was refused in the cycle before. The port then leaves the cycle to a readout
+read, or idle if the readout asks for none (at the end of a walk, or with its
+segment FIFO full). Writes and reads therefore alternate while both wait.
+Minimum-size fragments in order bring one link write every 2 cycles, and a gap
+fill brings two in one cycle, so in either case the walk keeps one read every
+2 cycles. The yield is decided from registers alone (the previous write, the
+returned read and the queue count), so it adds nothing to the read loop
+described below.
+
+A read that goes ahead of queued writes never reads an entry that one of them
+writes. The last link write of a chain enters the queue in F6 of the slot that
+completes the chain, in the same cycle as its delivery job or, for the second
+job of a slot, one cycle before it. Since every job is passed to the readout
+only while the queue is empty (Delivery rules), that write has left the queue
+at least one cycle before the readout takes the job and two cycles before the
+chain's first link read. Writes and reads reach the macro through the same
+address and enable registers, so it sees them in the order in which they were
+granted. No link of a granule that the readout holds is written before the
+granule is released, because a delivery leaves its flow with an empty chain.
+Assertions check every granted read against the queued and entering writes.
+
+The queue holds at most 7 writes. A frame of k granules brings k - 1 parser
+links and at most two table writes in at least 4k - 3 beats (2 beats for
+k = 1), and the table writes at most two links every 2 cycles. With writes
+always first, a backlog therefore builds only where the parser's links for
+frames arriving now meet the table's writes for frames that ended 14 or 15
+cycles earlier, at most 4 parser links in that time, so at most 5 writes are
+queued. The yield acts only while at most two are queued and the queue drains
+as before above that, so it adds at most 2. The bench reaches 7
+(``rx_gap_fills``), and an assertion checks in every run that the queue never
+holds more than its 8 entries.
+
+Three or more back-to-back gap fills of minimum-size fragments, each ahead of
+a context of its own, bring one link write per cycle for as long as they last.
+The yield then stops at three queued writes, and the walk falls behind while
+the fills continue. Sent as groups of 6 to 16 fragments whose odd fragments
+come first, such fragments reach 245 to 250 Gb/s at 980 ps (4.5% to 6.3% of
+the offered cycles without an accepted beat).
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read
@@ -762,6 +884,21 @@ register that is written to the ring as one word when full. A ring word is
 read only while the FIFO keeps room for its four granules after any single
 granule that enters in the same cycle, and the four places stay claimed until
 the word is pushed, 3 cycles after the read.
+
+The job queue's rows share the macro with the free ring. A ring write follows
+four releases, and a ring read waits for its word to be pushed, so the ring
+takes at most 2 of any 4 cycles and 0.25 of them on average. A row goes ahead
+of a ring read, so that the grant to the job queue needs no part of the
+prefetch test, and the read follows one cycle later at most, with its room in
+the prefetch FIFO tested again in that cycle. At the line
+rate the jobs of minimum frames bring one row every 3.43 cycles (0.29 per
+cycle), and so do deliveries of two minimum fragments with two rows each.
+The reads that bring the rows back then have 0.46 of the cycles or more. Ring
+words and job rows share one output register beside the macro, since each is
+used in the cycle after it is captured. Minimum frames above the line rate
+behind a long delivery bring one row every 2 cycles, which leaves the reads
+less than the readout can take, and the queue then grows until the flow table
+holds requests.
 
 Every macro input is launched from a flop placed at the macro, and every macro
 output is registered with at most one mux ahead of the flop. The link macro's
@@ -920,14 +1057,14 @@ DMA on the north side. The macro sizes come from the kit's LEF abstracts.
      - 2,809.0
    * - ``fakeram_256x64``
      - 16.72 x 42.0
-     - 2
+     - 3
      - 702.2
-     - 1,404.5
+     - 2,106.7
    * - ``fakeram7_256x32``
      - 8.36 x 42.0
-     - 2
+     - 1
      - 351.1
-     - 702.2
+     - 351.1
    * - ``fakeram7_64x256``
      - 33.25 x 46.8
      - 2
@@ -937,7 +1074,7 @@ DMA on the north side. The macro sizes come from the kit's LEF abstracts.
      -
      - 12
      -
-     - 19,199.9
+     - 19,551.0
 
 The starting utilization is 52%, counted over standard cells and macros as the
 flow and sign-off count it. With about 7,400 um2 of standard cells (50,000
@@ -964,8 +1101,9 @@ From west to east the strip holds the following columns.
      - key banks as one facing pair, state banks as another
      - 2 x (2 x 16.72 + 15) = 96.9 um
    * - buffer manager
-     - link and free-ring banks stacked
-     - 8.36 + 15 = 23.4 um
+     - link and free-ring banks stacked, the free-ring bank found by its
+       instance name since it shares its master with the flow state
+     - 16.72 + 15 = 31.7 um
    * - payload
      - four payload banks as two facing pairs, parser below, readout above
      - 4 x 33.25 + 2 x 15 = 163.0 um
@@ -973,7 +1111,7 @@ From west to east the strip holds the following columns.
      - template banks stacked, segmenter logic beside them
      - 33.25 + 15 = 48.3 um
 
-The macro columns take about 332 um of the 392 um, and the tallest stack (a
+The macro columns take about 340 um of the 392 um, and the tallest stack (a
 flow-table way's key and state banks, 126 um) fits the height (149.3 um in
 the first full run, where the core grew with the cell count). Stacked
 macros are 4.32 um apart, because a pin in the bottom row of the upper macro

@@ -145,8 +145,8 @@ Runs
 ----
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
-``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs`` and
-``rx_small_fragments`` are extra runs of the same testbench, listed in
+``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``
+and ``rx_gap_fills`` are extra runs of the same testbench, listed in
 ``signoff/foe.toml`` and ``signoff/foe_lp.toml``. The sign-off coverage and
 mutants checks run them with the twelve, but the bench check (``make bench``)
 and the checks of a release do not.
@@ -300,7 +300,7 @@ and the checks of a release do not.
        frames (2 beats, then 2 idle cycles), about 40 delivery jobs behind
        each 16 KB delivery. Then a 16 KB delivery of 557 beats with 200
        60-byte frames behind it at the full line rate of 980 ps (one every
-       3.43 cycles), about 165 jobs during that delivery.
+       3.43 cycles), up to 175 queued jobs during that delivery.
      - ``mac_rx_tready`` never low, exact pieces at each 16 KB point and at
        completion, every frame delivered, no drop
      - F2
@@ -311,11 +311,21 @@ and the checks of a release do not.
      - ``mac_rx_tready`` never low, every datagram complete in order, no
        drop, 256 free granules at the end
      - F3
+   * - ``rx_gap_fills``
+     - 4,000 back-to-back 60-byte fragments of 163 datagrams (10 to 40
+       fragments) in groups of two or four with the odd ones first, so every
+       even fragment fills a gap with two link writes and up to two fills
+       follow each other; then 12 datagrams with 8 back-to-back fills, each
+       followed by three unfragmented frames of 5 to 14 beats, which take the
+       link-write queue to 7
+     - ``mac_rx_tready`` never low in the first part, every datagram
+       complete in order, no drop, 256 free granules at the end
+     - F3
 
 Coverage
 --------
 
-Line and branch coverage is measured over the thirteen runs together with
+Line and branch coverage is measured over the seventeen runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -354,8 +364,9 @@ places below cannot be reached from any input and are excluded in
        least 34 bytes long
 
 With these places excluded, ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage`` reports 100% of the lines (2,002) and of the
-branches (865), and the same for the twelve runs of ``design.json`` alone.
+lock,design,bench,coverage`` reports 100% of the lines (2,156) and of the
+branches (951), and 99.9% of the lines and 99.7% of the branches for the
+twelve runs of ``design.json`` alone.
 
 Mutants
 -------
@@ -374,18 +385,27 @@ or hangs.
      - Set aside by rule, replaced
      - Survived
    * - all modules
-     - 29 of 30
+     - 28 of 30
+     - 0
+     - 0
+     - 2
+   * - control logic
+     - 19 of 20
      - 0
      - 0
      - 1
-   * - control logic
-     - 20 of 20
-     - 0
-     - 0
-     - 0
 
 The figures are those of ``signoff run signoff/foe.toml --only
-lock,design,bench,mutants``. The reaper mutant that releases an orphan context
+lock,design,bench,coverage,mutants``. Two survivors are in the job queue and
+no run yet reaches them. With ``job.status == STATUS_NON_IPV4`` stuck at 1 a
+non-IPv4 job takes two macro rows instead of one, which shows only when
+non-IPv4 frames fill the rows behind a long delivery. With
+``back_count == 0`` stuck at 1 in ``quiet`` a job can be lost when the readout
+side is full, one job waits on the push side, and a pop and a push follow 2
+cycles apart. Both need runs of their own, which are not written. The third
+survivor, in the segmenter's ``tpl_read_busy``, is argued below.
+
+The reaper mutant that releases an orphan context
 twice when several are orphaned at once is caught by the three-context timeout
 of ``reorder``. The parser mutant that keeps ``mac_rx_tready`` low for a second
 cycle after each one-beat frame is caught by the stall window with runts in
@@ -409,7 +429,7 @@ of the run fails on the mutant alone. At a release, where only the runs of
 ``design.json`` count, this mutant stands as a survivor and the control draw
 is 19 of 20.
 
-One mutant survives. It holds the term ``tpl_state == TPL_LOAD`` of
+The segmenter survivor holds the term ``tpl_state == TPL_LOAD`` of
 ``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a
 template read issues its template fetch in the read's load cycle, in which the
 read data enters the template register, instead of in the cycle after it. No

@@ -74,9 +74,14 @@ proc instances_of {master} {
   return $found
 }
 
+# the free ring shares its master with the flow state, so it is found by name
+set ring [$block findInst $free_ring_instance]
+if {$ring eq "NULL"} {
+  error "floorplan: no free-ring macro $free_ring_instance"
+}
 set keys [instances_of fakeram_256x128]
-set states [instances_of fakeram_256x64]
-set lists [instances_of fakeram7_256x32]
+set states [lsearch -all -inline -not -exact [instances_of fakeram_256x64] $ring]
+set lists [list {*}[instances_of fakeram7_256x32] $ring]
 set banks [instances_of fakeram7_256x256]
 set templates [instances_of fakeram7_64x256]
 foreach {role found expected} [list keys $keys 2 states $states 2 link_and_free $lists 2 banks $banks 4 templates $templates 2] {
@@ -133,7 +138,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # columns from west to east
 # the logic columns share the width left by the macros in proportion to their units' estimated cell counts
 set table_width [width_of [lindex $keys 0]]
-set list_width [width_of [lindex $lists 0]]
+set list_width [tcl::mathfunc::max {*}[lmap inst $lists {width_of $inst}]]
 set bank_width [width_of [lindex $banks 0]]
 set template_width [width_of [lindex $templates 0]]
 set back_gap [expr {2 * $macro_halo_um}]

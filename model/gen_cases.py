@@ -2092,6 +2092,45 @@ def run_rx_small_fragments(case, frames_wanted=4000):
     case.end_checks()
 
 
+def run_rx_gap_fills(case, frames_wanted=4000):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Datagrams of 10 to 40 fragments of 16 bytes, each a 60-byte frame, sent in
+    # groups of two or four: the odd fragments of a group are parked first, and
+    # each even one then fills the gap ahead of a context with two link writes
+    # (one at the start of a datagram). Groups of four bring two such fills
+    # back to back.
+    rng = case.random
+    frames = []
+    while len(frames) < frames_wanted:
+        count = rng.randrange(10, 41)
+        size = rng.choice((2, 4))
+        dg = case.datagram(16 * count, source=0x0A008001)
+        order = []
+        for start in range(0, count, size):
+            group = list(range(start, min(count, start + size)))
+            order += group[1::2] + group[0::2]
+        frames += dg.split(16, order=order)
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames, idle=0)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.settle()
+
+    # Eight gap fills back to back, each group followed by three unfragmented
+    # frames of 5 to 14 beats, whose intra-frame links meet the fills' link
+    # writes. This takes the link-write queue to its bound of 7 entries.
+    frames = []
+    for _ in range(12):
+        dg = case.datagram(16 * 16, source=0x0A008002)
+        frames += dg.split(16, order=list(range(1, 16, 2)) + list(range(0, 16, 2)))
+        frames += [case.unfragmented(rng.randrange(100, 400)) for _ in range(3)]
+    case.send(frames, idle=0)
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2109,6 +2148,7 @@ RUNS = {
     "rx_free_ring": run_rx_free_ring,
     "rx_line_rate_jobs": run_rx_line_rate_jobs,
     "rx_small_fragments": run_rx_small_fragments,
+    "rx_gap_fills": run_rx_gap_fills,
 }
 
 

@@ -116,6 +116,13 @@ module foe
   logic        job_valid;
   job_t        job;
   logic        job_ready;
+  logic        spill_req;
+  logic        spill_write;
+  logic [7:0]  spill_row;
+  logic [63:0] spill_wdata;
+  logic        spill_gnt;
+  logic        spill_valid;
+  logic [63:0] spill_rdata;
 
   logic [15:0] timer_tick;
   logic [7:0]  timeout;
@@ -190,6 +197,13 @@ module foe
     .job_valid        (job_valid),
     .job              (job),
     .job_ready        (job_ready),
+    .spill_req        (spill_req),
+    .spill_write      (spill_write),
+    .spill_row        (spill_row),
+    .spill_wdata      (spill_wdata),
+    .spill_gnt        (spill_gnt),
+    .spill_valid      (spill_valid),
+    .spill_rdata      (spill_rdata),
     .timer_tick       (timer_tick),
     .timeout          (timeout),
     .ev_no_entry      (ev_no_entry),
@@ -217,7 +231,14 @@ module foe
     .lrd_gnt          (lrd_gnt),
     .lrd_valid        (lrd_valid),
     .lrd_entry        (lrd_entry),
-    .free_count       (free_count)
+    .free_count       (free_count),
+    .spill_req        (spill_req),
+    .spill_write      (spill_write),
+    .spill_row        (spill_row),
+    .spill_wdata      (spill_wdata),
+    .spill_gnt        (spill_gnt),
+    .spill_valid      (spill_valid),
+    .spill_rdata      (spill_rdata)
   );
 
   foe_payload_buffer u_payload_buffer (

@@ -23,11 +23,20 @@ module foe_buffer_manager
   output logic        lrd_valid,
   output link_t       lrd_entry,
 
-  output logic [8:0]  free_count
+  output logic [8:0]  free_count,
+
+  input  logic        spill_req,
+  input  logic        spill_write,
+  input  logic [7:0]  spill_row,
+  input  logic [63:0] spill_wdata,
+  output logic        spill_gnt,
+  output logic        spill_valid,
+  output logic [63:0] spill_rdata
 );
 
   localparam int PREFETCH_DEPTH = 8;
   localparam int LINK_QUEUE_DEPTH = 8;
+  localparam int LINK_YIELD_COUNT = 2;
   localparam int PW = $clog2(PREFETCH_DEPTH);
   localparam int LW = $clog2(LINK_QUEUE_DEPTH);
 
@@ -69,21 +78,25 @@ module foe_buffer_manager
   logic       push_release;
   logic       push_staging;
 
-  // free-pointer ring
+  // free-pointer ring in rows 0 to 63, job rows above
   logic        ring_ce;
   logic        ring_we;
   logic [7:0]  ring_addr;
-  logic [31:0] ring_wdata;
-  logic [31:0] ring_rdata;
+  logic [63:0] ring_wdata;
+  logic [63:0] ring_rdata;
   logic [5:0]  ring_read_word;
   logic [5:0]  ring_write_word;
   logic [6:0]  ring_words;
+  logic        ring_read_wanted;
   logic        ring_read;
+  logic        ring_waiting;
   logic        ring_read_macro;
   logic        ring_read_capture;
   logic        ring_data_valid;
-  logic [31:0] ring_data;
+  logic [63:0] ring_data;
   logic        ring_busy;
+  logic        spill_read_macro;
+  logic        spill_read_capture;
 
   // a ring word in flight holds four places until it is pushed
   assign ring_busy = ring_read_macro | ring_read_capture | ring_data_valid;
@@ -99,8 +112,8 @@ module foe_buffer_manager
   assign push_one = push_fresh | push_release | push_staging;
 
   // the read leaves room for its word after a single push of the same cycle
-  assign ring_read = ~staging_full & (ring_words != '0) & ~ring_busy
-                   & (prefetch_count + (PW+1)'(push_one) <= (PW+1)'(PREFETCH_DEPTH - 4));
+  assign ring_read_wanted = ~staging_full & (ring_words != '0) & ~ring_busy
+                          & (prefetch_count + (PW+1)'(push_one) <= (PW+1)'(PREFETCH_DEPTH - 4));
 
   always_comb begin
     if (fresh_left) begin
@@ -165,23 +178,31 @@ module foe_buffer_manager
     end
   end
 
-  // ring macro inputs, a full staging register is written before any read
+  // ring macro inputs: a full staging register is written first, and a job row goes ahead
+  // of a ring read unless that read has already waited a cycle. The grant does not wait for
+  // the ring read's prefetch test, which is too long to pass on to the job queue.
+  assign spill_gnt = spill_req & ~staging_full & ~ring_waiting;
+  assign ring_read = ring_read_wanted & ~spill_gnt;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_ce <= 1'b0;
       ring_we <= 1'b0;
     end else begin
-      ring_ce <= staging_full | ring_read;
-      ring_we <= staging_full;
+      ring_ce <= staging_full | ring_read | spill_gnt;
+      ring_we <= staging_full | (spill_gnt & spill_write);
     end
   end
 
   always_ff @(posedge clk) begin
     if (staging_full) begin
       ring_addr <= {2'b00, ring_write_word};
-      ring_wdata <= {staging[3], staging[2], staging[1], staging[0]};
+      ring_wdata <= {32'd0, staging[3], staging[2], staging[1], staging[0]};
     end else if (ring_read) begin
       ring_addr <= {2'b00, ring_read_word};
+    end else begin
+      ring_addr <= spill_row;
+      ring_wdata <= spill_wdata;
     end
   end
 
@@ -193,6 +214,10 @@ module foe_buffer_manager
       ring_read_macro <= 1'b0;
       ring_read_capture <= 1'b0;
       ring_data_valid <= 1'b0;
+      spill_read_macro <= 1'b0;
+      spill_read_capture <= 1'b0;
+      spill_valid <= 1'b0;
+      ring_waiting <= 1'b0;
     end else begin
       if (staging_full) begin
         ring_write_word <= ring_write_word + 6'd1;
@@ -204,16 +229,23 @@ module foe_buffer_manager
       ring_read_macro <= ring_read;
       ring_read_capture <= ring_read_macro;
       ring_data_valid <= ring_read_capture;
+      ring_waiting <= ring_read_wanted & spill_gnt;
+      spill_read_macro <= spill_gnt & ~spill_write;
+      spill_read_capture <= spill_read_macro;
+      spill_valid <= spill_read_capture;
     end
   end
 
+  // one output register for ring words and job rows, each used in the cycle after its capture
   always_ff @(posedge clk) begin
-    if (ring_read_capture) begin
+    if (ring_read_capture || spill_read_capture) begin
       ring_data <= ring_rdata;
     end
   end
 
-  foe_sram_256x32 u_ring (
+  assign spill_rdata = ring_data;
+
+  foe_sram_256x64 u_ring (
     .clk   (clk),
     .ce    (ring_ce),
     .we    (ring_we),
@@ -230,12 +262,20 @@ module foe_buffer_manager
   logic [1:0]    link_pushes;
   logic          link_pop;
   logic [LW-1:0] ft_position [2];
+  logic          link_yield;
+  logic          link_we;
+  logic          chase_waiting;
 
   assign ft_position[0] = link_write + LW'(plink_valid);
   assign ft_position[1] = link_write + LW'(plink_valid) + LW'(ft_link_valid[0]);
   assign link_pushes = 2'(plink_valid) + 2'(ft_link_valid[0]) + 2'(ft_link_valid[1]);
-  assign link_pop = link_count != '0;
   assign link_queue_empty = link_count == '0;
+
+  // the chase of a returned link entry, or of one refused in the cycle before, takes the
+  // cycle after a write while two or fewer writes are queued; it never passes a write of its
+  // own chain, since the flow table passes a job only while the queue is empty
+  assign link_yield = link_we & (lrd_valid | chase_waiting) & (link_count <= (LW+1)'(LINK_YIELD_COUNT));
+  assign link_pop = !link_queue_empty & !link_yield;
 
   always_ff @(posedge clk) begin
     if (plink_valid) begin
@@ -262,18 +302,34 @@ module foe_buffer_manager
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (32'(link_count) + 32'(link_pushes) - 32'(link_pop) <= LINK_QUEUE_DEPTH);
-      assert (32'(prefetch_count) + (push_word ? 32'd4 : 32'(push_one)) - 32'(take) <= PREFETCH_DEPTH);
-      assert (!(take && !free_valid));
-      assert (free_count <= 9'(GRANULES));
+  // writes queued or entering for the granule that a granted read addresses
+  logic [LINK_QUEUE_DEPTH-1:0] link_queued_hit;
+  logic [2:0] link_entering_hit;
+
+  always_comb begin
+    for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+      link_queued_hit[i] = (LW+1)'(LW'(i) - link_read) < link_count && link_queue[i].granule == lrd_granule;
     end
   end
 
-  // link macro: a queued write always wins over a readout read
+  assign link_entering_hit[0] = plink_valid && plink.granule == lrd_granule;
+  assign link_entering_hit[1] = ft_link_valid[0] && ft_link[0].granule == lrd_granule;
+  assign link_entering_hit[2] = ft_link_valid[1] && ft_link[1].granule == lrd_granule;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (32'(link_count) + 32'(link_pushes) - 32'(link_pop) <= LINK_QUEUE_DEPTH);
+      assert (!(lrd_gnt && link_queued_hit != '0));
+      assert (!(lrd_gnt && link_entering_hit != '0));
+      assert (32'(prefetch_count) + (push_word ? 32'd4 : 32'(push_one)) - 32'(take) <= PREFETCH_DEPTH);
+      assert (!(take && !free_valid));
+      assert (free_count <= 9'(GRANULES));
+      assert (!(ring_read_capture && spill_read_capture));
+    end
+  end
+
+  // link macro
   logic        link_ce;
-  logic        link_we;
   logic [7:0]  link_addr;
   logic [31:0] link_wdata;
   // verilator lint_off UNUSEDSIGNAL
@@ -291,11 +347,13 @@ module foe_buffer_manager
       link_we <= 1'b0;
       link_read_macro <= 1'b0;
       lrd_valid <= 1'b0;
+      chase_waiting <= 1'b0;
     end else begin
       link_ce <= link_pop | lrd_req;
       link_we <= link_pop;
       link_read_macro <= lrd_gnt;
       lrd_valid <= link_read_macro;
+      chase_waiting <= lrd_valid & link_pop;
     end
   end
 

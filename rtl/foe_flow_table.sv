@@ -22,6 +22,14 @@ module foe_flow_table
   output job_t        job,
   input  logic        job_ready,
 
+  output logic        spill_req,
+  output logic        spill_write,
+  output logic [7:0]  spill_row,
+  output logic [63:0] spill_wdata,
+  input  logic        spill_gnt,
+  input  logic        spill_valid,
+  input  logic [63:0] spill_rdata,
+
   input  logic [15:0] timer_tick,
   input  logic [7:0]  timeout,
 
@@ -33,7 +41,11 @@ module foe_flow_table
 );
 
   localparam int N = REORDER_CONTEXTS;
-  localparam int QW = $clog2(JOB_QUEUE_DEPTH + 1);
+  localparam int QW = $clog2(JOB_FRONT_DEPTH + JOB_BACK_DEPTH + 1);
+
+  // places a sweep leaves free for the two requests that can start while it is in flight
+  localparam int SWEEP_JOB_MARGIN = 2;
+  localparam int SWEEP_ROW_MARGIN = 2;
 
   // pressure and context reserve threshold of two maximum frames, because at
   // the line rate the next frame is already being written when a request is
@@ -181,7 +193,6 @@ module foe_flow_table
   logic [15:0] f4_csum1;
   logic        free_low;
 
-  logic        f5_valid;
   logic        f5_table;
   logic [7:0]  f5_set0;
   logic [7:0]  f5_set1;
@@ -204,7 +215,6 @@ module foe_flow_table
   logic        f5_no_context;
   logic [1:0]  f5_timeout;
 
-  logic        f6_valid;
   logic        f6_table;
   logic [7:0]  f6_set0;
   logic [7:0]  f6_set1;
@@ -223,7 +233,8 @@ module foe_flow_table
   job_t          f7_job;
   logic          queue_not_empty;
   job_t          queue_head;
-  logic [QW-1:0] queue_count;
+  logic [QW-1:0] queue_free_places;
+  logic [7:0]    queue_free_rows;
   logic          queue_pop;
   logic          reap_valid;
   logic [7:0]    reap_head;
@@ -254,9 +265,11 @@ module foe_flow_table
   logic [7:0]  launch_set0;
   logic [7:0]  launch_set1;
   slot_t       launch_slot;
-  logic [QW:0] reserved;
-  logic [QW:0] reserved_odd;
-  logic [QW:0] reserved_next;
+  logic        launch_candidate_sweep;
+  logic        launch_candidate_table;
+  logic        next_table;
+  logic [3:0]  jobs_odd;
+  logic [4:0]  rows_odd;
 
   always_comb begin
     request_slot.kind = req.kind;
@@ -281,12 +294,66 @@ module foe_flow_table
     .set1 (hash1)
   );
 
-  // every slot in flight may still add two jobs
-  assign reserved = (QW+1)'(queue_count) + (QW+1)'({f2_valid, 1'b0}) + (QW+1)'({f4_valid, 1'b0}) + (QW+1)'({f6_valid, 1'b0});
-  assign reserved_odd = (QW+1)'(queue_count) + (QW+1)'(f7_job_valid) + (QW+1)'({f1_valid, 1'b0}) + (QW+1)'({f3_valid, 1'b0}) + (QW+1)'({f5_valid, 1'b0});
-  assign reserved_next = reserved_odd + (QW+1)'(reap_grant);
-  assign room = reserved <= (QW+1)'(JOB_QUEUE_DEPTH - 2);
-  assign room_next = reserved_next <= (QW+1)'(JOB_QUEUE_DEPTH - 2);
+  // every slot in flight may still add jobs: a fragment or a sweep up to two of two rows
+  // each, any other request one of one row, and a slot in F5 or later its decided jobs
+  function automatic logic [1:0] slot_jobs(input logic valid, input logic lookup);
+    return valid ? (lookup ? 2'd2 : 2'd1) : 2'd0;
+  endfunction
+
+  function automatic logic [2:0] slot_rows(input logic valid, input logic lookup);
+    return valid ? (lookup ? 3'd4 : 3'd1) : 3'd0;
+  endfunction
+
+  // counted in odd cycles from flops alone, and a job that may take two rows counts two
+  logic [1:0]  f5_jobs;
+  logic [2:0]  f5_rows;
+  logic        room_pass_next;
+  logic        room_table_next;
+  logic        room_sweep_next;
+  logic        room_pass;
+  logic        room_table;
+  logic        room_sweep;
+
+  assign f5_jobs = 2'(f5_job_valid[0]) + 2'(f5_job_valid[1] | (|f5_deliver));
+  assign f5_rows = {f5_job_valid[0], 1'b0} + ((f5_job_valid[1] | (|f5_deliver)) ? (f5_table ? 3'd2 : 3'd1) : 3'd0);
+  assign jobs_odd = 4'(f7_job_valid) + 4'(f5_jobs) + 4'(slot_jobs(f3_valid, f3_table)) + 4'(slot_jobs(f1_valid, f1_table));
+  assign rows_odd = {3'd0, f7_job_valid, 1'b0} + 5'(f5_rows) + 5'(slot_rows(f3_valid, f3_table))
+                  + 5'(slot_rows(f1_valid, f1_table));
+
+  function automatic logic fits(input logic [3:0] jobs, input logic [4:0] rows, input logic [3:0] more_jobs,
+                                input logic [3:0] more_rows, input logic [QW-1:0] places, input logic [7:0] free);
+    return 5'(jobs) + 5'(more_jobs) <= 5'(places) && 9'(rows) + 9'(more_rows) <= 9'(free);
+  endfunction
+
+  // room for the slot of the next even cycle, after this cycle's reaper job; a job that
+  // leaves the queue in this cycle frees its place for the slot after that
+  assign room_pass_next = reap_grant ? fits(jobs_odd, rows_odd, 4'd2, 4'd2, queue_free_places, queue_free_rows)
+                                     : fits(jobs_odd, rows_odd, 4'd1, 4'd1, queue_free_places, queue_free_rows);
+  assign room_table_next = reap_grant ? fits(jobs_odd, rows_odd, 4'd3, 4'd5, queue_free_places, queue_free_rows)
+                                      : fits(jobs_odd, rows_odd, 4'd2, 4'd4, queue_free_places, queue_free_rows);
+
+  // a sweep leaves room for the requests that can start while it is in flight
+  assign room_sweep_next = reap_grant
+    ? fits(jobs_odd, rows_odd, 4'(3 + SWEEP_JOB_MARGIN), 4'(5 + SWEEP_ROW_MARGIN), queue_free_places, queue_free_rows)
+    : fits(jobs_odd, rows_odd, 4'(2 + SWEEP_JOB_MARGIN), 4'(4 + SWEEP_ROW_MARGIN), queue_free_places, queue_free_rows);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_pass <= 1'b0;
+      room_table <= 1'b0;
+      room_sweep <= 1'b0;
+    end else begin
+      room_pass <= room_pass_next;
+      room_table <= room_table_next;
+      room_sweep <= room_sweep_next;
+    end
+  end
+
+  assign launch_candidate_sweep = ~hold_valid & ~req_valid;
+  assign launch_candidate_table = launch_req.kind == REQ_FRAGMENT;
+  assign next_table = (hold_valid ? hold_slot.kind : req.kind) == REQ_FRAGMENT;
+  assign room = launch_candidate_sweep ? room_sweep : (launch_candidate_table ? room_table : room_pass);
+  assign room_next = next_table ? room_table_next : room_pass_next;
 
   assign launch_ok = ~phase & room & ~init_active;
   assign launch_held = launch_ok & hold_valid;
@@ -920,8 +987,6 @@ module foe_flow_table
     pass_job.head = f4_slot.head;
     pass_job.head_range = f4_slot.head_range;
     pass_job.tail = f4_slot.tail;
-    pass_job.payload_bytes = f4_slot.length;
-    pass_job.vlan = f4_slot.vlan;
     if (f4_slot.kind == REQ_UNFRAGMENTED) begin
       pass_job.status = STATUS_UNFRAGMENTED;
       pass_job.csum = f4_slot.csum;
@@ -972,7 +1037,6 @@ module foe_flow_table
   // F4 to F5
   always_ff @(posedge clk) begin
     if (reset) begin
-      f5_valid <= 1'b0;
       f5_table <= 1'b0;
       f5_job_valid <= '0;
       f5_link_valid <= '0;
@@ -981,7 +1045,6 @@ module foe_flow_table
       f5_no_context <= 1'b0;
       f5_timeout <= '0;
     end else begin
-      f5_valid <= f4_valid;
       f5_table <= f4_table;
       if (f4_sweep) begin
         f5_job_valid[0] <= timed_out[0] & f4_entry0.chain_valid;
@@ -1050,13 +1113,11 @@ module foe_flow_table
   // F5 to F6
   always_ff @(posedge clk) begin
     if (reset) begin
-      f6_valid <= 1'b0;
       f6_table <= 1'b0;
       f6_job_valid <= '0;
       f6_link_valid <= '0;
       f6_timeout1 <= 1'b0;
     end else begin
-      f6_valid <= f5_valid;
       f6_table <= f5_table;
       f6_job_valid[0] <= f5_job_valid[0];
       f6_job_valid[1] <= f5_job_valid[1] | (|f5_deliver);
@@ -1111,7 +1172,29 @@ module foe_flow_table
     reap_job.tail = reap_tail;
   end
 
-  assign reap_grant = phase & reap_valid & ~f7_job_valid & (reserved_odd <= (QW+1)'(JOB_QUEUE_DEPTH - 1));
+  // room for a reaper job in the next odd cycle, formed in the even cycle before from the
+  // slots that can still add jobs then, F6's first job taken as two rows
+  logic       reap_room;
+  logic [3:0] jobs_after_even;
+  logic [4:0] rows_after_even;
+  logic       launch_any;
+
+  assign launch_any = launch_held | launch_live | launch_sweep;
+  assign jobs_after_even = 4'(|f6_job_valid) + 4'(&f6_job_valid) + 4'(slot_jobs(f4_valid, f4_table))
+                         + 4'(slot_jobs(f2_valid, f2_table)) + 4'(slot_jobs(launch_any, launch_table));
+  assign rows_after_even = {3'd0, |f6_job_valid, 1'b0} + {3'd0, &f6_job_valid, 1'b0}
+                         + 5'(slot_rows(f4_valid, f4_table)) + 5'(slot_rows(f2_valid, f2_table))
+                         + 5'(slot_rows(launch_any, launch_table));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reap_room <= 1'b0;
+    end else begin
+      reap_room <= fits(jobs_after_even, rows_after_even, 4'd1, 4'd1, queue_free_places, queue_free_rows);
+    end
+  end
+
+  assign reap_grant = phase & reap_valid & ~f7_job_valid & reap_room;
 
   always_comb begin
     if (f6_job_valid[0]) begin
@@ -1130,17 +1213,23 @@ module foe_flow_table
   assign job = queue_head;
   assign queue_pop = job_valid & job_ready;
 
-  foe_job_queue #(
-    .DEPTH (JOB_QUEUE_DEPTH)
-  ) u_jobs (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (queue_push),
-    .push_job  (queue_job),
-    .pop       (queue_pop),
-    .not_empty (queue_not_empty),
-    .head      (queue_head),
-    .count     (queue_count)
+  foe_job_queue u_jobs (
+    .clk         (clk),
+    .reset       (reset),
+    .push        (queue_push),
+    .push_job    (queue_job),
+    .pop         (queue_pop),
+    .not_empty   (queue_not_empty),
+    .head        (queue_head),
+    .free_places (queue_free_places),
+    .free_rows   (queue_free_rows),
+    .spill_req   (spill_req),
+    .spill_write (spill_write),
+    .spill_row   (spill_row),
+    .spill_wdata (spill_wdata),
+    .spill_gnt   (spill_gnt),
+    .spill_valid (spill_valid),
+    .spill_rdata (spill_rdata)
   );
 
 endmodule

@@ -12,7 +12,11 @@ package foe_pkg;
   localparam int TIME_BITS = 9;
   localparam int LINK_READ_LATENCY = 2;
   localparam int PAYLOAD_READ_LATENCY = 3;
-  localparam int JOB_QUEUE_DEPTH = 16;
+  // job queue: flop entries at both ends, rows of the free-ring macro between them
+  localparam int JOB_FRONT_DEPTH = 4;
+  localparam int JOB_BACK_DEPTH = 4;
+  localparam int JOB_SPILL_BASE = 64;
+  localparam int JOB_SPILL_ROWS = 192;
 
   // request kinds
   localparam logic [1:0] REQ_FRAGMENT = 2'd0;
@@ -78,6 +82,19 @@ package foe_pkg;
     logic [15:0] ident;
     logic vlan;
   } job_t;
+
+  // job row in the free-ring macro, kind in bits 63:62
+  localparam logic [1:0] ROW_FULL = 2'd0;
+  localparam logic [1:0] ROW_UNFRAGMENTED = 2'd1;
+  localparam logic [1:0] ROW_NON_IPV4 = 2'd2;
+  localparam logic [1:0] ROW_RELEASE = 2'd3;
+
+  // a release, unfragmented or non-IPv4 job fits one row, the readout rewrites no header for it
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic job_compact(input job_t job);
+    return job.release_only || job.status == STATUS_UNFRAGMENTED || job.status == STATUS_NON_IPV4;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // link write request
   typedef struct packed {

@@ -15,6 +15,7 @@ const
   JOB_DEPTH: 12;
   JOB_RESERVE: 3;          -- jobs one request can make
   LINK_DEPTH: 4;
+  LINK_YIELD: 2;           -- queued writes at most for a read to take the cycle after a write
   SENDS: 3;                -- fragments sent in all
 
 type
@@ -130,6 +131,9 @@ var
   link: array[granule_t] of granule_t;
   link_queue: array[0..LINK_DEPTH-1] of link_rec;
   link_count: 0..LINK_DEPTH;
+  wrote: boolean;          -- the link port wrote in the previous cycle
+  staged: job_rec;         -- the next job, held behind the walk
+  staged_valid: boolean;
   jobs: array[0..JOB_DEPTH-1] of job_rec;
   job_count: 0..JOB_DEPTH;
   walk: walk_rec;
@@ -602,19 +606,25 @@ begin
   walk.left := walk.left - 1;
 end;
 
-procedure readout_and_link_port();
+procedure readout_and_link_port(hold: boolean);
 var j: job_rec;
     queue_was_empty: boolean;
+    spaced: boolean;
+    read_wanted: boolean;
 begin
   queue_was_empty := link_count = 0;
+  spaced := true;
 
-  -- walk
+  -- walk, one link read every 2 cycles; the tail's link is not read, and the walk ends in
+  -- the cycle its last link returns
   if walk.busy & walk.granted then
     emit(walk.granule);
     walk.granule := walk.successor;
     undefine walk.successor;
     walk.granted := false;
-  elsif walk.busy & walk.left = 1 then
+    spaced := false;
+  end;
+  if walk.busy & !walk.granted & walk.left = 1 then
     emit(walk.granule);
     if walk.job.status != RELEASE then
       host[walk.job.key].next_offset := walk.position;
@@ -626,30 +636,11 @@ begin
     walk.busy := false;
   end;
 
-  -- link port: queued writes first, then a readout read in an odd slot
-  if link_count > 0 then
-    if !isundefined(link[link_queue[0].source]) then error "link entry written twice"; end;
-    link[link_queue[0].source] := link_queue[0].target;
-    for q: 0..LINK_DEPTH-2 do
-      link_queue[q] := link_queue[q + 1];
-    end;
-    undefine link_queue[LINK_DEPTH-1];
-    link_count := link_count - 1;
-  elsif !even & walk.busy & walk.left > 1 & !walk.granted then
-    if link_pending(walk.granule) then error "link read returns an entry whose write is queued"; end;
-    if isundefined(link[walk.granule]) then error "readout follows an unwritten link"; end;
-    walk.successor := link[walk.granule];
-    walk.granted := true;
-  end;
-
-  -- a delivery waits for every queued link write
-  if !walk.busy & job_count > 0 & queue_was_empty then
-    j := jobs[0];
-    for q: 0..JOB_DEPTH-2 do
-      jobs[q] := jobs[q + 1];
-    end;
-    undefine jobs[JOB_DEPTH-1];
-    job_count := job_count - 1;
+  -- the walk takes the staged job once it is idle, and may read its head link at once
+  if !walk.busy & staged_valid then
+    j := staged;
+    undefine staged;
+    staged_valid := false;
     if j.status != RELEASE then
       if j.life != host[j.key].life then
         if j.start != 0 then error "new datagram delivery does not start at offset 0"; end;
@@ -664,6 +655,40 @@ begin
     walk.left := j.count;
     walk.granted := false;
     if j.status != RELEASE then walk.position := j.start; end;
+  end;
+
+  -- link port: a readout read takes the cycle after a write while LINK_YIELD or fewer
+  -- writes are queued, and queued writes go first otherwise; a read may also wait in any
+  -- cycle (hold), as the readout does while its segment FIFO is full
+  read_wanted := !hold & walk.busy & walk.left > 1 & !walk.granted & spaced;
+  if link_count > 0 & !(read_wanted & wrote & link_count <= LINK_YIELD) then
+    if !isundefined(link[link_queue[0].source]) then error "link entry written twice"; end;
+    link[link_queue[0].source] := link_queue[0].target;
+    for q: 0..LINK_DEPTH-2 do
+      link_queue[q] := link_queue[q + 1];
+    end;
+    undefine link_queue[LINK_DEPTH-1];
+    link_count := link_count - 1;
+    wrote := true;
+  else
+    wrote := false;
+    if read_wanted then
+      if link_pending(walk.granule) then error "link read returns an entry whose write is queued"; end;
+      if isundefined(link[walk.granule]) then error "readout follows an unwritten link"; end;
+      walk.successor := link[walk.granule];
+      walk.granted := true;
+    end;
+  end;
+
+  -- a job is staged behind the walk only while no link write is queued
+  if !staged_valid & job_count > 0 & queue_was_empty then
+    staged := jobs[0];
+    staged_valid := true;
+    for q: 0..JOB_DEPTH-2 do
+      jobs[q] := jobs[q + 1];
+    end;
+    undefine jobs[JOB_DEPTH-1];
+    job_count := job_count - 1;
   end;
 end;
 
@@ -721,10 +746,10 @@ begin
 end;
 
 -- one clock cycle up to the choice of the next F0 slot
-procedure advance();
+procedure advance(hold: boolean);
 var ahead: slot_rec;
 begin
-  readout_and_link_port();
+  readout_and_link_port(hold);
 
   -- F6
   if stage[6].valid then write_back(stage[6]); end;
@@ -825,10 +850,13 @@ begin
   end;
   undefine link_queue;
   link_count := 0;
+  wrote := false;
   undefine jobs;
   job_count := 0;
   undefine walk;
   walk.busy := false;
+  undefine staged;
+  staged_valid := false;
   for k: key_t do
     host[k].life := 0;
     host[k].next_offset := 0;
@@ -836,31 +864,33 @@ begin
   end;
 end;
 
-rule "even cycle"
-  even
-==>
-begin
-  advance();
-  even := !even;
+ruleset hold: boolean do
+  rule "even cycle"
+    even
+  ==>
+  begin
+    advance(hold);
+    even := !even;
+  end;
 end;
 
-ruleset tick: boolean do
+ruleset tick: boolean; hold: boolean do
   rule "odd cycle, sweep next"
     !even & (!tick | tick_allowed())
   ==>
   begin
-    advance();
+    advance(hold);
     sweep();
     finish(tick);
   end;
 end;
 
-ruleset k: key_t; start: 0..UNITS-1; g: granule_t; tick: boolean do
+ruleset k: key_t; start: 0..UNITS-1; g: granule_t; tick: boolean; hold: boolean do
   rule "odd cycle, fragment next"
     !even & sends > 0 & free[g] & room() & (!tick | tick_allowed())
   ==>
   begin
-    advance();
+    advance(hold);
     issue(k, start, g);
     finish(tick);
   end;
@@ -921,5 +951,5 @@ invariant "two contexts never hold the same flow data"
   end end;
 
 liveness "traffic drains and every granule returns to the free ring"
-  (forall g: granule_t do free[g] end) & job_count = 0 & !walk.busy & link_count = 0 &
+  (forall g: granule_t do free[g] end) & job_count = 0 & !staged_valid & !walk.busy & link_count = 0 &
   (forall c: context_t do !contexts[c].valid end);

@@ -55,10 +55,12 @@ check() {
 check reassembly_messages "$here/reassembly_messages.m"
 check flow_pipeline "$here/flow_pipeline.m"
 
-# four fragments, safety only: rumur's drain pass proves about a thousand states a second
-sed -e 's/^  SENDS: 3; /  SENDS: 4; /' -e '/^liveness /,$d' "$here/flow_pipeline.m" > "$out/flow_pipeline_4.m"
-if ! grep -q '^  SENDS: 4; ' "$out/flow_pipeline_4.m"; then
-    echo "flow_pipeline_4: FAIL (fragment count not found)"
+# four fragments and four granules, safety only: rumur's drain pass proves about a thousand
+# states a second, and a readout read meets a queued link write only with a fourth granule
+sed -e 's/^  SENDS: 3; /  SENDS: 4; /' -e 's/^  GRANULES: 3;/  GRANULES: 4;/' -e '/^liveness /,$d' \
+    "$here/flow_pipeline.m" > "$out/flow_pipeline_4.m"
+if ! grep -q '^  SENDS: 4; ' "$out/flow_pipeline_4.m" || ! grep -q '^  GRANULES: 4;' "$out/flow_pipeline_4.m"; then
+    echo "flow_pipeline_4: FAIL (fragment or granule count not found)"
     status=1
 else
     check flow_pipeline_4 "$out/flow_pipeline_4.m"
