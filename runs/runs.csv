@@ -55,3 +55,8 @@ lp-1,cts,15.10,0.00,-1.07,n/a,n/a,34787
 lp-1,grt,31.88,0.00,12.00,0,n/a,34829
 lp-1,route,n/a,n/a,n/a,0,0,34829
 lp-1,final,-5.01,-5.01,3.02,0,n/a,34829
+a0-12,place,-31.32,-71.90,20.50,n/a,n/a,35602
+a0-12,cts,-67.05,-125.61,5.51,n/a,n/a,36943
+a0-12,grt,12.47,0.00,20.00,0,n/a,36987
+a0-12,route,n/a,n/a,n/a,0,0,36987
+a0-12,final,16.58,0.00,2.54,0,n/a,36987

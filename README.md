@@ -28,66 +28,84 @@ runs/release-1):
     SIGNOFF PASS foe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-A0 (980 ps) and B0 (943 ps) are signed off, and both revisions ship.
-Every own check passed with its self-test in the same build: on A0's final
-database the floorplan and layout targets, the clock insertion and
-port-register skew targets and the scan shift simulation of the final
-netlist; on B0's the layout, clock and scan shift checks and the ECO limits;
-and the four-state reset check of the RTL. One `make signoff SIGNOFF_ARGS=--record` from an empty build
-folder before it (runs/a0-10, runs/b0-3) made the figures in
-runs/signoff.csv, which the release runs repeated within the record check's
-bounds, and A0's sign-off there also ended in SIGNOFF PASS.
+Both revisions of release 1.0 ship, and the A0 and B0 columns of the table
+below are its figures. One `make signoff SIGNOFF_ARGS=--record` from an empty
+build folder before it (runs/a0-10, runs/b0-3) made the figures in
+runs/signoff.csv.
 
-Closed: the RTL at full size, the twelve bench runs and the extra run
-`apb_held` with both throughput goals, coverage of 100% of lines and branches
-with six unreachable points excluded, mutants (the one survivor argued in
-doc/verification.rst), both Murphi models, the four-state reset check, the
-constraints of both modes, the RTL comparison of `signoff rtl` (with the
-registers that synthesis moves, merges or removes listed as `[[retimed]]`,
-runs/rtl-3) and the port-register skew (third attempt, a subtree of their own
-for the mac_rx and dma_rx port registers: 8.2 and 5.5 ps at SS, runs/a0-10).
-`signoff/pending` is empty.
+The RTL on main has since been mended for five faults found against release
+1.0 (doc/design_review.rst, F1 to F5): the free ring's prefetch FIFO could
+overflow and hand a granule out twice, the job queue filled behind a 16 KB
+piece at the line rate, the chain walk took 3 cycles a granule, and the APB
+side of the core reset took an asynchronous assertion as data and could miss
+a short pulse. Each has an extra bench run that fails on the released RTL and
+passes now (`rx_free_ring`, `rx_line_rate_jobs`, `rx_small_fragments`,
+`rx_gap_fills`; the reset faults are covered by the crossings check). The
+job queue now keeps most of its jobs in rows of the free-ring macro, which
+becomes a `fakeram_256x64` (still 12 macros), so the floorplan changes too.
 
-`foe_lp`, the low-power configuration of the same RTL at 943 ps, is built by
-`make lp` (doc/specification.rst, Low-power configuration). Synthesis gates
-14,682 of the 20,970 flops through 223 gates, the port registers stay
-ungated, and the tree stage puts copies of each gate at the leaves that hold
-its flops, neighbouring leaves sharing one copy. Its second build (runs/lp-2)
-has 88,976 standard cells placed and routed against A0's 123,026 and 1,840
-hold buffers against 13,864, meets setup (+14.0 ps at SS) and functional
-hold (+7.6 ps at FF, above A0's +4.7 ps), and passes 21 of `signoff`'s
-checks, the bench (271.44 Gb/s), the gated netlists' simulation, the `rtl`
-comparison, the equivalence proof and the scan shift of its final netlist.
-It is not signed off: its pins are not A0's (frozen), removal in scan shift
-misses at the core reset synchronizer by up to 43.4 ps, 418 clock pins break
-the 60 ps slew limit at TT, two interfaces' port skew is over 30 ps at that
-synchronizer, and the workload takes 122.5 mW against 120.0 mW (an estimate;
-lp-1: 125.0 mW). The flow now has a fix for each (A0's pin table, hold repair
-in shift at the ECO stage, gate copies sized by their load, leaf buffers
-sized by their load, the synchronizer clocked from a buffer of its own); each
-was tried at the tree stage or the ECO stage on lp-2's databases, and no
-whole build with them has run yet. Every open item of `foe_lp` is listed in
-`signoff/pending`. The measurements behind these changes are in
-runs/measure-1 (A0's and B0's hold buffers by class, B0's power by group and
-unit), runs/lp-1 and runs/lp-2.
+A0 and B0 of the current RTL are not laid out or signed off, and main no
+longer rebuilds release 1.0's databases: commit 07173ae was the last from
+which A0 and B0 built and signed off (runs/lp-2), and release 1.0 itself
+rebuilds from 02e8221. B0 of the current RTL is to be built by the same
+rounds in eco/ from its new A0. An intermediate layout of the mends
+before the job queue change (runs/a0-12, commit 5f3922e) reached A0's GDS
+with +16.6 ps of setup at SS and +2.5 ps of hold at FF after three flow
+changes that place the core reset synchronizer at the centre of the four
+stream handshakes it gates; no sign-off run was made on it. Release 1.1 is
+not made.
 
-A0 and B0 still build and sign off from main: in a clean checkout of commit
-07173ae, on an empty build folder, A0's synthesized netlist has release
-1.0's 107,337 cells and its final stage repeats release 1.0's figures, B0
-ends in `SIGNOFF PASS foe_b0: 29 passed` with its record check, and every own
-check of `make signoff-a0` passes; A0's own `signoff` run in that session
-left out the routing check, for want of memory beside the other runs, and
-passed the other 27 checks with its record check (`SIGNOFF PARTIAL`,
-runs/lp-2). Release 1.1 is not made: `foe_lp` is not signed
-off, and A0, B0 and `foe_lp` have not been built and signed off together
-from one clean checkout.
+On the current RTL the function checks pass (`make function`: bench,
+coverage of 100% of lines and branches over the seventeen runs, and mutants
+28 of 30 and 19 of 20, with two survivors in the job queue that need runs not
+yet written, doc/verification.rst). Two throughput cases still miss the
+receive goal at one beat per cycle and stand in `signoff/pending`: three or
+more gap-filling minimum fragments back to back (245 to 250 Gb/s at 980 ps)
+and minimum fragments mixed with 60-byte unfragmented frames (2.75% to 6.2%
+of cycles stalled). Both were measured with bench traffic outside the
+repository, and no run drives them.
+
+Closed for release 1.0: the RTL at full size, the twelve bench runs and the
+extra run `apb_held` with both throughput goals, coverage, mutants, both
+Murphi models, the four-state reset check, the constraints of both modes, the
+RTL comparison of `signoff rtl` (with the registers that synthesis moves,
+merges or removes listed as `[[retimed]]`, runs/rtl-3) and the port-register
+skew (third attempt, a subtree of their own for the mac_rx and dma_rx port
+registers: 8.2 and 5.5 ps at SS, runs/a0-10).
+
+`foe_lp`, the low-power configuration at 943 ps, is built by `make lp`
+(doc/specification.rst, Low-power configuration) and takes the same RTL.
+Synthesis gates 14,682 of the 20,970 flops through 223 gates, the port
+registers stay ungated, and the tree stage puts copies of each gate at the
+leaves that hold its flops, neighbouring leaves sharing one copy. Its second
+build (runs/lp-2, on the RTL before the F1 to F5 mends) has 88,976 standard
+cells placed and routed against A0's 123,026 and 1,840 hold buffers against
+13,864, meets setup (+14.0 ps at SS) and functional hold (+7.6 ps at FF,
+above A0's +4.7 ps), and passes 21 of `signoff`'s checks, the bench
+(271.44 Gb/s), the gated netlists' simulation, the `rtl` comparison, the
+equivalence proof and the scan shift of its final netlist. It is not signed
+off: its pins are not A0's (frozen), removal in scan shift misses at the core
+reset synchronizer by up to 43.4 ps, 418 clock pins break the 60 ps slew
+limit at TT, two interfaces' port skew is over 30 ps at that synchronizer,
+and the workload takes 122.5 mW against 120.0 mW (an estimate; lp-1:
+125.0 mW). The flow now has a fix for each (A0's pin table, hold repair in
+shift at the ECO stage, gate copies sized by their load, leaf buffers sized by
+their load, the synchronizer clocked from a buffer of its own); each was
+tried at the tree stage or the ECO stage on lp-2's databases, and no whole
+build with them has run yet. Its settings still hold A0's released core size
+and pin table, which the wider ring macro will change. Every open item of
+`foe_lp` is listed in `signoff/pending`. The measurements behind these
+changes are in runs/measure-1 (A0's and B0's hold buffers by class, B0's
+power by group and unit), runs/lp-1 and runs/lp-2.
 
 Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
 and the pipeline copies, doc/specification.rst), and their enabled register
-banks, which are gated only in `foe_lp`. The
-`rtl` pass rests partly on random simulation, with 822 registers behind the
-`[[retimed]]` entries that never changed in those runs (doc/verification.rst).
+banks, which are gated only in `foe_lp`. The die is within 135 um2 of the
+70,000 um2 goal at the 52% starting utilization (the floorplan of the
+current RTL gives 69,865 um2). The `rtl` pass rests partly on random
+simulation, with 822 registers behind the `[[retimed]]` entries that never
+changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
@@ -127,7 +145,7 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and the resolved SDC into `build/views/` |
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
-| `make bench` | the twelve bench runs of `design.json` through `signoff` (the extra run `apb_held` runs in the coverage and mutants checks) |
+| `make bench` | the twelve bench runs of `design.json` through `signoff` (the extra runs, `apb_held` and the `rx_*` runs of `signoff/foe.toml`, run in the coverage and mutants checks) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
