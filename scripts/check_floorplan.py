@@ -208,18 +208,22 @@ def driver_instance(net, depth=0):
     return None
 
 
-def driver_port(net, depth=0):
-    """The input port behind a net, through buffers and inverters."""
-    if net is None or depth > 8:
-        return None
-    for bterm in net.getBTerms():
-        return bterm.getName()
+def ports_behind(net, gates=0, hops=0):
+    """The input ports behind a net, through buffers, inverters and up to two other gates."""
+    if net is None or hops > 40:
+        return set()
+    ports = {bterm.getName() for bterm in net.getBTerms()}
     for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            master = iterm.getInst().getMaster().getName()
-            if master.startswith(("BUF", "INV", "HB")):
-                return driver_port(iterm.getInst().findITerm("A").getNet(), depth + 1)
-    return None
+        if not iterm.isOutputSignal() or iterm.getInst().getMaster().isSequential():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            ports |= ports_behind(inst.findITerm("A").getNet(), gates, hops + 1)
+        elif gates < 2:
+            for pin in inst.getITerms():
+                if pin.isInputSignal():
+                    ports |= ports_behind(pin.getNet(), gates + 1, hops + 1)
+    return ports
 
 
 def check_scan(report, block, chains):
@@ -232,7 +236,8 @@ def check_scan(report, block, chains):
         if master.startswith("SDFH"):
             flops.append(inst)
         elif master.startswith(("DFFASRHQN",)):
-            ports = {driver_port(inst.findITerm(pin).getNet()) for pin in ("SETN", "RESETN")}
+            # the pclk copy of the core reset is set through the core synchronizer's bypass gate
+            ports = set().union(*(ports_behind(inst.findITerm(pin).getNet()) for pin in ("SETN", "RESETN")))
             if ports & RESET_PORTS:
                 reset_stages.append(inst)
             else:
