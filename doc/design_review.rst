@@ -463,9 +463,9 @@ crossings check of ``signoff``.
        partial deliveries under buffer pressure, fill it there
        (doc/specification.rst, Job queue). Fewer flops pay for the wider
        macro, and the die stays within 70,000 um2.
-     - extra run ``rx_line_rate_jobs``; ``bench run test=large`` and the
-       extra run ``rx_free_ring`` also pass two-row and one-row jobs through
-       the rows
+     - extra runs ``rx_line_rate_jobs``, ``rx_non_ipv4_jobs`` and
+       ``rx_job_handover``; ``bench run test=large`` and the extra run
+       ``rx_free_ring`` also pass two-row and one-row jobs through the rows
    * - F3
      - In-order 60-byte fragments offered at one beat per cycle. The chain
        walk took 3 cycles a granule, one link read in flight, against one

@@ -145,8 +145,9 @@ Runs
 ----
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
-``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``
-and ``rx_gap_fills`` are extra runs of the same testbench, listed in
+``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
+``rx_gap_fills``, ``rx_non_ipv4_jobs`` and ``rx_job_handover`` are extra runs
+of the same testbench, listed in
 ``signoff/foe.toml`` and ``signoff/foe_lp.toml``. The sign-off coverage and
 mutants checks run them with the twelve, but the bench check (``make bench``)
 and the checks of a release do not.
@@ -321,11 +322,30 @@ and the checks of a release do not.
      - ``mac_rx_tready`` never low in the first part, every datagram
        complete in order, no drop, 256 free granules at the end
      - F3
+   * - ``rx_non_ipv4_jobs``
+     - a 16 KB delivery of 557 beats with 200 60-byte non-IPv4 frames behind
+       it at the full line rate of 980 ps (one every 3.43 cycles), about 165
+       queued jobs during that delivery, which fit the 192 rows of the free
+       ring only at one row a job
+     - ``mac_rx_tready`` never low, exact pieces at each 16 KB point and at
+       completion, every frame delivered, no drop
+     - F2
+   * - ``rx_job_handover``
+     - 7,500 60-byte frames, unfragmented IPv4 or non-IPv4 at random, in
+       five sections of 1,500 with up to 3 idle cycles between frames and
+       ``dma_rx_tready`` low at random in 12% to 38% of the cycles, so that
+       the job queue's readout side fills and its spilled rows drain again
+       while frames arrive. At 980 ps a job is left on the push side three
+       times as the last spilled row lands, and the next frame's job is
+       pushed in the cycle that it moves across (none at 943 ps).
+     - every frame delivered whole and in order, counters, 256 free granules
+       at the end
+     - F2
 
 Coverage
 --------
 
-Line and branch coverage is measured over the seventeen runs together with
+Line and branch coverage is measured over the nineteen runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -385,25 +405,26 @@ or hangs.
      - Set aside by rule, replaced
      - Survived
    * - all modules
-     - 28 of 30
-     - 0
-     - 0
-     - 2
-   * - control logic
-     - 19 of 20
+     - 29 of 30
      - 0
      - 0
      - 1
+   * - control logic
+     - 20 of 20
+     - 0
+     - 0
+     - 0
 
 The figures are those of ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage,mutants``. Two survivors are in the job queue and
-no run yet reaches them. With ``job.status == STATUS_NON_IPV4`` stuck at 1 a
-non-IPv4 job takes two macro rows instead of one, which shows only when
-non-IPv4 frames fill the rows behind a long delivery. With
-``back_count == 0`` stuck at 1 in ``quiet`` a job can be lost when the readout
-side is full, one job waits on the push side, and a pop and a push follow 2
-cycles apart. Both need runs of their own, which are not written. The third
-survivor, in the segmenter's ``tpl_read_busy``, is argued below.
+lock,design,bench,coverage,mutants``. Two job queue mutants are caught only
+by extra runs. With ``job.status == STATUS_NON_IPV4`` stuck at 1 a non-IPv4
+job takes two macro rows instead of one, which shows only when non-IPv4
+frames fill the rows behind a long delivery (``rx_non_ipv4_jobs``). With
+``back_count == 0`` stuck at 1 in ``quiet`` a job is lost when it is pushed
+in the cycle that a job waiting on the push side moves across
+(``rx_job_handover``). That run reaches the case three times at 980 ps and
+not at all at 943 ps, so the catch rests on the cycle alignment of random
+traffic. The survivor, in the segmenter's ``tpl_read_busy``, is argued below.
 
 The reaper mutant that releases an orphan context
 twice when several are orphaned at once is caught by the three-context timeout
@@ -426,8 +447,9 @@ waits for a datagram that the MAC holds mid-frame, and the read of
 ``TEMPLATE_CONTROL`` after the held write returns busy 1 instead of 0 (after
 the held commit, also the load's index instead of the commit's). Either half
 of the run fails on the mutant alone. At a release, where only the runs of
-``design.json`` count, this mutant stands as a survivor and the control draw
-is 19 of 20.
+``design.json`` count, this mutant and the ``quiet`` mutant of the job queue
+stand as survivors and the control draw is 18 of 20 (28 of 30 over all
+modules).
 
 The segmenter survivor holds the term ``tpl_state == TPL_LOAD`` of
 ``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a

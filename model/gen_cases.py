@@ -2062,6 +2062,51 @@ def run_rx_line_rate_jobs(case, frames_wanted=600):
     case.end_checks()
 
 
+def run_rx_non_ipv4_jobs(case):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # A 16 KB delivery, then 200 60-byte non-IPv4 frames at the full line rate
+    # of 980 ps. About 165 of their jobs wait during that delivery, which the
+    # 192 free-ring rows hold only at one row a job.
+    big = case.datagram(1480 * 12 + 8, source=0x0A009001)
+    frames = big.split(1480)
+    last = frames.pop()
+    frames += [case.non_ipv4(60) for _ in range(200)] + [last]
+    line_rate(frames, 0.98)
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.end_checks()
+
+
+def run_rx_job_handover(case, frames_wanted=1500):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Sections of 1,500 minimum frames, 0 to 3 idle cycles apart, with the host
+    # ready at random in 62% to 88% of the cycles, so that the readout side
+    # keeps filling and the spilled rows keep draining. A job pushed while the
+    # last spilled row is read, and refused a ring write, waits on the push
+    # side until that row lands, and a push in the cycle of its move must
+    # queue behind it.
+    rng = case.random
+    for ready, idle_max in ((224, 1), (192, 2), (160, 4), (192, 3), (176, 3)):
+        frames = []
+        for _ in range(frames_wanted):
+            if rng.random() < 0.5:
+                frames.append(case.unfragmented(26, idle=rng.randrange(idle_max)))
+            else:
+                frames.append(case.non_ipv4(60, idle=rng.randrange(idle_max)))
+        case.cmd("HOST_READY", READY_RANDOM, ready)
+        case.send(frames)
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("HOST_READY", READY_ALWAYS, 0)
+        case.settle()
+    case.end_checks()
+
+
 def line_rate(frames, period_ns, gbps=200, overhead=24):
     # each frame starts at the first cycle edge after the line's time for the frames before it
     wire_ns = 0.0
@@ -2149,6 +2194,8 @@ RUNS = {
     "rx_line_rate_jobs": run_rx_line_rate_jobs,
     "rx_small_fragments": run_rx_small_fragments,
     "rx_gap_fills": run_rx_gap_fills,
+    "rx_non_ipv4_jobs": run_rx_non_ipv4_jobs,
+    "rx_job_handover": run_rx_job_handover,
 }
 
 

@@ -56,14 +56,16 @@ stream handshakes it gates; no sign-off run was made on it. Release 1.1 is
 not made.
 
 On the current RTL the function checks pass (`make function`: bench,
-coverage of 100% of lines and branches over the seventeen runs, and mutants
-28 of 30 and 19 of 20, with two survivors in the job queue that need runs not
-yet written, doc/verification.rst). Two throughput cases still miss the
-receive goal at one beat per cycle and stand in `signoff/pending`: three or
-more gap-filling minimum fragments back to back (245 to 250 Gb/s at 980 ps)
+coverage of 100% of lines and branches over the nineteen runs, and mutants
+29 of 30 and 20 of 20, the one survivor argued in doc/verification.rst).
+Two throughput cases still miss the receive goal at one beat per cycle and
+stand in `signoff/pending`: three or more gap-filling minimum fragments back
+to back (245 to 250 Gb/s at 980 ps)
 and minimum fragments mixed with 60-byte unfragmented frames (2.75% to 6.2%
 of cycles stalled). Both were measured with bench traffic outside the
-repository, and no run drives them.
+repository, and no run drives them. Behind the longest 16 KB piece the job
+queue holds about 94 deliveries of a single fragment each, fewer than the
+frames that can arrive, which is listed there too.
 
 Closed for release 1.0: the RTL at full size, the twelve bench runs and the
 extra run `apb_held` with both throughput goals, coverage, mutants, both
