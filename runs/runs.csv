@@ -60,3 +60,6 @@ a0-12,cts,-67.05,-125.61,5.51,n/a,n/a,36943
 a0-12,grt,12.47,0.00,20.00,0,n/a,36987
 a0-12,route,n/a,n/a,n/a,0,0,36987
 a0-12,final,16.58,0.00,2.54,0,n/a,36987
+a0-13,place,11.54,0.00,20.42,n/a,n/a,35604
+a0-13,cts,4.50,0.00,6.71,n/a,n/a,36916
+a0-13,grt,10.12,0.00,19.11,0,n/a,36961

@@ -52,8 +52,9 @@ rounds in eco/ from its new A0. An intermediate layout of the mends
 before the job queue change (runs/a0-12, commit 5f3922e) reached A0's GDS
 with +16.6 ps of setup at SS and +2.5 ps of hold at FF after three flow
 changes that place the core reset synchronizer at the centre of the four
-stream handshakes it gates; no sign-off run was made on it. Release 1.1 is
-not made.
+stream handshakes it gates; no sign-off run was made on it. The current RTL
+reached global route in runs/a0-13 (+10.1 ps of setup at SS, no overflow,
+die 69,873 um2) and was not routed. Release 1.1 is not made.
 
 On the current RTL the function checks pass (`make function`: bench,
 coverage of 100% of lines and branches over the nineteen runs, and mutants
