@@ -44,9 +44,10 @@ Setup is at SS and hold at FF, from the stage logs. The 16 scan chains hold
 placement, -0.3 ps after the tree, +29.6 ps at global route) the placement
 and tree stages are as good or better, and the reset synchronizer's paths to
 the stream handshakes are no longer among the worst after the tree stage (the
-worst are the readout's output skid registers). At global route it has
-19.5 ps less setup slack than release 1.0 had there, before the repair (-29.2
-ps against the estimate of the routed wires).
+worst are the readout's output skid registers). At global route,
+after its repair, it has 19.5 ps less setup slack than release 1.0 (+10.1
+against +29.6 ps); before that repair the estimate of the routed wires gave
+-29.2 ps.
 
 Not run: detailed route, ECO, final stage, the sign-off command, the own
 checks and the B0 rounds.
