@@ -286,27 +286,32 @@ proc port_centre {names} {
   return [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]]
 }
 
-# a reset synchronizer's flops and the single gate behind each of them (the scan bypass)
-proc synchronizer_cells {pattern} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    lappend cells $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || $net eq "" || ![$iterm isOutputSignal]} continue
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[$load getInst] ne $inst} {
-          lappend loads [$load getInst]
-        }
+# the gate that a synchronizer flop alone drives (the scan bypass), if any
+proc bypass_gates {inst} {
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || ![$iterm isOutputSignal]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend loads [$load getInst]
       }
-      if {[llength $loads] != 1} continue
-      set gate [lindex $loads 0]
-      if {[string match {u_*reset*sync.*} [$gate getName]] || [[$gate getMaster] isSequential]} continue
-      lappend cells $gate
     }
+    if {[llength $loads] != 1} continue
+    set gate [lindex $loads 0]
+    if {[string match {u_*reset*sync.*} [$gate getName]] || [[$gate getMaster] isSequential]} continue
+    lappend gates $gate
+  }
+  return $gates
+}
+
+# a reset synchronizer's flops and the gates behind them
+proc synchronizer_cells {pattern} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    lappend cells $inst {*}[bypass_gates $inst]
   }
   if {[llength $cells] == 0} {
     error "no reset synchronizer matches $pattern"

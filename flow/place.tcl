@@ -58,18 +58,7 @@ proc place_reset_synchronizers {} {
     puts "place: [$inst getName] on [$net getName] moved from [expr {[lindex $old_xy 0] / 1000.0}] [expr {[lindex $old_xy 1] / 1000.0}] to [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}] um"
     # the scan bypass gate behind the synchronizer follows it, or the reset runs out to the port's
     # corner and back (a0-12: 280 ps through four wire buffers to the gate beside rst_n)
-    foreach iterm [$inst getITerms] {
-      set out_net [$iterm getNet]
-      if {$out_net eq "NULL" || $out_net eq "" || ![$iterm isOutputSignal]} continue
-      set loads {}
-      foreach load [$out_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          lappend loads [$load getInst]
-        }
-      }
-      if {[llength $loads] != 1} continue
-      set gate [lindex $loads 0]
-      if {[string match {u_*reset*sync.*} [$gate getName]] || [[$gate getMaster] isSequential]} continue
+    foreach gate [bypass_gates $inst] {
       $gate setLocation {*}$best
       $gate setPlacementStatus PLACED
       puts "place: [$gate getName] follows [$inst getName]"
