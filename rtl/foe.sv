@@ -89,7 +89,8 @@ module foe
   link_write_t plink;
   logic [1:0]  ft_link_valid;
   link_write_t ft_link [2];
-  logic        link_queue_empty;
+  logic        link_fence;
+  logic        link_fence_clear;
   logic        lrd_req;
   logic [7:0]  lrd_granule;
   logic        lrd_gnt;
@@ -193,7 +194,8 @@ module foe
     .free_count       (free_total),
     .ft_link_valid    (ft_link_valid),
     .ft_link          (ft_link),
-    .link_queue_empty (link_queue_empty),
+    .link_fence       (link_fence),
+    .link_fence_clear (link_fence_clear),
     .job_valid        (job_valid),
     .job              (job),
     .job_ready        (job_ready),
@@ -225,7 +227,8 @@ module foe
     .plink            (plink),
     .ft_link_valid    (ft_link_valid),
     .ft_link          (ft_link),
-    .link_queue_empty (link_queue_empty),
+    .link_fence       (link_fence),
+    .link_fence_clear (link_fence_clear),
     .lrd_req          (lrd_req),
     .lrd_granule      (lrd_granule),
     .lrd_gnt          (lrd_gnt),

@@ -15,7 +15,8 @@ module foe_buffer_manager
   input  link_write_t plink,
   input  logic [1:0]  ft_link_valid,
   input  link_write_t ft_link [2],
-  output logic        link_queue_empty,
+  input  logic        link_fence,
+  output logic        link_fence_clear,
 
   input  logic        lrd_req,
   input  logic [7:0]  lrd_granule,
@@ -265,15 +266,19 @@ module foe_buffer_manager
   logic          link_yield;
   logic          link_we;
   logic          chase_waiting;
+  logic          link_queue_empty;
+  logic [LW:0]   link_count_next;
+  logic [LW:0]   link_ahead;
 
   assign ft_position[0] = link_write + LW'(plink_valid);
   assign ft_position[1] = link_write + LW'(plink_valid) + LW'(ft_link_valid[0]);
   assign link_pushes = 2'(plink_valid) + 2'(ft_link_valid[0]) + 2'(ft_link_valid[1]);
   assign link_queue_empty = link_count == '0;
+  assign link_count_next = link_count + (LW+1)'(link_pushes) - (LW+1)'(link_pop);
 
   // the chase of a returned link entry, or of one refused in the cycle before, takes the
   // cycle after a write while two or fewer writes are queued; it never passes a write of its
-  // own chain, since the flow table passes a job only while the queue is empty
+  // own chain, since a job leaves the job queue only after the writes ahead of it
   assign link_yield = link_we & (lrd_valid | chase_waiting) & (link_count <= (LW+1)'(LINK_YIELD_COUNT));
   assign link_pop = !link_queue_empty & !link_yield;
 
@@ -298,9 +303,23 @@ module foe_buffer_manager
       if (link_pop) begin
         link_read <= link_read + LW'(1);
       end
-      link_count <= link_count + (LW+1)'(link_pushes) - (LW+1)'(link_pop);
+      link_count <= link_count_next;
     end
   end
+
+  // link writes ahead of the job queue's head, counted at a fence with the writes entering in
+  // that cycle and counted down as they leave, so that younger writes never hold the head
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_ahead <= '0;
+    end else if (link_fence) begin
+      link_ahead <= link_count_next;
+    end else if (link_pop && link_ahead != '0) begin
+      link_ahead <= link_ahead - (LW+1)'(1);
+    end
+  end
+
+  assign link_fence_clear = link_ahead == '0;
 
   // writes queued or entering for the granule that a granted read addresses
   logic [LINK_QUEUE_DEPTH-1:0] link_queued_hit;
@@ -319,6 +338,7 @@ module foe_buffer_manager
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (32'(link_count) + 32'(link_pushes) - 32'(link_pop) <= LINK_QUEUE_DEPTH);
+      assert (link_ahead <= link_count);
       assert (!(lrd_gnt && link_queued_hit != '0));
       assert (!(lrd_gnt && link_entering_hit != '0));
       assert (32'(prefetch_count) + (push_word ? 32'd4 : 32'(push_one)) - 32'(take) <= PREFETCH_DEPTH);

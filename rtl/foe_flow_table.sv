@@ -16,7 +16,8 @@ module foe_flow_table
 
   output logic [1:0]  ft_link_valid,
   output link_write_t ft_link [2],
-  input  logic        link_queue_empty,
+  output logic        link_fence,
+  input  logic        link_fence_clear,
 
   output logic        job_valid,
   output job_t        job,
@@ -1209,9 +1210,14 @@ module foe_flow_table
   end
 
   assign queue_push = f6_job_valid[0] | f6_job_valid[1] | f7_job_valid | reap_grant;
-  assign job_valid = queue_not_empty & link_queue_empty;
   assign job = queue_head;
   assign queue_pop = job_valid & job_ready;
+
+  // a fence in every cycle that can bring a new head; every link of a job's chain has entered
+  // the link-write queue by the cycle of its push, so the head leaves once the writes counted
+  // at its fence have left
+  assign link_fence = ~queue_not_empty | queue_pop;
+  assign job_valid = queue_not_empty & link_fence_clear;
 
   foe_job_queue u_jobs (
     .clk         (clk),

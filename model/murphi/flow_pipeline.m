@@ -132,6 +132,7 @@ var
   link_queue: array[0..LINK_DEPTH-1] of link_rec;
   link_count: 0..LINK_DEPTH;
   wrote: boolean;          -- the link port wrote in the previous cycle
+  link_ahead: 0..LINK_DEPTH;  -- link writes counted ahead of the job queue's head
   staged: job_rec;         -- the next job, held behind the walk
   staged_valid: boolean;
   jobs: array[0..JOB_DEPTH-1] of job_rec;
@@ -606,13 +607,14 @@ begin
   walk.left := walk.left - 1;
 end;
 
-procedure readout_and_link_port(hold: boolean);
+procedure readout_and_link_port(hold: boolean; var fence: boolean);
 var j: job_rec;
-    queue_was_empty: boolean;
+    head_clear: boolean;
     spaced: boolean;
     read_wanted: boolean;
 begin
-  queue_was_empty := link_count = 0;
+  head_clear := link_ahead = 0;
+  fence := job_count = 0;
   spaced := true;
 
   -- walk, one link read every 2 cycles; the tail's link is not read, and the walk ends in
@@ -659,9 +661,11 @@ begin
 
   -- link port: a readout read takes the cycle after a write while LINK_YIELD or fewer
   -- writes are queued, and queued writes go first otherwise; a read may also wait in any
-  -- cycle (hold), as the readout does while its segment FIFO is full
+  -- cycle (hold), as the readout does while its segment FIFO is full. A held cycle leaves
+  -- the port idle, so that writes can wait longer than the RTL lets them and jobs meet
+  -- writes younger than their fence.
   read_wanted := !hold & walk.busy & walk.left > 1 & !walk.granted & spaced;
-  if link_count > 0 & !(read_wanted & wrote & link_count <= LINK_YIELD) then
+  if link_count > 0 & !hold & !(read_wanted & wrote & link_count <= LINK_YIELD) then
     if !isundefined(link[link_queue[0].source]) then error "link entry written twice"; end;
     link[link_queue[0].source] := link_queue[0].target;
     for q: 0..LINK_DEPTH-2 do
@@ -669,6 +673,7 @@ begin
     end;
     undefine link_queue[LINK_DEPTH-1];
     link_count := link_count - 1;
+    if link_ahead > 0 then link_ahead := link_ahead - 1; end;
     wrote := true;
   else
     wrote := false;
@@ -680,8 +685,9 @@ begin
     end;
   end;
 
-  -- a job is staged behind the walk only while no link write is queued
-  if !staged_valid & job_count > 0 & queue_was_empty then
+  -- a job is staged behind the walk once the writes counted ahead of it have left; the count
+  -- is taken at the end of every cycle that can bring a new head (fence)
+  if !staged_valid & job_count > 0 & head_clear then
     staged := jobs[0];
     staged_valid := true;
     for q: 0..JOB_DEPTH-2 do
@@ -689,6 +695,7 @@ begin
     end;
     undefine jobs[JOB_DEPTH-1];
     job_count := job_count - 1;
+    fence := true;
   end;
 end;
 
@@ -748,11 +755,13 @@ end;
 -- one clock cycle up to the choice of the next F0 slot
 procedure advance(hold: boolean);
 var ahead: slot_rec;
+    fence: boolean;
 begin
-  readout_and_link_port(hold);
+  readout_and_link_port(hold, fence);
 
-  -- F6
+  -- F6, and the writes ahead of a new head counted with those entering now
   if stage[6].valid then write_back(stage[6]); end;
+  if fence then link_ahead := link_count; end;
 
   -- F3 selects with the F5 entry of this cycle
   ahead := stage[5];
@@ -851,6 +860,7 @@ begin
   undefine link_queue;
   link_count := 0;
   wrote := false;
+  link_ahead := 0;
   undefine jobs;
   job_count := 0;
   undefine walk;
@@ -949,6 +959,9 @@ invariant "two contexts never hold the same flow data"
      contexts[c].way = contexts[d].way & contexts[c].index = contexts[d].index) ->
       (contexts[c].finish < contexts[d].start | contexts[d].finish < contexts[c].start)
   end end;
+
+invariant "writes counted ahead of the job queue's head are still queued"
+  link_ahead <= link_count;
 
 liveness "traffic drains and every granule returns to the free ring"
   (forall g: granule_t do free[g] end) & job_count = 0 & !staged_valid & !walk.busy & link_count = 0 &
