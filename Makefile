@@ -228,6 +228,18 @@ bench:
 function:
 	signoff run signoff/foe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
+# runs whose stall check fails on the present design, listed in signoff/pending; the target fails
+# while any of them fails
+MISSED_RUNS = rx_fragment_frame_mix rx_gap_fill_runs
+.PHONY: bench-misses
+bench-misses: bench
+	status=0; for run in $(MISSED_RUNS); do for period in 0.98 0.943; do \
+	  build/signoff/bench/bench/obj/bench +test=$$run +period_ns=$$period > build/signoff/bench/$$run-$$period.log 2>&1; \
+	  line=$$(grep -E '^BENCH (PASS|FAIL)' build/signoff/bench/$$run-$$period.log | head -1); \
+	  echo "$$run at $$period ns: $${line:-no verdict}"; \
+	  case "$$line" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	done; done; exit $$status
+
 # the test command: function checks beside the flow through global placement and scan, then the checks
 # on the stitched database
 check:

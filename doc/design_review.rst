@@ -182,7 +182,8 @@ models with ``make model``, and flow runs are recorded under ``runs/``.
      - serious
      - Queued link writes go first, except that a chase takes the cycle after
        a write while two or fewer writes are queued. A job is passed to the
-       readout only while the link-write queue is empty.
+       readout only once the link writes counted at its fence have left the
+       link-write queue (F3).
      - ``model flow_pipeline``, ``bench run test=reorder``,
        ``bench run test=min_frames``, buffer manager assertions
    * - S3
@@ -473,7 +474,9 @@ crossings check of ``signoff``.
        stalled in 4,923 of 12,923 cycles (161.7 Gb/s at 980 ps). Minimum
        fragments that fill gaps then brought two link writes in one cycle,
        which took the link port in consecutive cycles and left the walk one
-       read in 4 cycles.
+       read in 4 cycles. With 60-byte unfragmented frames among the
+       fragments, each job also waited for an empty link-write queue, which
+       the fragments' link writes kept busy.
      - serious
      - The link read data goes to the readout unregistered and returns as the
        next address in the same cycle (2 cycles a granule), and the next job
@@ -481,16 +484,31 @@ crossings check of ``signoff``.
        returns. The link port gives the cycle after a write to the chase of a
        returned entry, or of one refused in the cycle before, while two or
        fewer writes are queued, so a gap fill's two writes leave the walk one
-       read every 2 cycles. Jobs still reach the readout only with the
-       link-write queue empty, so no read passes a write of its own chain.
-       Assertions check every granted read against queued and entering
-       writes, and the queue stays within 7 of its 8 entries. Still open
-       (signoff/pending): three or more gap fills back to back (245 to
-       250 Gb/s at 980 ps), and minimum fragments mixed with 60-byte
-       unfragmented frames (2.75% to 6.2% of cycles stalled), since each job
-       waits for an empty link-write queue.
+       read every 2 cycles. A job reaches the readout once the link writes
+       counted at its fence have left, and younger writes never hold it. The
+       flow table raises the fence in each cycle in which the job queue is
+       empty or passes a job, and the buffer manager then loads a 4-bit count
+       with the writes queued or entering and counts it down as they leave.
+       Every link of a job's chain has entered the queue by its push, and no
+       younger write addresses a link that its walk reads (Specification,
+       Memory map and access budget). Assertions check every granted read
+       against queued and entering writes, the count against the queue, and
+       the queue against its 8 entries (7 reached). Still open
+       (signoff/pending): minimum fragments mixed with 23% to 30% 60-byte
+       unfragmented frames stall in 15.9% to 18.6% of the offered cycles at
+       980 ps and 943 ps, since fragment slots start only one in 4 cycles
+       once 3 jobs wait (Specification, Job queue, and row F2). Runs of
+       three or more gap fills need 1.5 link accesses per cycle and reach
+       246 Gb/s at 980 ps for runs of 3 and 213 to 224 Gb/s for runs of 4
+       to 8. The runs ``rx_fragment_frame_mix`` and ``rx_gap_fill_runs``
+       stop on these stalls. A trial with 8 places on the push side of the
+       job queue ran ``rx_fragment_frame_mix`` without a stall, but its flops
+       need more cell area than the outline's goal leaves. These three mends
+       are the three attempts that the requirements ask for, so both misses
+       stay listed with their figures.
      - extra runs ``rx_small_fragments`` and ``rx_gap_fills``, ``bench run
-       test=min_frames``, ``model flow_pipeline``
+       test=min_frames``, ``model flow_pipeline``, ``make bench-misses``
+       (fails)
    * - F4
      - ``rst_n`` set the ``pclk`` copy of the core reset at any point of the
        ``pclk`` cycle, and the bridge took that copy as a synchronous input of

@@ -90,15 +90,19 @@ newest of the F5 entry of the request 2 cycles ahead, the held write-back of the
 4 cycles ahead and the table data, each matched on way and set index. F4 computes the
 update, times out expired entries, and searches and writes the reorder context flops at
 the end of the cycle, with the same cap and free-granule reserve as the message model. F6 writes both ways' tables, pushes the jobs into the job queue and
-the link writes into the link-write queue. The readout stages the next job only while the
-link-write queue is empty, and the walk takes the staged job once it is idle. The walk
-reads the link of each granule but the last, at most one every 2 cycles and in either
+the link writes into the link-write queue. At the end of every cycle in which the job
+queue is empty or a job is staged, the model counts the link writes then queued, those of
+that cycle's F6 included, and it counts them down as they leave. The readout stages the
+head job once that count is zero, and the walk takes the staged job once it is idle. The
+walk reads the link of each granule but the last, at most one every 2 cycles and in either
 parity, may hold a read in any cycle, as the readout does while its segment FIFO is full,
 and releases a granule after its link has returned. The link memory port gives each cycle
 to a queued write, except that a wanted readout read takes the cycle after a write while
 two or fewer writes are queued. The RTL yields only to a read whose entry returns or whose
 chase was refused in the cycle before, so the model lets reads pass writes at least as
-often.
+often. A cycle in which the readout holds its read also leaves the port idle, so that
+queued writes can wait any number of cycles, longer than the RTL lets them, and jobs meet
+writes that entered after their count was taken.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -134,11 +138,14 @@ often.
 
 The model reaches F5 and held write-back forwarding, gap fills with two link writes,
 partial and pressure deliveries, timeouts by sweep and by lookup, a request that finds no
-usable way, reaper releases, and deliveries that wait for the link-write queue. With four
-granules a readout read meets a queued link write, which then goes first. A read that
+usable way, reaper releases, and jobs that wait for the link writes counted ahead of them.
+With four granules a readout read meets a queued link write, which then goes first, and a
+job is staged while a link write younger than its count is still queued. A copy that
+reports such a job found one in the four-fragment run, and none in the three-fragment run
+or, without the idle port cycles, with three, four or five fragments. A read that
 takes the cycle from a queued write needs a slot with two link writes during a walk, that
 is five fragments and five granules, and is not reached. A copy with five granules and four
-fragments (2,172,250 states) reached no such read, and one with five fragments stopped at
+fragments (2,650,950 states) reached no such read, and one with five fragments stopped at
 the 300-second limit after 5.7 million states.
 
 Checks
@@ -170,7 +177,8 @@ Checks
      - none
      - the entry that F3 selects equals the entry left by every request ahead of it; a
        context that F4 claims as free owns no granule; a readout link read finds no write
-       to that entry in the link-write queue or in F5 and F6
+       to that entry in the link-write queue or in F5 and F6; the writes counted ahead of
+       the head job never exceed the queued writes
    * - deadlock
      - no reachable state without an enabled rule except the drained one, and from
        every state a state is reachable in which every granule is free and no job,
@@ -199,20 +207,20 @@ checked-in models, rumur 2025.02.02, 4 threads.
      - no error
      - 577,816
      - 1,645,757
-     - 30.3
+     - 31.6
    * - ``flow_pipeline``
      - no error
-     - 248,624
-     - 820,334
-     - 32.5
+     - 265,520
+     - 870,626
+     - 35.1
    * - ``flow_pipeline_4`` (4 fragments and 4 granules, no drain property)
      - no error
-     - 2,707,112
-     - 10,013,886
-     - 133.9
+     - 3,287,846
+     - 11,814,706
+     - 155.2
 
 The seconds are those of the verifier. Translation and compilation bring the script to
-about four and a half minutes.
+about four and three quarter minutes.
 
 Each check was seen to fail on a copy of a model with one rule broken. The copies are
 made in ``build/model/`` and are not kept in the repository.
@@ -264,24 +272,32 @@ made in ``build/model/`` and are not kept in the repository.
        cycle, jobs staged without waiting for the link-write queue
      - pipeline
      - link read returns an entry whose write is queued (both runs)
+   * - jobs staged without waiting for the link-write queue
+     - pipeline
+     - link read returns an entry whose write is queued (both runs)
+   * - count taken without the writes of the same cycle's F6, reads ahead of queued
+       writes in every cycle, a walk of one link a cycle
+     - pipeline
+     - link read returns an entry whose write is queued (both runs)
+   * - count taken only while the job queue is empty, not when a job is staged, reads
+       ahead of queued writes in every cycle, a walk of one link a cycle
+     - pipeline
+     - link read returns an entry whose write is queued (four-fragment run)
    * - no sweep requests
      - pipeline
      - liveness: traffic drains and every granule returns to the free ring
 
 ``run.sh`` itself, run on broken copies of both models, reported each failure and
-exited with status 1. The pipeline rows were repeated on the present model, which stages
-the next job, walks one link every 2 cycles and yields the link port, except the row for
-contexts written at the end of F6, which comes from the model before these changes.
+exited with status 1. The last four pipeline rows come from the present model, which
+counts the writes ahead of the head job and idles the port in held cycles. The other
+pipeline rows were repeated on the model before the count, which stages the next job,
+walks one link every 2 cycles and yields the link port, except the row for contexts
+written at the end of F6, which comes from an earlier model.
 
-Five further copies at four granules and four fragments gave no error: readout reads
-ahead of queued writes in every cycle with a walk of one link a cycle and jobs staged only
-behind an empty queue; the same with the two-cycle walk and jobs staged at once; the yield
-with jobs staged at once, with either walk; and the yield at any number of queued writes.
-The gate on staging alone keeps every read behind the writes of its chain, whatever the
-order at the link port. With the two-cycle walk, the writes of a job's own slot also
-leave the queue in the cycles between its reads, so at these sizes the walk never reaches
-an entry that is still queued. Both rules are kept in the design, since longer queues than
-the model can build are possible.
+A copy at four granules and four fragments with readout reads ahead of queued writes in
+every cycle and a walk of one link a cycle gave no error (3,287,862 states). The count
+alone therefore keeps every read behind the writes of its chain, whatever the order at
+the link port.
 
 Rules decided by the models
 ---------------------------
@@ -328,10 +344,12 @@ Deliveries and headers
    releases a granule only after that granule's link entry has been read.
 
 Link port
-   A job is staged for the readout only while the link-write queue is empty. Readout
-   reads may then go ahead of queued writes in any cycle without returning an entry whose
-   write is queued. Without the gate, reads ahead of writes with a walk of one link a
-   cycle return such an entry.
+   A job is staged for the readout once the link writes counted when it could first
+   become the head have left the link-write queue. The count is taken with the writes
+   that enter in the same cycle, and again whenever a job is staged. Readout reads may
+   then go ahead of queued writes in any cycle without returning an entry whose write is
+   queued. Without the gate, or with a count that misses the entering writes, reads
+   return such an entry.
 
 Forwarding
    The F3 select needs all three sources. The held write-back is kept per way, because

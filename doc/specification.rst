@@ -562,9 +562,8 @@ queue in F6, so they keep their arrival order with the other jobs. Dropped
 frames become release jobs. A slot's first job enters the queue in F6. A
 second job, which only a timeout in the same slot produces, enters in F7, and
 the timeout's delivery is the first of the two. Jobs leave the queue in the
-order they entered. Every job, delivery or release, is passed to the readout
-only while the link-write queue is empty, so every link of its chain has been
-written before it is walked.
+order they entered, and a job reaches the readout only after every link write
+of its chain has left the link-write queue (Memory map and access budget).
 
 Job queue
 ~~~~~~~~~
@@ -585,7 +584,11 @@ otherwise written to the rows, one row in each cycle that the macro grants. The
 oldest row is read while the readout side has a place for it beside the reads
 in flight. Its job reaches the readout side 3 cycles after the grant, because
 the macro reads in the next cycle and the buffer manager registers the row
-beside the macro in the cycle after that.
+beside the macro in the cycle after that. The job at the head of the readout
+side is passed to the readout once the link writes counted at its fence have
+left the link-write queue. The flow table raises the fence in every cycle in
+which the readout side holds no job or passes one to the readout, since a new
+head can follow only such a cycle (Memory map and access budget).
 
 .. list-table:: Job rows
    :header-rows: 1
@@ -639,6 +642,19 @@ flight. The counts are formed from flops in the odd cycle before a slot can
 start, so a job that leaves the queue in that cycle frees its place for the
 slot after. The reaper's room is formed the same way in the even cycle before
 its odd cycle.
+
+These counts set the rate of fragments while jobs wait. Two fragment slots in
+flight and a new one count 6 jobs, so fragment slots start back to back only
+while the readout side holds at most 2 jobs and the push side, the rows and
+the reads in flight hold none. Otherwise at most one fragment slot starts in
+4 cycles, half the rate of minimum fragments at one beat per cycle. Minimum
+fragments at one beat per cycle therefore stall once 3 jobs wait, as when
+60-byte unfragmented frames arrive behind the walk of a datagram of minimum
+fragments, which takes as long as its fragments took to arrive. Mixed with
+23% to 30% of such frames, minimum fragments in datagrams of 10 to 40 stall
+in 15.9% to 18.6% of the offered cycles at 980 ps and 943 ps, measured with
+generated traffic that is not kept in the repository. The run
+``rx_fragment_frame_mix`` of the same kind stops at its first stall.
 
 At the 200 Gb/s line rate a minimum frame (84 bytes on the wire) arrives at
 most once every 3.43 cycles at 980 ps. The longest 16 KB piece is 561 beats
@@ -844,16 +860,38 @@ returned read and the queue count), so it adds nothing to the read loop
 described below.
 
 A read that goes ahead of queued writes never reads an entry that one of them
-writes. The last link write of a chain enters the queue in F6 of the slot that
-completes the chain, in the same cycle as its delivery job or, for the second
-job of a slot, one cycle before it. Since every job is passed to the readout
-only while the queue is empty (Delivery rules), that write has left the queue
-at least one cycle before the readout takes the job and two cycles before the
-chain's first link read. Writes and reads reach the macro through the same
-address and enable registers, so it sees them in the order in which they were
-granted. No link of a granule that the readout holds is written before the
-granule is released, because a delivery leaves its flow with an empty chain.
-Assertions check every granted read against the queued and entering writes.
+writes. The buffer manager counts the writes ahead of the job queue's head. At
+a fence from the flow table (Job queue) the count is loaded with the writes
+queued or entering in that cycle, less a write that leaves in it, and it then
+falls by one with every write that leaves. The head is passed to the readout only while
+the count is zero, so writes that enter after its fence never hold it.
+
+Every link write of a job's chain has entered the queue by the cycle in which
+the job is pushed, and a job becomes the head one cycle after its push at the
+earliest, so its fence counts each of them that has not yet left. The parser
+writes the links of a frame as its beats are stored, before the frame's
+request leaves the parser. The flow table writes its links in F6 of the slot
+that forms them, in the same cycle as the slot's first job and one cycle
+before its second. The last write into a context enters the queue at least
+three cycles before the reaper can take that context, because only an orphan
+is reaped and no request matches an orphan. The readout reads the first link
+of a job at least one cycle after it takes the job. Writes and reads reach the
+macro through the same address and enable registers, so it sees them in the
+order in which they were granted.
+
+A write that enters after a job's fence never addresses a link that the
+readout reads for that job. A granule has one owner at a time: the frame being
+written and its request, a flow's chain, a context, a queued job or the walk.
+The parser writes only links of the frame it is writing, and the flow table
+only the link of the tail of a flow's chain, of a context or of the request's
+own frame. A job's granules leave their flow or context in the F4 that forms
+the job. A delivery, partial or complete, leaves its flow with an empty chain,
+so the next in-order fragment starts a new chain and no link of the delivered
+tail is written. A context merged by a gap fill is released in the same F4,
+and an orphan is never matched again. A granule returns to the free ring only
+after the walk has read its link, so a write after its reuse follows that
+read. Assertions check every granted read against the queued and entering
+writes, and check that the count never exceeds the queued writes.
 
 The queue holds at most 7 writes. A frame of k granules brings k - 1 parser
 links and at most two table writes in at least 4k - 3 beats (2 beats for
@@ -866,12 +904,25 @@ as before above that, so it adds at most 2. The bench reaches 7
 (``rx_gap_fills``), and an assertion checks in every run that the queue never
 holds more than its 8 entries.
 
-Three or more back-to-back gap fills of minimum-size fragments, each ahead of
-a context of its own, bring one link write per cycle for as long as they last.
-The yield then stops at three queued writes, and the walk falls behind while
-the fills continue. Sent as groups of 6 to 16 fragments whose odd fragments
-come first, such fragments reach 245 to 250 Gb/s at 980 ps (4.5% to 6.3% of
-the offered cycles without an accepted beat).
+A datagram of n one-granule fragments needs n - 1 link writes, one for each
+pair of adjacent fragments whatever their order of arrival, and its walk needs
+n - 1 link reads. At one beat per cycle such fragments (60-byte frames of 2
+beats) arrive every 2 cycles, so the port is busy in (n - 1) / n of the
+cycles, 90% to 97.5% for 10 to 40 fragments, and the walk, at one read every 2
+cycles, keeps pace with no cycle to spare. A read cycle that the walk loses is
+therefore never made up. A run of k back-to-back gap fills, each ahead of a
+context of its own, brings 2k writes in 2k cycles while the walk needs k
+reads, 1.5 accesses per cycle for a port that serves one. The walk keeps its
+pace only if the port serves its k reads during the run and k writes wait in
+the queue until the parked fragments of the next group, which bring no
+writes, leave the port free in every other cycle. The yield lets a read go
+ahead of at most two queued writes, so runs of three or more fills stop the
+walk. Sent as groups of 6 fragments whose odd fragments come first (runs of 3
+fills), such fragments reach 246 Gb/s at 980 ps (5.7% of the offered cycles
+without an accepted beat), and as groups of 8 to 16 (runs of 4 to 8 fills)
+213 to 224 Gb/s (14.1% to 18.3%), measured with generated traffic that is not
+kept in the repository. Once the walk is behind, the jobs that wait for it
+also slow the fragment slots (Job queue).
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read

@@ -49,8 +49,8 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The sixteen
-files hold about 3.3 MB.
+frame that is dropped can be offered many times from one record. The 21
+files hold about 6.0 MB.
 
 Checker
 -------
@@ -147,10 +147,17 @@ Runs
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 ``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
 ``rx_gap_fills``, ``rx_non_ipv4_jobs`` and ``rx_job_handover`` are extra runs
-of the same testbench, listed in
-``signoff/foe.toml`` and ``signoff/foe_lp.toml``. The sign-off coverage and
-mutants checks run them with the twelve, but the bench check (``make bench``)
-and the checks of a release do not.
+of the same testbench, listed in ``signoff/foe.toml`` and
+``signoff/foe_lp.toml``. The sign-off coverage and mutants checks run them with
+the twelve, but the bench check (``make bench``) and the checks of a release do
+not.
+
+The case files of ``rx_fragment_frame_mix`` and ``rx_gap_fill_runs`` are
+generated with the others, but no configuration lists their runs, because
+their stall checks fail on the present design (``signoff/pending``, review row
+F3). ``make bench-misses`` runs both at 980 ps and 943 ps with the testbench
+binary that ``make bench`` builds, prints each verdict line, and fails while
+any run fails.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +348,27 @@ and the checks of a release do not.
      - every frame delivered whole and in order, counters, 256 free granules
        at the end
      - F2
+   * - ``rx_fragment_frame_mix``
+     - 4,025 back-to-back 60-byte frames with the host ready, from 400 cycles
+       after reset, in two parts of about 2,000: fragments of 16 payload
+       bytes (2 beats, one granule) of 112 datagrams of 10 to 40 fragments,
+       and 1,198 unfragmented IPv4 frames in about 30% of the places. The
+       first part sends each datagram in order, and the second swaps adjacent
+       fragments, so every second fragment fills a gap.
+     - ``mac_rx_tready`` never low in either part, every frame delivered
+       whole, every datagram complete, all in order, no drop, 256 free
+       granules at the end
+     - F3
+   * - ``rx_gap_fill_runs``
+     - 3,003 back-to-back 60-byte fragments of 247 datagrams of 8 to 16
+       fragments with the host ready, from 400 cycles after reset. Each
+       datagram is sent as its odd fragments, which take up to all 8 reorder
+       contexts, and then its even ones. Each even fragment after the first
+       fills the gap between the chain and the next context with two link
+       writes, so 3 to 7 such fills follow each other.
+     - ``mac_rx_tready`` never low, every datagram complete in order, no
+       drop, 256 free granules at the end
+     - F3
 
 Coverage
 --------

@@ -2176,6 +2176,64 @@ def run_rx_gap_fills(case, frames_wanted=4000):
     case.end_checks()
 
 
+def run_rx_fragment_frame_mix(case, frames_wanted=2000, share=0.3):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Datagrams of 10 to 40 fragments of 16 bytes, each a 60-byte frame, with
+    # 60-byte unfragmented frames in about 30% of the places. Each unfragmented
+    # frame is a delivery job of its own, queued while the fragments keep link
+    # writes coming. The first part sends each datagram in order, the second
+    # with adjacent fragments swapped, so that every second fragment fills a gap.
+    rng = case.random
+    for swapped in (False, True):
+        frames = []
+        pieces = []
+        while len(frames) < frames_wanted or pieces:
+            if not pieces:
+                count = rng.randrange(10, 41)
+                dg = case.datagram(16 * count, source=0x0A00A001)
+                order = None
+                if swapped:
+                    order = [k ^ 1 if k ^ 1 < count else k for k in range(count)]
+                pieces = dg.split(16, order=order)
+            if rng.random() < share:
+                frames.append(case.unfragmented(26))
+            else:
+                frames.append(pieces.pop(0))
+
+        case.cmd("RX_STALL_CHECK", 1)
+        case.send(frames, idle=0)
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("RX_STALL_CHECK", 0)
+        case.settle()
+    case.end_checks()
+
+
+def run_rx_gap_fill_runs(case, frames_wanted=3000):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Datagrams of 8 to 16 fragments of 16 bytes, each a 60-byte frame, sent as
+    # their odd fragments and then their even ones. The odd ones take up to
+    # every reorder context, and each even one after the first then fills the
+    # gap between the chain and the next context with two link writes, so that
+    # 3 to 7 such fills follow each other at one beat per cycle.
+    rng = case.random
+    most = 2 * case.rx.context_limit
+    frames = []
+    while len(frames) < frames_wanted:
+        count = rng.randrange(8, most + 1)
+        dg = case.datagram(16 * count, source=0x0A00B001)
+        frames += dg.split(16, order=list(range(1, count, 2)) + list(range(0, count, 2)))
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames, idle=0)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2196,6 +2254,8 @@ RUNS = {
     "rx_gap_fills": run_rx_gap_fills,
     "rx_non_ipv4_jobs": run_rx_non_ipv4_jobs,
     "rx_job_handover": run_rx_job_handover,
+    "rx_fragment_frame_mix": run_rx_fragment_frame_mix,
+    "rx_gap_fill_runs": run_rx_gap_fill_runs,
 }
 
 
