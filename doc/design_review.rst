@@ -502,8 +502,9 @@ crossings check of ``signoff``.
        246 Gb/s at 980 ps for runs of 3 and 213 to 224 Gb/s for runs of 4
        to 8. The runs ``rx_fragment_frame_mix`` and ``rx_gap_fill_runs``
        stop on these stalls. A trial with 8 places on the push side of the
-       job queue ran ``rx_fragment_frame_mix`` without a stall, but its flops
-       need more cell area than the outline's goal leaves. These three mends
+       job queue ran ``rx_fragment_frame_mix`` without a stall, but its
+       synthesis has 267 um2 more cell area, a die of about 70,350 um2 at
+       the 52% starting utilization against the 70,000 um2 goal. These three mends
        are the three attempts that the requirements ask for, so both misses
        stay listed with their figures.
      - extra runs ``rx_small_fragments`` and ``rx_gap_fills``, ``bench run

@@ -49,8 +49,8 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The 21
-files hold about 6.0 MB.
+frame that is dropped can be offered many times from one record. The 22
+files hold about 6.2 MB.
 
 Checker
 -------
@@ -146,8 +146,8 @@ Runs
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 ``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
-``rx_gap_fills``, ``rx_non_ipv4_jobs`` and ``rx_job_handover`` are extra runs
-of the same testbench, listed in ``signoff/foe.toml`` and
+``rx_gap_fills``, ``rx_non_ipv4_jobs``, ``rx_job_handover`` and ``rx_job_fence``
+are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
 ``signoff/foe_lp.toml``. The sign-off coverage and mutants checks run them with
 the twelve, but the bench check (``make bench``) and the checks of a release do
 not.
@@ -348,6 +348,22 @@ any run fails.
      - every frame delivered whole and in order, counters, 256 free granules
        at the end
      - F2
+   * - ``rx_job_fence``
+     - 960 60-byte frames with the host ready, from 400 cycles after reset,
+       in three sections of 16 datagrams of 10, 16 and 24 fragments of 16
+       payload bytes, with adjacent fragments swapped so that every second
+       fragment fills a gap with two link writes. The frames of a datagram
+       follow back to back, and one idle cycle comes before each datagram.
+       Three short deliveries sit at the same place in every datagram (61
+       unfragmented IPv4 and 67 non-IPv4 frames in all, and in the last
+       section a complete datagram of two fragments between two of them).
+       They wait behind the walk of the datagram before while the gap fills
+       of the next one bring younger link writes. A job gate that also waits
+       for those writes stalls ``mac_rx`` within the first six datagrams of
+       each section.
+     - ``mac_rx_tready`` never low, every frame delivered whole, every
+       datagram complete in order, no drop, 256 free granules at the end
+     - F3
    * - ``rx_fragment_frame_mix``
      - 4,025 back-to-back 60-byte frames with the host ready, from 400 cycles
        after reset, in two parts of about 2,000: fragments of 16 payload
@@ -373,7 +389,7 @@ any run fails.
 Coverage
 --------
 
-Line and branch coverage is measured over the nineteen runs together with
+Line and branch coverage is measured over the twenty runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -452,7 +468,12 @@ frames fill the rows behind a long delivery (``rx_non_ipv4_jobs``). With
 in the cycle that a job waiting on the push side moves across
 (``rx_job_handover``). That run reaches the case three times at 980 ps and
 not at all at 943 ps, so the catch rests on the cycle alignment of random
-traffic. The survivor, in the segmenter's ``tpl_read_busy``, is argued below.
+traffic. The fence mutant of the job gate, which loads the count of older
+link writes in every cycle that is not a fence, holds a job behind younger
+writes too. It costs only throughput, and ``rx_job_fence`` catches it by a
+stall of ``mac_rx`` at 980 ps and 943 ps, in a stream that sits close to the
+design's own limit (two idle cycles before each datagram let the mutant pass).
+The survivor, in the segmenter's ``tpl_read_busy``, is argued below.
 
 The reaper mutant that releases an orphan context
 twice when several are orphaned at once is caught by the three-context timeout
@@ -476,8 +497,8 @@ waits for a datagram that the MAC holds mid-frame, and the read of
 the held commit, also the load's index instead of the commit's). Either half
 of the run fails on the mutant alone. At a release, where only the runs of
 ``design.json`` count, this mutant and the ``quiet`` mutant of the job queue
-stand as survivors and the control draw is 18 of 20 (28 of 30 over all
-modules).
+stand as survivors and the control draw is 18 of 20. The fence mutant also
+survives there, so 27 of 30 are caught over all modules.
 
 The segmenter survivor holds the term ``tpl_state == TPL_LOAD`` of
 ``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a

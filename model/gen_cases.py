@@ -2234,6 +2234,45 @@ def run_rx_gap_fill_runs(case, frames_wanted=3000):
     case.end_checks()
 
 
+def run_rx_job_fence(case, datagrams=16):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Datagrams of one size at a time, 16-byte fragments in 60-byte frames with
+    # adjacent fragments swapped, so that every second fragment fills the gap
+    # ahead of a context with two link writes. Three short deliveries (a 60-byte
+    # unfragmented or non-IPv4 frame, or a complete datagram of two fragments)
+    # sit at the same place in each datagram, and one idle cycle comes before
+    # each datagram. They wait at the head of the job queue behind the walk of
+    # the datagram before, while the fills of the next one keep bringing link
+    # writes that must not hold them.
+    rng = case.random
+    for count, place, small in ((10, 3, False), (16, 6, False), (24, 12, True)):
+        frames = []
+        for _ in range(datagrams):
+            dg = case.datagram(16 * count, source=0x0A00C001)
+            pieces = dg.split(16, order=[k ^ 1 for k in range(count)])
+            jobs = []
+            for n in range(3):
+                if small and n == 1:
+                    pair = case.datagram(32, source=0x0A00C002)
+                    jobs += pair.split(16)
+                elif rng.random() < 0.5:
+                    jobs.append(case.unfragmented(26))
+                else:
+                    jobs.append(case.non_ipv4(60))
+            pieces[place:place] = jobs
+            pieces[0].idle_before = 1
+            frames += pieces
+
+        case.cmd("RX_STALL_CHECK", 1)
+        case.send(frames)
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("RX_STALL_CHECK", 0)
+        case.settle()
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2256,6 +2295,7 @@ RUNS = {
     "rx_job_handover": run_rx_job_handover,
     "rx_fragment_frame_mix": run_rx_fragment_frame_mix,
     "rx_gap_fill_runs": run_rx_gap_fill_runs,
+    "rx_job_fence": run_rx_job_fence,
 }
 
 

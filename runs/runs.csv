@@ -63,3 +63,8 @@ a0-12,final,16.58,0.00,2.54,0,n/a,36987
 a0-13,place,11.54,0.00,20.42,n/a,n/a,35604
 a0-13,cts,4.50,0.00,6.71,n/a,n/a,36916
 a0-13,grt,10.12,0.00,19.11,0,n/a,36961
+a0-14,place,11.54,0.00,20.42,n/a,n/a,35604
+a0-14,cts,4.50,0.00,6.71,n/a,n/a,36917
+a0-14,grt,10.05,0.00,20.00,0,n/a,36962
+a0-14,route,n/a,n/a,n/a,0,0,36962
+a0-14,final,20.32,0.00,1.62,0,n/a,36962
