@@ -198,8 +198,12 @@ The four streams follow AXI4-Stream with the following rules.
   holds a request back because the job queue lacks room for the jobs of the
   slots in flight, and during the 256 cycles after a core reset while the flow
   table clears its entries. The job queue lacks room when deliveries are held
-  up by host back-pressure on ``dma_rx``. With the host ready it holds the
-  jobs of every frame that arrives at the 200 Gb/s line rate during the
+  up by host back-pressure on ``dma_rx``. It also holds back minimum-size
+  fragments offered at one beat per cycle while three or more jobs wait,
+  because each fragment slot in flight counts two places (Specification, Job
+  queue). Runs of three or more such fragments that each fill a gap lead
+  there, since the walk then falls behind (Specification, Memory map and
+  access budget). With the host ready it holds the jobs of every frame that arrives at the 200 Gb/s line rate during the
   longest 16 KB piece (183 minimum frames at 980 ps), where an unfragmented,
   non-IPv4 or dropped frame takes one of its 192 rows and a reassembled
   delivery two. Deliveries of a single fragment each, such as partial

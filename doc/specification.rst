@@ -997,6 +997,12 @@ cycle. That in turn needs the readout to keep pace with the input, which is
 why jobs must follow each other without idle cycles. The transmit goal is
 200 Gb/s of valid frame bits at either stepping.
 
+Two kinds of legal receive traffic miss the goal: minimum-size fragments
+mixed with minimum unfragmented frames at one beat per cycle (Job queue), and
+runs of three or more minimum-size fragments that each fill a gap (Memory map
+and access budget). The runs ``rx_fragment_frame_mix`` and
+``rx_gap_fill_runs`` stop on their first stall (``make bench-misses``).
+
 Timing budget
 -------------
 
