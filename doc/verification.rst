@@ -630,7 +630,8 @@ runs/b0-3), and the rows
 
 This pass rests partly on random simulation. On a0-10's final database
 1,681 of 66,257 compare points were not proved and rest on 64 random runs of
-20,000 cycles, and the check notes 822 registers behind the
+20,000 cycles (on a0-15's, 1,681 of 64,228 and 825 registers), and the check
+notes 822 registers behind the
 ``[[retimed]]`` entries that never changed in those runs, most of them in the
 segmenter's aligner (``u_segmenter.align.coarse`` and its loads). For these
 registers the comparison with the RTL adds nothing; what stands for them is

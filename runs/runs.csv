@@ -68,3 +68,8 @@ a0-14,cts,4.50,0.00,6.71,n/a,n/a,36917
 a0-14,grt,10.05,0.00,20.00,0,n/a,36962
 a0-14,route,n/a,n/a,n/a,0,0,36962
 a0-14,final,20.32,0.00,1.62,0,n/a,36962
+a0-15,place,13.82,0.00,20.42,n/a,n/a,35577
+a0-15,cts,-0.66,-0.66,10.82,n/a,n/a,36922
+a0-15,grt,15.18,0.00,18.43,0,n/a,36970
+a0-15,route,n/a,n/a,n/a,0,0,36970
+a0-15,final,23.36,0.00,0.66,0,n/a,36970

@@ -2,35 +2,35 @@ name,figure,value
 foe,bench_cycles,14361
 foe,bench_rx_gbps,261.2
 foe,bench_tx_gbps,250.93
-foe,cell_area_um2,17511.9
-foe,core_area_um2,67251.8
-foe,die_area_um2,69856.6
-foe,excepted_endpoints,304
+foe,cell_area_um2,17196.3
+foe,core_area_um2,67227.5
+foe,die_area_um2,69834
+foe,excepted_endpoints,314
 foe,exceptions,14
-foe,hold_slack_ns,0.004791
+foe,hold_slack_ns,0.000657
 foe,max_delays_ns,10.98
 foe,period_ns,0.98
-foe,power_mw,135.037
-foe,setup_slack_ns,0.03466
-foe,synth_cells,107328
-foe,timed_endpoints,89482
-foe,wire_length_um,853635
+foe,power_mw,133.755
+foe,setup_slack_ns,0.023361
+foe,synth_cells,105055
+foe,timed_endpoints,86918
+foe,wire_length_um,845818
 foe_b0,bench_cycles,14532
 foe_b0,bench_rx_gbps,271.44
 foe_b0,bench_tx_gbps,260.78
-foe_b0,cell_area_um2,17511.9
-foe_b0,core_area_um2,67251.8
-foe_b0,die_area_um2,69856.6
-foe_b0,excepted_endpoints,304
+foe_b0,cell_area_um2,17196.3
+foe_b0,core_area_um2,67227.5
+foe_b0,die_area_um2,69834
+foe_b0,excepted_endpoints,314
 foe_b0,exceptions,14
-foe_b0,hold_slack_ns,0.004791
+foe_b0,hold_slack_ns,0.000657
 foe_b0,max_delays_ns,10.943
 foe_b0,period_ns,0.943
-foe_b0,power_mw,138.534
-foe_b0,setup_slack_ns,0.012047
-foe_b0,synth_cells,107328
-foe_b0,timed_endpoints,89482
-foe_b0,wire_length_um,853635
+foe_b0,power_mw,137.205
+foe_b0,setup_slack_ns,0.009528
+foe_b0,synth_cells,105055
+foe_b0,timed_endpoints,86918
+foe_b0,wire_length_um,845818
 foe_lp,bench_cycles,14532
 foe_lp,bench_rx_gbps,271.44
 foe_lp,bench_tx_gbps,260.78
