@@ -744,7 +744,9 @@ Resets
 With ``scan_mode`` at 1 (test only) each internal reset follows its port
 directly. ``presetn`` low then holds the APB front end in reset at once, so
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` stay 0 and no access
-completes until ``presetn`` rises.
+completes until ``presetn`` rises. A core reset must then span a rising edge
+of ``pclk``, as it does with the test clocks in phase. Otherwise the APB front
+end misses it and answers no access until a core reset that does.
 
 Concurrent requests
 -------------------
