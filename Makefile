@@ -230,7 +230,7 @@ function:
 
 # runs whose stall check fails on the present design, listed in signoff/pending; the target fails
 # while any of them fails
-MISSED_RUNS = rx_fragment_frame_mix rx_gap_fill_runs
+MISSED_RUNS = rx_gap_fill_runs
 .PHONY: bench-misses
 bench-misses: bench
 	status=0; for run in $(MISSED_RUNS); do for period in 0.98 0.943; do \

@@ -2273,6 +2273,90 @@ def run_rx_job_fence(case, datagrams=16):
     case.end_checks()
 
 
+def run_rx_line_rate_pairs(case):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # The 1,480-byte fragments of a 64 KB datagram, each followed by 8 60-byte
+    # frames, and the 12th, 24th and 36th, which each start a 16 KB piece, by
+    # 180. The 60-byte frames are datagrams of two 16-byte fragments, a quarter
+    # of them last fragment first, so that each is a two-row delivery and 90 of
+    # them arrive while a piece is read out.
+    rng = case.random
+    big = case.datagram(65000, source=0x0A00D000)
+    fragments = big.split(1480)
+    counts = [180 if k % 12 == 11 else 8 for k in range(len(fragments))]
+    total = sum(counts) // 2
+    swapped = set(rng.sample(range(total), total // 4))
+    frames = []
+    n = 0
+    for fragment, count in zip(fragments, counts):
+        frames.append(fragment)
+        for _ in range(count // 2):
+            pair = case.datagram(32, source=0x0A00D001 + n, destination=0x0A80D001 + 3 * n)
+            order = [1, 0] if n in swapped else None
+            frames += pair.split(16, order=order)
+            n += 1
+    line_rate(frames, 0.98)
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(frames)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.end_checks()
+
+
+def run_rx_line_rate_pieces(case, datagrams=90):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Eleven 1,480-byte fragments of a 64 KB datagram and the first fragments
+    # of 90 datagrams of twelve 16-byte fragments leave 34 granules free. The
+    # big datagram's 12th fragment then starts a 16 KB piece, and the other
+    # fragments of the 90 follow in rounds at the line rate. While the piece
+    # is read out, fewer than 24 granules are free, so each of them is
+    # delivered alone for buffer pressure, a two-row job behind the piece.
+    # Which ones are, and which small frames find no buffer or no context,
+    # depends on the readout's timing, so the 90 datagrams are checked only
+    # by their deliveries.
+    big = case.datagram(65000, source=0x0A00E000)
+    fragments = big.split(1480)[:12]
+
+    # each datagram takes a way-0 set of its own, so that none finds both ways taken
+    rng = case.random
+    taken = set()
+    sets = {ref.flow_sets(big.key)[0]}
+    small = []
+    for n in range(datagrams):
+        destination = 0x0A80E001 + 3 * n
+        ident = case.ident()
+        source = find_source(rng, taken, destination, ident, lambda s0, s1: s0 not in sets)
+        sets.add(ref.flow_sets((source, destination, ident, 17))[0])
+        small.append(case.datagram(16 * 12, source=source, destination=destination, ident=ident))
+    pieces = [dg.split(16) for dg in small]
+    start = fragments[:11] + [p[0] for p in pieces]
+    rounds = [p[k] for k in range(1, 12) for p in pieces]
+    line_rate(start + fragments[11:] + rounds, 0.98)
+
+    case.cmd("RX_STALL_CHECK", 1)
+    case.send(start)
+    case.send(fragments[11:])
+    case.uncertain = True
+    case.send(rounds)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("RX_STALL_CHECK", 0)
+    case.wait_idle()
+    case.uncertain = False
+
+    # the flush times out the big datagram and every small one left open
+    case.flush()
+    frames = len(rounds)
+    case.check_counters({"RX_DROP_NO_BUFFER": (0, frames), "RX_DROP_NO_CONTEXT": (0, frames),
+                         "RX_TIMEOUTS": (1, 1 + datagrams)})
+    case.read(FREE_GRANULES)
+    case.read(CONTEXTS_IN_USE)
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2296,6 +2380,8 @@ RUNS = {
     "rx_fragment_frame_mix": run_rx_fragment_frame_mix,
     "rx_gap_fill_runs": run_rx_gap_fill_runs,
     "rx_job_fence": run_rx_job_fence,
+    "rx_line_rate_pairs": run_rx_line_rate_pairs,
+    "rx_line_rate_pieces": run_rx_line_rate_pieces,
 }
 
 

@@ -149,6 +149,9 @@ module foe
   logic        ev_rejected;
   logic        ev_length_error;
 
+  logic        job_rows_open;
+  logic [7:0]  claimed_rows;
+  logic [4:0]  claimed_fragments;
   logic        rx_tready;
   logic        rx_out_tvalid;
   logic        tx_in_tready;
@@ -177,6 +180,9 @@ module foe
     .req_valid     (req_valid),
     .req           (req),
     .req_hold      (req_hold),
+    .job_rows_open (job_rows_open),
+    .claimed_rows  (claimed_rows),
+    .claimed_fragments (claimed_fragments),
     .ev_frame      (ev_frame),
     .ev_malformed  (ev_malformed),
     .ev_no_buffer  (ev_no_buffer)
@@ -191,6 +197,9 @@ module foe
     .req_valid        (req_valid),
     .req              (req),
     .req_hold         (req_hold),
+    .claimed_rows     (claimed_rows),
+    .claimed_fragments (claimed_fragments),
+    .job_rows_open    (job_rows_open),
     .free_count       (free_total),
     .ft_link_valid    (ft_link_valid),
     .ft_link          (ft_link),

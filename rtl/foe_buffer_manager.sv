@@ -326,14 +326,21 @@ module foe_buffer_manager
   logic [2:0] link_entering_hit;
 
   always_comb begin
+    link_write_t queued;
     for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
-      link_queued_hit[i] = (LW+1)'(LW'(i) - link_read) < link_count && link_queue[i].granule == lrd_granule;
+      queued = link_queue[i];
+      link_queued_hit[i] = (LW+1)'(LW'(i) - link_read) < link_count && queued.granule == lrd_granule;
     end
   end
 
+  link_write_t ft_link_first;
+  link_write_t ft_link_second;
+
+  assign ft_link_first = ft_link[0];
+  assign ft_link_second = ft_link[1];
   assign link_entering_hit[0] = plink_valid && plink.granule == lrd_granule;
-  assign link_entering_hit[1] = ft_link_valid[0] && ft_link[0].granule == lrd_granule;
-  assign link_entering_hit[2] = ft_link_valid[1] && ft_link[1].granule == lrd_granule;
+  assign link_entering_hit[1] = ft_link_valid[0] && ft_link_first.granule == lrd_granule;
+  assign link_entering_hit[2] = ft_link_valid[1] && ft_link_second.granule == lrd_granule;
 
   always_ff @(posedge clk) begin
     if (!reset) begin

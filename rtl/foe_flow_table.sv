@@ -11,6 +11,9 @@ module foe_flow_table
   input  request_t    req,
   // verilator lint_on UNUSEDSIGNAL
   output logic        req_hold,
+  input  logic [7:0]  claimed_rows,
+  input  logic [4:0]  claimed_fragments,
+  output logic        job_rows_open,
 
   input  logic [8:0]  free_count,
 
@@ -44,9 +47,15 @@ module foe_flow_table
   localparam int N = REORDER_CONTEXTS;
   localparam int QW = $clog2(JOB_FRONT_DEPTH + JOB_BACK_DEPTH + 1);
 
-  // places a sweep leaves free for the two requests that can start while it is in flight
+  // rows that the parser's next claim must leave: its own two, and four for a sweep that
+  // starts in the cycle after the claim is formed
+  localparam int CLAIM_ROW_MARGIN = 6;
+
+  // places a sweep leaves free for the two requests that can start while it is in flight. Its
+  // rows also leave the claim margin and two more claims, so that a sweep in flight never keeps
+  // a frame from its rows.
   localparam int SWEEP_JOB_MARGIN = 2;
-  localparam int SWEEP_ROW_MARGIN = 2;
+  localparam int SWEEP_ROW_MARGIN = CLAIM_ROW_MARGIN + 4;
 
   // pressure and context reserve threshold of two maximum frames, because at
   // the line rate the next frame is already being written when a request is
@@ -236,6 +245,7 @@ module foe_flow_table
   job_t          queue_head;
   logic [QW-1:0] queue_free_places;
   logic [7:0]    queue_free_rows;
+  logic [6:0]    queue_full_jobs;
   logic          queue_pop;
   logic          reap_valid;
   logic [7:0]    reap_head;
@@ -295,14 +305,14 @@ module foe_flow_table
     .set1 (hash1)
   );
 
-  // every slot in flight may still add jobs: a fragment or a sweep up to two of two rows
-  // each, any other request one of one row, and a slot in F5 or later its decided jobs
-  function automatic logic [1:0] slot_jobs(input logic valid, input logic lookup);
-    return valid ? (lookup ? 2'd2 : 2'd1) : 2'd0;
+  // every slot in flight may still add jobs: a sweep up to two of two rows each, a fragment
+  // one of two rows, any other request one of one row, and a slot in F5 or later its decided jobs
+  function automatic logic [1:0] slot_jobs(input logic valid, input logic sweep);
+    return valid ? (sweep ? 2'd2 : 2'd1) : 2'd0;
   endfunction
 
-  function automatic logic [2:0] slot_rows(input logic valid, input logic lookup);
-    return valid ? (lookup ? 3'd4 : 3'd1) : 3'd0;
+  function automatic logic [2:0] slot_rows(input logic valid, input logic lookup, input logic sweep);
+    return valid ? (sweep ? 3'd4 : (lookup ? 3'd2 : 3'd1)) : 3'd0;
   endfunction
 
   // counted in odd cycles from flops alone, and a job that may take two rows counts two
@@ -317,26 +327,28 @@ module foe_flow_table
 
   assign f5_jobs = 2'(f5_job_valid[0]) + 2'(f5_job_valid[1] | (|f5_deliver));
   assign f5_rows = {f5_job_valid[0], 1'b0} + ((f5_job_valid[1] | (|f5_deliver)) ? (f5_table ? 3'd2 : 3'd1) : 3'd0);
-  assign jobs_odd = 4'(f7_job_valid) + 4'(f5_jobs) + 4'(slot_jobs(f3_valid, f3_table)) + 4'(slot_jobs(f1_valid, f1_table));
-  assign rows_odd = {3'd0, f7_job_valid, 1'b0} + 5'(f5_rows) + 5'(slot_rows(f3_valid, f3_table))
-                  + 5'(slot_rows(f1_valid, f1_table));
+  assign jobs_odd = 4'(f7_job_valid) + 4'(f5_jobs) + 4'(slot_jobs(f3_valid, f3_sweep)) + 4'(slot_jobs(f1_valid, f1_sweep));
+  assign rows_odd = {3'd0, f7_job_valid, 1'b0} + 5'(f5_rows) + 5'(slot_rows(f3_valid, f3_table, f3_sweep))
+                  + 5'(slot_rows(f1_valid, f1_table, f1_sweep));
 
-  function automatic logic fits(input logic [3:0] jobs, input logic [4:0] rows, input logic [3:0] more_jobs,
-                                input logic [3:0] more_rows, input logic [QW-1:0] places, input logic [7:0] free);
-    return 5'(jobs) + 5'(more_jobs) <= 5'(places) && 9'(rows) + 9'(more_rows) <= 9'(free);
+  function automatic logic fits(input logic [3:0] jobs, input logic [8:0] rows, input logic [5:0] more_jobs,
+                                input logic [5:0] more_rows, input logic [QW-1:0] places, input logic [7:0] free);
+    return 6'(jobs) + more_jobs <= 6'(places) && 10'(rows) + 10'(more_rows) <= 10'(free);
   endfunction
 
   // room for the slot of the next even cycle, after this cycle's reaper job; a job that
   // leaves the queue in this cycle frees its place for the slot after that
-  assign room_pass_next = reap_grant ? fits(jobs_odd, rows_odd, 4'd2, 4'd2, queue_free_places, queue_free_rows)
-                                     : fits(jobs_odd, rows_odd, 4'd1, 4'd1, queue_free_places, queue_free_rows);
-  assign room_table_next = reap_grant ? fits(jobs_odd, rows_odd, 4'd3, 4'd5, queue_free_places, queue_free_rows)
-                                      : fits(jobs_odd, rows_odd, 4'd2, 4'd4, queue_free_places, queue_free_rows);
+  assign room_pass_next = reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd2, queue_free_places, queue_free_rows)
+                                     : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd1, queue_free_places, queue_free_rows);
+  assign room_table_next = reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd3, queue_free_places, queue_free_rows)
+                                      : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd2, queue_free_places, queue_free_rows);
 
   // a sweep leaves room for the requests that can start while it is in flight
   assign room_sweep_next = reap_grant
-    ? fits(jobs_odd, rows_odd, 4'(3 + SWEEP_JOB_MARGIN), 4'(5 + SWEEP_ROW_MARGIN), queue_free_places, queue_free_rows)
-    : fits(jobs_odd, rows_odd, 4'(2 + SWEEP_JOB_MARGIN), 4'(4 + SWEEP_ROW_MARGIN), queue_free_places, queue_free_rows);
+    ? fits(jobs_odd, 9'(rows_odd) + 9'(claimed_rows), 6'(3 + SWEEP_JOB_MARGIN), 6'(5 + SWEEP_ROW_MARGIN),
+           queue_free_places, queue_free_rows)
+    : fits(jobs_odd, 9'(rows_odd) + 9'(claimed_rows), 6'(2 + SWEEP_JOB_MARGIN), 6'(4 + SWEEP_ROW_MARGIN),
+           queue_free_places, queue_free_rows);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -788,6 +800,7 @@ module foe_flow_table
   logic [1:0]   timed_out;
   logic         fragment;
   logic         miss;
+  logic         stale;
   logic         no_entry;
 
   assign f4_entry[0] = f4_entry0;
@@ -806,13 +819,16 @@ module foe_flow_table
   assign hit[0] = fragment & f4_key_equal[0] & ~expired[0];
   assign hit[1] = fragment & f4_key_equal[1] & ~expired[1];
 
-  // a lookup times out at most one way, so that a slot adds at most two jobs
+  // only a sweep times out an entry, so that a fragment slot adds at most one job. A fragment
+  // whose key an expired entry still holds is dropped as no entry until the sweep, so that no
+  // two entries hold one key and the context search by way stays unambiguous.
+  assign stale = fragment & ((f4_key_equal[0] & expired[0]) | (f4_key_equal[1] & expired[1]));
   assign miss = fragment & ~hit[0] & ~hit[1];
-  assign no_entry = miss & f4_entry0.valid & f4_entry1.valid;
-  assign use_way[0] = hit[0] | (miss & ~f4_entry0.valid);
-  assign use_way[1] = hit[1] | (miss & f4_entry0.valid & ~f4_entry1.valid);
-  assign timed_out[0] = f4_table & expired[0];
-  assign timed_out[1] = f4_table & expired[1] & (f4_sweep | ~expired[0]);
+  assign no_entry = miss & (stale | (f4_entry0.valid & f4_entry1.valid));
+  assign use_way[0] = hit[0] | (miss & ~stale & ~f4_entry0.valid);
+  assign use_way[1] = hit[1] | (miss & ~stale & f4_entry0.valid & ~f4_entry1.valid);
+  assign timed_out[0] = f4_sweep & expired[0];
+  assign timed_out[1] = f4_sweep & expired[1];
 
   // per-way outcome
   logic [1:0]  dup;
@@ -1181,21 +1197,55 @@ module foe_flow_table
   logic       launch_any;
 
   assign launch_any = launch_held | launch_live | launch_sweep;
-  assign jobs_after_even = 4'(|f6_job_valid) + 4'(&f6_job_valid) + 4'(slot_jobs(f4_valid, f4_table))
-                         + 4'(slot_jobs(f2_valid, f2_table)) + 4'(slot_jobs(launch_any, launch_table));
+  assign jobs_after_even = 4'(|f6_job_valid) + 4'(&f6_job_valid) + 4'(slot_jobs(f4_valid, f4_sweep))
+                         + 4'(slot_jobs(f2_valid, f2_sweep)) + 4'(slot_jobs(launch_any, launch_sweep));
   assign rows_after_even = {3'd0, |f6_job_valid, 1'b0} + {3'd0, &f6_job_valid, 1'b0}
-                         + 5'(slot_rows(f4_valid, f4_table)) + 5'(slot_rows(f2_valid, f2_table))
-                         + 5'(slot_rows(launch_any, launch_table));
+                         + 5'(slot_rows(f4_valid, f4_table, f4_sweep)) + 5'(slot_rows(f2_valid, f2_table, f2_sweep))
+                         + 5'(slot_rows(launch_any, launch_table, launch_sweep));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reap_room <= 1'b0;
     end else begin
-      reap_room <= fits(jobs_after_even, rows_after_even, 4'd1, 4'd1, queue_free_places, queue_free_rows);
+      reap_room <= fits(jobs_after_even, 9'(rows_after_even) + 9'(claimed_rows), 6'd1, 6'd3, queue_free_places,
+                        queue_free_rows);
     end
   end
 
   assign reap_grant = phase & reap_valid & ~f7_job_valid & reap_room;
+
+  // rows that the slots in flight and the held request can still add, counted in every cycle,
+  // and how many of them are second rows of two-row jobs
+  logic [5:0] rows_pending;
+  logic [3:0] second_rows_pending;
+  logic [7:0] second_rows;
+  logic       rows_fit;
+
+  assign rows_pending = {4'd0, f7_job_valid, 1'b0} + {4'd0, f6_job_valid[0], 1'b0}
+                      + (f6_job_valid[1] ? (f6_table ? 6'd2 : 6'd1) : 6'd0) + 6'(f5_rows)
+                      + 6'(slot_rows(f4_valid, f4_table, f4_sweep)) + 6'(slot_rows(f3_valid, f3_table, f3_sweep))
+                      + 6'(slot_rows(f2_valid, f2_table, f2_sweep)) + 6'(slot_rows(f1_valid, f1_table, f1_sweep))
+                      + (hold_valid ? (hold_slot.kind == REQ_FRAGMENT ? 6'd2 : 6'd1) : 6'd0);
+  assign second_rows_pending = 4'(f7_job_valid) + 4'(f6_job_valid[0]) + 4'(f6_job_valid[1] & f6_table)
+                             + 4'(f5_job_valid[0]) + 4'((f5_job_valid[1] | (|f5_deliver)) & f5_table)
+                             + 4'(slot_rows(f4_valid, f4_table, f4_sweep) >> 1)
+                             + 4'(slot_rows(f3_valid, f3_table, f3_sweep) >> 1)
+                             + 4'(slot_rows(f2_valid, f2_table, f2_sweep) >> 1)
+                             + 4'(slot_rows(f1_valid, f1_table, f1_sweep) >> 1)
+                             + 4'(hold_valid & (hold_slot.kind == REQ_FRAGMENT));
+  assign second_rows = 8'(queue_full_jobs) + 8'(second_rows_pending) + 8'(claimed_fragments);
+  assign rows_fit = 10'(rows_pending) + 10'(claimed_rows) + 10'(CLAIM_ROW_MARGIN) <= 10'(queue_free_rows);
+
+  // the parser drops a frame whose rows do not fit while any job takes two rows. With one-row
+  // jobs alone the rows fill only above the line rate or with the host holding back, and the
+  // frame then waits for its rows as every request does.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_rows_open <= 1'b0;
+    end else begin
+      job_rows_open <= rows_fit || second_rows == '0;
+    end
+  end
 
   always_comb begin
     if (f6_job_valid[0]) begin
@@ -1229,6 +1279,7 @@ module foe_flow_table
     .head        (queue_head),
     .free_places (queue_free_places),
     .free_rows   (queue_free_rows),
+    .full_jobs_held (queue_full_jobs),
     .spill_req   (spill_req),
     .spill_write (spill_write),
     .spill_row   (spill_row),

@@ -13,8 +13,8 @@ package foe_pkg;
   localparam int LINK_READ_LATENCY = 2;
   localparam int PAYLOAD_READ_LATENCY = 3;
   // job queue: flop entries at both ends, rows of the free-ring macro between them
-  localparam int JOB_FRONT_DEPTH = 4;
-  localparam int JOB_BACK_DEPTH = 4;
+  localparam int JOB_FRONT_DEPTH = 3;
+  localparam int JOB_BACK_DEPTH = 6;
   localparam int JOB_SPILL_BASE = 64;
   localparam int JOB_SPILL_ROWS = 192;
 

@@ -22,6 +22,9 @@ module foe_rx_parser
   output logic         req_valid,
   output request_t     req,
   input  logic         req_hold,
+  input  logic         job_rows_open,
+  output logic [7:0]   claimed_rows,
+  output logic [4:0]   claimed_fragments,
   output logic         ev_frame,
   output logic         ev_malformed,
   output logic         ev_no_buffer
@@ -39,6 +42,7 @@ module foe_rx_parser
     logic ipv4;
     logic fragment;
     logic no_buffer;
+    logic [1:0] claim;
     logic [87:0] key;
     logic [12:0] offset;
     logic mf;
@@ -369,9 +373,13 @@ module foe_rx_parser
   logic [7:0] chain_previous;
   logic [3:0] chain_granules;
   logic chain_no_buffer;
+  logic [1:0] chain_claim;
   logic frame_keep_bad;
 
   logic s1_move;
+  logic frame_shut;
+  logic [1:0] frame_claim;
+  logic [1:0] first_claim;
   logic frame_no_buffer;
   logic need_granule;
   logic got_granule;
@@ -385,7 +393,13 @@ module foe_rx_parser
   logic keep_bad_next;
 
   assign s1_move = advance && s1_valid;
-  assign frame_no_buffer = !s1_first && chain_no_buffer;
+
+  // job rows for the frame are claimed at its first beat, two for an IPv4 fragment and one
+  // otherwise. A frame refused them is dropped whole and takes no granule.
+  assign frame_shut = s1_first && !job_rows_open;
+  assign first_claim = field_ipv4 && (field_mf || field_offset != 13'd0) ? 2'd2 : 2'd1;
+  assign frame_claim = s1_first ? (frame_shut ? 2'd0 : first_claim) : chain_claim;
+  assign frame_no_buffer = s1_first ? frame_shut : chain_no_buffer;
   assign need_granule = beat_stored && s1_index[1:0] == 2'd0 && !frame_no_buffer;
   assign got_granule = need_granule && local_valid;
   assign miss_granule = need_granule && !local_valid;
@@ -432,6 +446,7 @@ module foe_rx_parser
     if (s1_move) begin
       chain_granules <= granules_next;
       chain_no_buffer <= frame_no_buffer || miss_granule;
+      chain_claim <= frame_claim;
       frame_keep_bad <= keep_bad_next;
       if (got_granule) begin
         chain_current <= local_granule;
@@ -516,6 +531,7 @@ module foe_rx_parser
     info_next.ipv4 = field_ipv4;
     info_next.fragment = field_mf || field_offset != 13'd0;
     info_next.no_buffer = frame_no_buffer || miss_granule;
+    info_next.claim = frame_claim;
     info_next.key = {field_source, field_destination, field_ident, field_protocol};
     info_next.offset = field_offset;
     info_next.mf = field_mf;
@@ -697,6 +713,27 @@ module foe_rx_parser
   assign info_pop = pending && advance;
   assign req_valid = pending && pending_emit && !req_hold;
 
+  // rows and two-row claims of frames not yet passed to the flow table, with this cycle's claim
+  logic [7:0] claimed;
+  logic [4:0] fragments_claimed;
+  logic [1:0] claim_taken;
+  logic [1:0] claim_passed;
+
+  assign claim_taken = s1_move && s1_first ? frame_claim : 2'd0;
+  assign claim_passed = info_pop ? info_head.claim : 2'd0;
+  assign claimed_rows = claimed + 8'(claim_taken);
+  assign claimed_fragments = fragments_claimed + 5'(claim_taken == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      claimed <= '0;
+      fragments_claimed <= '0;
+    end else begin
+      claimed <= claimed + 8'(claim_taken) - 8'(claim_passed);
+      fragments_claimed <= fragments_claimed + 5'(claim_taken == 2'd2) - 5'(claim_passed == 2'd2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
@@ -758,6 +795,7 @@ module foe_rx_parser
       assert (!(info_push && !info_pop && info_count == 3'(INFO_DEPTH)));
       assert (!(req_valid && request_gap));
       assert (!(pending && s8_last));
+      assert (32'(claimed) + 32'(claim_taken) >= 32'(claim_passed));
       assert (!(to_skid && !from_skid && skid_count == 2'd2));
     end
   end
