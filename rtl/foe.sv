@@ -151,7 +151,6 @@ module foe
 
   logic        job_rows_open;
   logic [7:0]  claimed_rows;
-  logic [4:0]  claimed_fragments;
   logic        rx_tready;
   logic        rx_out_tvalid;
   logic        tx_in_tready;
@@ -182,7 +181,6 @@ module foe
     .req_hold      (req_hold),
     .job_rows_open (job_rows_open),
     .claimed_rows  (claimed_rows),
-    .claimed_fragments (claimed_fragments),
     .ev_frame      (ev_frame),
     .ev_malformed  (ev_malformed),
     .ev_no_buffer  (ev_no_buffer)
@@ -198,8 +196,8 @@ module foe
     .req              (req),
     .req_hold         (req_hold),
     .claimed_rows     (claimed_rows),
-    .claimed_fragments (claimed_fragments),
     .job_rows_open    (job_rows_open),
+    .host_holding     (rx_out_tvalid & ~dma_rx_tready),
     .free_count       (free_total),
     .ft_link_valid    (ft_link_valid),
     .ft_link          (ft_link),

@@ -12,8 +12,8 @@ module foe_flow_table
   // verilator lint_on UNUSEDSIGNAL
   output logic        req_hold,
   input  logic [7:0]  claimed_rows,
-  input  logic [4:0]  claimed_fragments,
   output logic        job_rows_open,
+  input  logic        host_holding,
 
   input  logic [8:0]  free_count,
 
@@ -47,9 +47,10 @@ module foe_flow_table
   localparam int N = REORDER_CONTEXTS;
   localparam int QW = $clog2(JOB_FRONT_DEPTH + JOB_BACK_DEPTH + 1);
 
-  // rows that the parser's next claim must leave: its own two, and four for a sweep that
-  // starts in the cycle after the claim is formed
-  localparam int CLAIM_ROW_MARGIN = 6;
+  // rows that the parser's next claim must leave beyond the counted ones: its own two, and two
+  // for a request and one for a reaper job that the two-cycle-old count misses. A sweep starts
+  // only with the rows of two claims beyond these free.
+  localparam int CLAIM_ROW_MARGIN = 5;
 
   // places a sweep leaves free for the two requests that can start while it is in flight. Its
   // rows also leave the claim margin and two more claims, so that a sweep in flight never keeps
@@ -245,7 +246,7 @@ module foe_flow_table
   job_t          queue_head;
   logic [QW-1:0] queue_free_places;
   logic [7:0]    queue_free_rows;
-  logic [6:0]    queue_full_jobs;
+  logic          queue_empty;
   logic          queue_pop;
   logic          reap_valid;
   logic [7:0]    reap_head;
@@ -1214,36 +1215,29 @@ module foe_flow_table
 
   assign reap_grant = phase & reap_valid & ~f7_job_valid & reap_room;
 
-  // rows that the slots in flight and the held request can still add, counted in every cycle,
-  // and how many of them are second rows of two-row jobs
+  // free rows less those that the slots in flight and the held request can still add, formed
+  // in every cycle and compared with the claims in the next
   logic [5:0] rows_pending;
-  logic [3:0] second_rows_pending;
-  logic [7:0] second_rows;
-  logic       rows_fit;
+  logic [8:0] rows_spare;
+  logic       host_held;
 
   assign rows_pending = {4'd0, f7_job_valid, 1'b0} + {4'd0, f6_job_valid[0], 1'b0}
                       + (f6_job_valid[1] ? (f6_table ? 6'd2 : 6'd1) : 6'd0) + 6'(f5_rows)
                       + 6'(slot_rows(f4_valid, f4_table, f4_sweep)) + 6'(slot_rows(f3_valid, f3_table, f3_sweep))
                       + 6'(slot_rows(f2_valid, f2_table, f2_sweep)) + 6'(slot_rows(f1_valid, f1_table, f1_sweep))
                       + (hold_valid ? (hold_slot.kind == REQ_FRAGMENT ? 6'd2 : 6'd1) : 6'd0);
-  assign second_rows_pending = 4'(f7_job_valid) + 4'(f6_job_valid[0]) + 4'(f6_job_valid[1] & f6_table)
-                             + 4'(f5_job_valid[0]) + 4'((f5_job_valid[1] | (|f5_deliver)) & f5_table)
-                             + 4'(slot_rows(f4_valid, f4_table, f4_sweep) >> 1)
-                             + 4'(slot_rows(f3_valid, f3_table, f3_sweep) >> 1)
-                             + 4'(slot_rows(f2_valid, f2_table, f2_sweep) >> 1)
-                             + 4'(slot_rows(f1_valid, f1_table, f1_sweep) >> 1)
-                             + 4'(hold_valid & (hold_slot.kind == REQ_FRAGMENT));
-  assign second_rows = 8'(queue_full_jobs) + 8'(second_rows_pending) + 8'(claimed_fragments);
-  assign rows_fit = 10'(rows_pending) + 10'(claimed_rows) + 10'(CLAIM_ROW_MARGIN) <= 10'(queue_free_rows);
 
-  // the parser drops a frame whose rows do not fit while any job takes two rows. With one-row
-  // jobs alone the rows fill only above the line rate or with the host holding back, and the
-  // frame then waits for its rows as every request does.
+  // the parser drops a frame whose rows do not fit, unless the host has held dma_rx back since
+  // the job queue was last empty, when the frame waits for its rows as every request does
   always_ff @(posedge clk) begin
     if (reset) begin
+      rows_spare <= '0;
+      host_held <= 1'b0;
       job_rows_open <= 1'b0;
     end else begin
-      job_rows_open <= rows_fit || second_rows == '0;
+      rows_spare <= 9'(queue_free_rows) - 9'(rows_pending);
+      host_held <= (host_held | host_holding) & ~queue_empty;
+      job_rows_open <= $signed(rows_spare) >= $signed(9'(claimed_rows) + 9'(CLAIM_ROW_MARGIN)) || host_held;
     end
   end
 
@@ -1279,7 +1273,7 @@ module foe_flow_table
     .head        (queue_head),
     .free_places (queue_free_places),
     .free_rows   (queue_free_rows),
-    .full_jobs_held (queue_full_jobs),
+    .empty       (queue_empty),
     .spill_req   (spill_req),
     .spill_write (spill_write),
     .spill_row   (spill_row),

@@ -15,7 +15,7 @@ module foe_job_queue
   output job_t                            head,
   output logic [$clog2(FRONT+BACK+1)-1:0] free_places,
   output logic [7:0]                      free_rows,
-  output logic [6:0]                      full_jobs_held,
+  output logic                            empty,
   output logic                            spill_req,
   output logic                            spill_write,
   output logic [7:0]                      spill_row,
@@ -175,6 +175,7 @@ module foe_job_queue
   end
 
   assign not_empty = front_count != '0;
+  assign empty = quiet && front_count == '0;
   assign head = front[front_read];
 
   assign front_count_next = front_count + (FW+1)'(front_push) - (FW+1)'(pop);
@@ -212,7 +213,6 @@ module foe_job_queue
       spill_read_row <= '0;
       spill_count <= '0;
       free_rows <= 8'(SPILL_ROWS);
-      full_jobs_held <= '0;
       free_places <= CW'(FRONT + BACK);
       reads <= '0;
       first_valid <= 1'b0;
@@ -246,10 +246,6 @@ module foe_job_queue
       spill_count <= spill_count_next;
 
       free_rows <= free_rows_next;
-
-      // two-row jobs on the push side or in the rows whose first row is not yet back
-      full_jobs_held <= full_jobs_held + 7'(back_push && !push_compact)
-                      - 7'(move && !back_head_compact) - 7'(land_first);
 
       reads <= reads_next;
 

@@ -24,7 +24,6 @@ module foe_rx_parser
   input  logic         req_hold,
   input  logic         job_rows_open,
   output logic [7:0]   claimed_rows,
-  output logic [4:0]   claimed_fragments,
   output logic         ev_frame,
   output logic         ev_malformed,
   output logic         ev_no_buffer
@@ -713,24 +712,19 @@ module foe_rx_parser
   assign info_pop = pending && advance;
   assign req_valid = pending && pending_emit && !req_hold;
 
-  // rows and two-row claims of frames not yet passed to the flow table, with this cycle's claim
-  logic [7:0] claimed;
-  logic [4:0] fragments_claimed;
+  // rows claimed by frames not yet passed to the flow table. First beats are at least 2 cycles
+  // apart, so the count from the flop is never two claims behind.
   logic [1:0] claim_taken;
   logic [1:0] claim_passed;
 
   assign claim_taken = s1_move && s1_first ? frame_claim : 2'd0;
   assign claim_passed = info_pop ? info_head.claim : 2'd0;
-  assign claimed_rows = claimed + 8'(claim_taken);
-  assign claimed_fragments = fragments_claimed + 5'(claim_taken == 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      claimed <= '0;
-      fragments_claimed <= '0;
+      claimed_rows <= '0;
     end else begin
-      claimed <= claimed + 8'(claim_taken) - 8'(claim_passed);
-      fragments_claimed <= fragments_claimed + 5'(claim_taken == 2'd2) - 5'(claim_passed == 2'd2);
+      claimed_rows <= claimed_rows + 8'(claim_taken) - 8'(claim_passed);
     end
   end
 
@@ -795,7 +789,7 @@ module foe_rx_parser
       assert (!(info_push && !info_pop && info_count == 3'(INFO_DEPTH)));
       assert (!(req_valid && request_gap));
       assert (!(pending && s8_last));
-      assert (32'(claimed) + 32'(claim_taken) >= 32'(claim_passed));
+      assert (32'(claimed_rows) + 32'(claim_taken) >= 32'(claim_passed));
       assert (!(to_skid && !from_skid && skid_count == 2'd2));
     end
   end
