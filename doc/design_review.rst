@@ -453,19 +453,23 @@ crossings check of ``signoff``.
        about 14, and ``mac_rx_tready`` falls for up to 775 cycles with the
        host ready.
      - serious
-     - The job queue keeps 4 jobs on the readout side and 4 on the push side
+     - The job queue keeps 3 jobs on the readout side and 6 on the push side
        in flops, and up to 192 rows between them in rows 64 to 255 of the
        free-ring macro, now a ``fakeram_256x64`` (12 macros still). A
        release, unfragmented or non-IPv4 job takes one row and any other
        delivery two. The flow table starts a slot only if both the flop
        places and the rows have room for every job that can still arrive.
-       At the line rate the queue holds the jobs behind the longest 16 KB
-       piece (183 frames), and about 94 single-fragment deliveries, such as
-       partial deliveries under buffer pressure, fill it there
+       Only the sweep times out entries, so a fragment slot counts one job,
+       and slots keep starting every 2 cycles while the push side holds at
+       most 2 jobs. Each frame claims its rows at its first beat, and while
+       any waiting job takes two rows a frame that finds none is dropped
+       there rather than holding the MAC. At the line rate the queue holds
+       191 one-row jobs against 183 frames behind the longest 16 KB piece
        (doc/specification.rst, Job queue). Fewer flops pay for the wider
        macro, and the die stays within 70,000 um2.
-     - extra runs ``rx_line_rate_jobs``, ``rx_non_ipv4_jobs`` and
-       ``rx_job_handover``; ``bench run test=large`` and the extra run
+     - extra runs ``rx_line_rate_jobs``, ``rx_non_ipv4_jobs``,
+       ``rx_job_handover``, ``rx_line_rate_pairs`` and
+       ``rx_line_rate_pieces``; ``bench run test=large`` and the extra run
        ``rx_free_ring`` also pass two-row and one-row jobs through the rows
    * - F3
      - In-order 60-byte fragments offered at one beat per cycle. The chain
@@ -493,23 +497,17 @@ crossings check of ``signoff``.
        younger write addresses a link that its walk reads (Specification,
        Memory map and access budget). Assertions check every granted read
        against queued and entering writes, the count against the queue, and
-       the queue against its 8 entries (7 reached). Still open
-       (signoff/pending): minimum fragments mixed with 23% to 30% 60-byte
-       unfragmented frames stall in 15.9% to 18.6% of the offered cycles at
-       980 ps and 943 ps, since fragment slots start only one in 4 cycles
-       once 3 jobs wait (Specification, Job queue, and row F2). Runs of
-       three or more gap fills need 1.5 link accesses per cycle and reach
-       246 Gb/s at 980 ps for runs of 3 and 213 to 224 Gb/s for runs of 4
-       to 8. The runs ``rx_fragment_frame_mix`` and ``rx_gap_fill_runs``
-       stop on these stalls. A trial with 8 places on the push side of the
-       job queue ran ``rx_fragment_frame_mix`` without a stall, but its
-       synthesis has 267 um2 more cell area, a die of about 70,350 um2 at
-       the 52% starting utilization against the 70,000 um2 goal. These three mends
-       are the three attempts that the requirements ask for, so both misses
-       stay listed with their figures.
-     - extra runs ``rx_small_fragments`` and ``rx_gap_fills``, ``bench run
-       test=min_frames``, ``model flow_pipeline``, ``make bench-misses``
-       (fails)
+       the queue against its 8 entries (7 reached). Minimum fragments
+       mixed with 60-byte unfragmented frames no longer stall since the job
+       counts of row F2. Still open (signoff/pending): runs of three or more
+       gap fills need 1.5 link accesses per cycle, so the walk falls behind
+       and the buffer fills, and ``rx_gap_fill_runs`` drops most of its
+       fragments for want of a context. These three mends are the three
+       attempts that the requirements ask for, so the miss stays listed
+       with its figures.
+     - extra runs ``rx_small_fragments``, ``rx_gap_fills`` and
+       ``rx_fragment_frame_mix``, ``bench run test=min_frames``, ``model
+       flow_pipeline``, ``make bench-misses`` (fails)
    * - F4
      - ``rst_n`` set the ``pclk`` copy of the core reset at any point of the
        ``pclk`` cycle, and the bridge took that copy as a synchronous input of
@@ -552,3 +550,50 @@ crossings check of ``signoff``.
      - ``signoff`` crossings: ``rst_n`` may reach only ``u_core_reset_sync``,
        and the ``pclk`` copy's entry names that synchronizer as its only
        source.
+   * - F6
+     - With the first form of the F2 mend, a frame without job rows was
+       dropped only while some waiting job took two rows. A gap fill that
+       merges a context behind a chain of almost 16 KB makes a delivery of
+       up to about 32 KB (29,600 bytes in the case worked), and two pressure
+       pieces can follow each other. Behind them one-row frames at the line
+       rate filled the 192 rows, and ``mac_rx_tready`` fell with the host
+       ready.
+     - serious
+     - A frame without rows is dropped at its first beat whatever its
+       jobs, unless the host has held ``dma_rx`` back since the job queue
+       was last empty. The queue holds about 190 one-row frames before
+       that, more than the 183 that a 16 KB piece lets in.
+     - extra runs ``rx_line_rate_pieces`` and ``rx_job_handover``; the
+       worked cases, run as scratch copies of the bench, no longer stall
+   * - F7
+     - The row count of the first form summed 11 terms of the flow-table
+       stages and the parser's claim in one cycle, 825 ps from
+       ``hold_valid`` on the synthesized netlist at SS, a third of the
+       stage budget of 943 ps left before wires and scan flops.
+     - serious
+     - The free rows less the rows of the slots in flight are registered,
+       and the comparison with the parser's claim flop follows in the next
+       cycle. The margin of 5 rows covers what the two-cycle-old count
+       misses.
+     - ``signoff`` slack on A0 and B0 (runs)
+   * - F8
+     - Only the sweep times out entries now, and a sweep needs 4 flop places
+       beyond the jobs in flight. While deliveries wait behind a long piece
+       it starts in fewer free slots, and 256 sweeps took up to 2,218 cycles
+       at 980 ps against the 1,280 stated for the line rate.
+     - moderate
+     - The bound holds while deliveries do not wait, and the interface now
+       says that waiting deliveries delay timeouts. A sweep that reserved
+       nothing and gave up its timeouts in F4 for want of room was not
+       adopted.
+     - ``rx_line_rate_pieces`` with a copy of the RTL that prints the sweep
+       starts (Specification, Timeout)
+   * - F9
+     - A fragment whose key an expired entry still holds is dropped as no
+       entry until the sweep reaches that entry, while the documents said
+       that it starts a new datagram in the other way.
+     - minor
+     - The documents now give the drop, which keeps one entry for each key
+       and the context search unambiguous.
+     - not covered by a bench run, since the reference model has no
+       expiry; a scratch run showed the drop

@@ -194,21 +194,19 @@ The four streams follow AXI4-Stream with the following rules.
   internal reset is released. ``mac_rx_tready`` rises in the first cycle after
   the release, and the other three stay low at least that cycle.
 * ``mac_rx_tready`` is otherwise low for about one cycle when a frame of one
-  beat follows directly on the last beat of another frame, while the flow table
-  holds a request back because the job queue lacks room for the jobs of the
-  slots in flight, and during the 256 cycles after a core reset while the flow
-  table clears its entries. The job queue lacks room when deliveries are held
-  up by host back-pressure on ``dma_rx``. It also holds back minimum-size
-  fragments offered at one beat per cycle while three or more jobs wait,
-  because each fragment slot in flight counts two places (Specification, Job
-  queue). Runs of three or more such fragments that each fill a gap lead
-  there, since the walk then falls behind (Specification, Memory map and
-  access budget). With the host ready it holds the jobs of every frame that arrives at the 200 Gb/s line rate during the
-  longest 16 KB piece (183 minimum frames at 980 ps), where an unfragmented,
-  non-IPv4 or dropped frame takes one of its 192 rows and a reassembled
-  delivery two. Deliveries of a single fragment each, such as partial
-  deliveries under buffer pressure, can fill it there after 94 frames. A full
-  buffer never lowers ``mac_rx_tready``, and frames are dropped instead.
+  beat follows directly on the last beat of another frame, and during the 256
+  cycles after a core reset while the flow table clears its entries. It is
+  also low while the flow table holds a request back because the job queue
+  lacks room for the jobs of the slots in flight, which takes host
+  back-pressure on ``dma_rx`` or input above the 200 Gb/s line rate. Where a
+  frame finds no room for its jobs at its first beat, it is dropped whole
+  (``RX_DROP_NO_BUFFER``) unless the host has held ``dma_rx`` back since the
+  job queue was last empty, and only then does the MAC wait. The queue holds
+  the jobs of about 190 minimum frames of one job row each, more than the 183
+  that arrive at the line rate while a 16 KB piece is delivered at 980 ps.
+  Longer deliveries and jobs of two rows (reassembled or partial deliveries
+  and timeouts) can leave frames without room. A full buffer never lowers
+  ``mac_rx_tready`` either, and frames are dropped instead.
 * ``dma_tx_tready`` is low while the segmenter cannot take data, which
   includes fragment header insertion, back-pressure on ``mac_tx`` and a
   datagram waiting for its template to become valid.
@@ -289,8 +287,7 @@ its key and has not expired. Otherwise it starts a new datagram, which takes
 the way 0 entry if that entry is free, else the way 1 entry if that one is
 free, and else is dropped as no entry. An entry is taken from the first
 fragment of its datagram until the datagram completes or times out. An expired
-entry found by the fragment itself is timed out but stays taken for that
-fragment. The flow index {way, set} of the entry is reported in the descriptor
+entry stays taken until the datagram is timed out (Timeout). The flow index {way, set} of the entry is reported in the descriptor
 of every delivery of the datagram.
 
 Fragment outcomes
@@ -324,9 +321,11 @@ for all datagrams together.
        already taken (the datagram's entry is still opened or its timer
        restarted)
      - dropped, ``RX_DROP_NO_CONTEXT``
-   * - a new datagram whose two candidate entries are both taken
+   * - a new datagram whose two candidate entries are both taken, or a
+       fragment whose key an expired datagram still holds
      - dropped, ``RX_DROP_NO_ENTRY``
-   * - no free granule while the frame is written (any frame)
+   * - no free granule while the frame is written, or no job rows for it at
+       its first beat (any frame, see AXI4-Stream rules)
      - dropped, ``RX_DROP_NO_BUFFER``
 
 A granule holds 128 bytes and the buffer has 256 of them. A frame of n bytes
@@ -440,10 +439,10 @@ expires when the time has advanced by ``TIMEOUT`` ticks, modulo 512, since the
 last fragment that reached it, which is between (TIMEOUT - 1) x TIMER_TICK + 1
 and TIMEOUT x TIMER_TICK cycles after that fragment. Its timeout is handled
 within 512 cycles of expiry when no frames arrive, and within 1,280 cycles at
-any input up to the 200 Gb/s line rate. A fragment that reaches an expired
-datagram is handled as a fragment of a new datagram that may not take the
-expired entry. A lookup times out at most one expired entry, way 0 first, and
-another is timed out by a later lookup or by the sweep.
+any input up to the 200 Gb/s line rate while deliveries do not wait in the job
+queue. Waiting deliveries delay it further (Specification, Timeout). A
+fragment whose key an expired datagram still holds is dropped as no entry
+until that datagram is timed out.
 
 Transmit
 --------
@@ -638,7 +637,7 @@ ignore writes.
      - ``RX_DROP_NO_BUFFER``
      - counter
      - 0
-     - frames dropped for lack of a free granule
+     - frames dropped for lack of a free granule or of job rows
    * - 0x110
      - ``RX_DROP_NO_ENTRY``
      - counter
@@ -771,7 +770,8 @@ Where two requests meet on one address or resource the outcome is as follows.
      - each takes its own context
    * - a fragment reaching a datagram in the slot in which it expires
      - The slot order decides. A fragment handled before the expiry restarts
-       the timer, one handled after it starts a new datagram.
+       the timer, one handled after it is dropped as no entry until the
+       datagram is timed out.
    * - a template committed while a datagram is fetching it
      - The commit waits for the fetch, so the datagram uses the old or the new
        template as a whole. A datagram that fetched earlier keeps its copy for

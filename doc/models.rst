@@ -68,7 +68,7 @@ through release jobs.
      - 512
    * - job queue
      - 3
-     - 4 + 4 jobs in flops (``JOB_FRONT_DEPTH``, ``JOB_BACK_DEPTH``) and 192
+     - 3 + 6 jobs in flops (``JOB_FRONT_DEPTH``, ``JOB_BACK_DEPTH``) and 192
        rows (``JOB_SPILL_ROWS``)
    * - fragments sent
      - 3 in all
@@ -82,27 +82,30 @@ while an orphaned context still waits for the reaper.
 Pipeline model
 --------------
 
-``model/murphi/flow_pipeline.m`` advances one clock cycle per rule. Requests take F0
-on even cycles, so the key and state tables are read in F1 on odd cycles and written in
-F6 on even cycles. A slot without a fragment carries a sweep of the next set index, and a
-slot for which the job queue has no room carries nothing. F3 selects, per way, the
-newest of the F5 entry of the request 2 cycles ahead, the held write-back of the request
-4 cycles ahead and the table data, each matched on way and set index. F4 computes the
-update, times out expired entries, and searches and writes the reorder context flops at
-the end of the cycle, with the same cap and free-granule reserve as the message model. F6 writes both ways' tables, pushes the jobs into the job queue and
-the link writes into the link-write queue. At the end of every cycle in which the job
-queue is empty or a job is staged, the model counts the link writes then queued, those of
-that cycle's F6 included, and it counts them down as they leave. The readout stages the
-head job once that count is zero, and the walk takes the staged job once it is idle. The
-walk reads the link of each granule but the last, at most one every 2 cycles and in either
-parity, may hold a read in any cycle, as the readout does while its segment FIFO is full,
-and releases a granule after its link has returned. The link memory port gives each cycle
-to a queued write, except that a wanted readout read takes the cycle after a write while
-two or fewer writes are queued. The RTL yields only to a read whose entry returns or whose
-chase was refused in the cycle before, so the model lets reads pass writes at least as
-often. A cycle in which the readout holds its read also leaves the port idle, so that
-queued writes can wait any number of cycles, longer than the RTL lets them, and jobs meet
-writes that entered after their count was taken.
+``model/murphi/flow_pipeline.m`` advances one clock cycle per rule. Requests take F0 on
+even cycles, so the key and state tables are read in F1 on odd cycles and written in F6
+on even cycles. A slot without a fragment carries a sweep of the next set index, and a
+slot for which the job queue has no room carries nothing. F3 selects, per way, the newest
+of the F5 entry of the request 2 cycles ahead, the held write-back of the request 4
+cycles ahead and the table data, each matched on way and set index. F4 computes the
+update, times out the expired entries of a sweep's set, and searches and writes the
+reorder context flops at the end of the cycle, with the same cap and free-granule reserve
+as the message model. A fragment misses an expired entry of its key, and it is dropped
+(no entry) while that entry waits for its sweep. F6 writes both ways' tables, pushes the
+jobs into the job queue and the link writes into the link-write queue. At the end of
+every cycle in which the job queue is empty or a job is staged, the model counts the link
+writes then queued, those of that cycle's F6 included, and it counts them down as they
+leave. The readout stages the head job once that count is zero, and the walk takes the
+staged job once it is idle. The walk reads the link of each granule but the last, at most
+one every 2 cycles and in either parity, may hold a read in any cycle, as the readout
+does while its segment FIFO is full, and releases a granule after its link has returned.
+The link memory port gives each cycle to a queued write, except that a wanted readout
+read takes the cycle after a write while two or fewer writes are queued. The RTL yields
+only to a read whose entry returns or whose chase was refused in the cycle before, so the
+model lets reads pass writes at least as often. A cycle in which the readout holds its
+read also leaves the port idle, so that queued writes can wait any number of cycles,
+longer than the RTL lets them, and jobs meet writes that entered after their count was
+taken.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -126,7 +129,7 @@ writes that entered after their count was taken.
    * - reorder contexts
      - 2
    * - job queue
-     - 12 (3 jobs for each of 4 slots in flight)
+     - 12 (at most 2 jobs for each of 4 slots in flight)
    * - link-write queue
      - 4, a read takes the cycle after a write with at most 2 queued
    * - link read latency
@@ -137,14 +140,15 @@ writes that entered after their count was taken.
      - 3 in the full run, 4 in the safety-only run
 
 The model reaches F5 and held write-back forwarding, gap fills with two link writes,
-partial and pressure deliveries, timeouts by sweep and by lookup, a request that finds no
-usable way, reaper releases, and jobs that wait for the link writes counted ahead of them.
-With four granules a readout read meets a queued link write, which then goes first, and a
-job is staged while a link write younger than its count is still queued. A copy that
-reports such a job found one in the four-fragment run, and none in the three-fragment run
-or, without the idle port cycles, with three, four or five fragments. A read that
-takes the cycle from a queued write needs a slot with two link writes during a walk, that
-is five fragments and five granules, and is not reached. A copy with five granules and four
+partial and pressure deliveries, sweeps that time out both ways of a set, fragments
+dropped while an expired entry still holds their key, a request that finds no usable way,
+reaper releases, and jobs that wait for the link writes counted ahead of them. With four
+granules a readout read meets a queued link write, which then goes first, and a job is
+staged while a link write younger than its count is still queued. A copy that reports
+such a job found one in the four-fragment run, and none in the three-fragment run or,
+without the idle port cycles, with three, four or five fragments. A read that takes the
+cycle from a queued write needs a slot with two link writes during a walk, that is five
+fragments and five granules, and is not reached. A copy with five granules and four
 fragments (2,650,950 states) reached no such read, and one with five fragments stopped at
 the 300-second limit after 5.7 million states.
 
@@ -178,7 +182,8 @@ Checks
      - the entry that F3 selects equals the entry left by every request ahead of it; a
        context that F4 claims as free owns no granule; a readout link read finds no write
        to that entry in the link-write queue or in F5 and F6; the writes counted ahead of
-       the head job never exceed the queued writes
+       the head job never exceed the queued writes; no slot makes more jobs than it
+       reserved
    * - deadlock
      - no reachable state without an enabled rule except the drained one, and from
        every state a state is reachable in which every granule is free and no job,
@@ -207,20 +212,20 @@ checked-in models, rumur 2025.02.02, 4 threads.
      - no error
      - 577,816
      - 1,645,757
-     - 31.6
+     - 31.9
    * - ``flow_pipeline``
      - no error
-     - 265,520
-     - 870,626
-     - 35.1
+     - 217,722
+     - 712,362
+     - 28.8
    * - ``flow_pipeline_4`` (4 fragments and 4 granules, no drain property)
      - no error
-     - 3,287,846
-     - 11,814,706
-     - 155.2
+     - 2,562,420
+     - 9,163,362
+     - 124.7
 
 The seconds are those of the verifier. Translation and compilation bring the script to
-about four and three quarter minutes.
+4 minutes 38 seconds.
 
 Each check was seen to fail on a copy of a model with one rule broken. The copies are
 made in ``build/model/`` and are not kept in the repository.
@@ -286,10 +291,14 @@ made in ``build/model/`` and are not kept in the repository.
    * - no sweep requests
      - pipeline
      - liveness: traffic drains and every granule returns to the free ring
+   * - a lookup times out an expired way while its slot reserves one job
+     - pipeline
+     - slot makes more jobs than it reserved (both runs)
 
 ``run.sh`` itself, run on broken copies of both models, reported each failure and
-exited with status 1. The last four pipeline rows come from the present model, which
-counts the writes ahead of the head job and idles the port in held cycles. The other
+exited with status 1. The last pipeline row comes from the present model. The four
+before it come from the model that counts the writes ahead of the head job and idles the
+port in held cycles, while its lookups still timed out entries. The other
 pipeline rows were repeated on the model before the count, which stages the next job,
 walks one link every 2 cycles and yields the link port, except the row for contexts
 written at the end of F6, which comes from an earlier model.
@@ -303,7 +312,7 @@ Rules decided by the models
 ---------------------------
 
 Orphaned contexts
-   When an entry is freed (complete delivery, timeout by sweep or by lookup), every live
+   When an entry is freed (complete delivery or timeout by the sweep), every live
    context of that way and set is marked orphan in the same F4. A context matches a
    request only if it is live and its way and set match, and the allocation stamp is
    not used to recognise orphans. With orphans found by stamp mismatch alone, a context
@@ -338,6 +347,14 @@ Timeout
    datagram starts a new flow, whose deliveries again start at offset 0. A
    complete delivery orphans any remaining context of the flow in the same way.
 
+   Only the sweep times out an entry. A fragment whose key an expired entry still holds
+   is dropped (no entry) until the sweep has freed that entry, so no two entries hold one
+   key. A copy of the model in which such a fragment took the other way failed the
+   one-entry check. With that check limited to unexpired entries, its host, which
+   follows datagrams by key, received the new flow's first unit under buffer pressure,
+   then the old flow's timed-out unit, both at offset 0, and then the new flow's second
+   unit.
+
 Deliveries and headers
    Every delivery starts at the head granule of a fragment, whose headers are still
    ahead of its range, and every delivered granule is released by the walk. The walk
@@ -353,23 +370,25 @@ Link port
 
 Forwarding
    The F3 select needs all three sources. The held write-back is kept per way, because
-   one slot can write both ways (a lookup that times out one way and updates the other,
-   or a sweep that frees both).
+   a sweep can free both ways of its set in one slot.
 
 Job queue reservation
-   A fragment request can make three jobs (two timed-out ways and its own outcome) and
-   a sweep two. A request or sweep enters F0 only if the queued jobs, the decided jobs in
-   F5 and F6, and three jobs for each slot in F0 to F4 including the new one fit the job
-   queue. With 12 entries, requests run back to back from an empty queue. The reaper
-   queues a release job only in an odd cycle, when F6 is idle and the same reservation
-   leaves room. The RTL's queue is split into flop places and macro rows, and its flow
-   table counts both, with two rows for a delivery of a reassembled datagram. The model
-   keeps the single FIFO and its one count, so that split and its counts are not checked
-   by the models.
+   A sweep can make two jobs (a timed-out delivery for each way) and a fragment request
+   one (its own outcome). A request or sweep enters F0 only if the queued jobs, the
+   decided jobs in F5 and F6, and the jobs reserved for each slot in F0 to F4 including
+   the new one (two for a sweep, one for a fragment) fit the job queue. F4 checks that
+   its slot makes no more jobs than it reserved, because the queue never fills at this
+   size and an overflow alone would not show a slot that makes too many. With 12 entries,
+   requests run back to back from an empty queue. The reaper queues a release job only in
+   an odd cycle, when F6 is idle and the same reservation leaves room. The RTL's queue is
+   split into flop places and macro rows, and its flow table counts both, with two rows
+   for a delivery of a reassembled datagram. The model keeps the single FIFO and its one
+   count, so that split, the row counts, the parser's row claims and the room a sweep
+   leaves for later requests are not checked by the models.
 
 Timer
-   The models assume that an expired entry is swept or hit before the timer wraps, as
-   the specification's bound on sweep slots states. An entry not visited within
+   The models assume that an expired entry is swept before the timer wraps, as
+   the specification's bound on sweep slots states. An entry not swept within
    2 to the power W ticks would look fresh again.
 
 What the models leave out
@@ -385,7 +404,7 @@ The pipeline model sends fragments of one granule, so the parser writes no intra
 links and the three-way merge (which needs five fragments) is not reached there. Its job
 queue never fills, so the request hold does not engage. The drain property is checked
 with three fragments only, because rumur's liveness pass proves about a thousand states
-a second, which would take over 20 minutes for the 1.6 million states of the
+a second, which would take over 40 minutes for the 2.6 million states of the
 four-fragment run. Longer sequences, more flows and larger
 tables are left to the testbench, whose directed tests for each counterexample are
 listed in ``tests/cases/model_counterexamples.txt``.

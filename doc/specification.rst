@@ -254,9 +254,9 @@ of the frames' last beats, and they are at least 2 cycles apart since a frame
 that passes the checks has at least 2 beats. A 1-beat frame is always a runt.
 When one follows directly on the last beat of another frame, the parser takes
 it one cycle later, and ``mac_rx_tready`` falls for about a cycle while the
-input skid buffer holds it. A frame that got no granule at all is counted,
-as malformed or as no buffer, and issues no request, since it has nothing to
-release. While the
+input skid buffer holds it. A frame that got no granule at all, including one
+refused job rows at its first beat (Job queue), is counted, as malformed or as
+no buffer, and issues no request, since it has nothing to release. While the
 flow table holds a request back (``req_hold``), the whole parser stalls once
 its next request is ready, and ``mac_rx_tready`` falls when the input skid
 buffer is full.
@@ -385,9 +385,9 @@ both ways' banks are read on odd cycles and written on even cycles. While a
 request waits beyond its own slot the table raises ``req_hold``, and the
 parser stalls once its next request is ready.
 
-A slot adds at most two jobs, a timeout's delivery and its request's job. A
-slot therefore starts only if the job queue has room for every job that the
-slots in flight and the new one can still add (see Job queue). The orphan
+A sweep adds at most two jobs, a timeout for each way, and a request at most
+one. A slot therefore starts only if the job queue has room for every job that
+the slots in flight and the new one can still add (see Job queue). The orphan
 reaper puts its release jobs into odd cycles that F7 leaves free, under the
 same rule.
 
@@ -458,12 +458,13 @@ Lookup and allocation
 ~~~~~~~~~~~~~~~~~~~~~
 
 A request hits a way whose entry is valid, holds its key and has not expired.
-On a miss it allocates an invalid way, way 0 first. An expired entry found by
-a lookup is timed out in that slot and stays unusable for the request, so a
-miss allocates only a way that was already invalid. A lookup times out at
-most one expired way, way 0 first, so that a slot adds at most two jobs. The
-sweep times out both ways of its set. If neither way is a hit or invalid the
-fragment is dropped (no entry). A new entry starts with next offset 0 and an
+On a miss it allocates an invalid way, way 0 first. Only the sweep times out
+an entry, so an expired entry stays valid until its sweep, and a request that
+finds it misses it and may not take it. A fragment whose key an expired entry
+still holds is dropped (no entry) until the sweep times that entry out, so
+that no two entries hold one key and the context search by way stays
+unambiguous. If neither way is a hit or invalid the fragment is dropped (no
+entry). A new entry starts with next offset 0 and an
 empty chain.
 
 The entry of a hit or an allocation is written whatever the outcome, with the
@@ -498,7 +499,7 @@ granules while in-order chains wait for an append that could never be written.
 A context holds its flow (way and set), an orphan flag, the start and end
 offsets, whether it holds the last fragment, the head and tail granules with
 the head range, the granule count, the bytes and the payload sum. When a
-timeout frees an entry, found by the sweep or by a lookup, the same F4 marks
+timeout frees an entry, the sweep's F4 marks
 every live context of that way and set as an orphan, and a request matches
 only contexts that are not orphans. A completed entry leaves no context
 behind, because data beyond the last fragment is refused as a duplicate. An
@@ -529,11 +530,13 @@ The fourth applies when the entry expires.
    * - fewer than 24 granules free, the fragment's own already taken
      - partial (pressure)
      - all pending bytes delivered, entry kept with an empty chain
-   * - the entry expires (lookup or sweep)
+   * - the sweep finds the entry expired
      - timed out
      - pending bytes delivered if any, entry freed, contexts released
 
-The 16 KB rule bounds one delivery. The pressure rule keeps the buffer from
+The 16 KB rule bounds a chain. A delivery can still exceed 16 KB where a gap
+fill merges a context behind a chain of almost 16 KB, up to about 32 KB with
+the context cap. The pressure rule keeps the buffer from
 filling with chains that no other rule would deliver. Two interleaved 64 KB
 datagrams in 1480-byte fragments would otherwise hold 252 of the 256 granules
 after 21 fragments while neither flow reached 16 KB.
@@ -548,7 +551,7 @@ released. A complete datagram delivered in one piece goes out with MF and
 offset 0.
 
 A frame is dropped when it is malformed or errored, when it finds no free
-granule, or, for a fragment, when it finds no usable entry, duplicates or
+granule or no job rows at its first beat (Job queue), or, for a fragment, when it finds no usable entry, duplicates or
 overlaps data its flow holds, or cannot be placed in a context. Each drop is
 counted once, under its reason, and the frame's granules are released. A frame
 that is malformed and also ran out of granules counts as malformed. A
@@ -559,9 +562,8 @@ timeout.
 Frames that are not fragments (unfragmented IPv4 and non-IPv4 frames) pass
 through the loop without table access, and their delivery jobs enter the
 queue in F6, so they keep their arrival order with the other jobs. Dropped
-frames become release jobs. A slot's first job enters the queue in F6. A
-second job, which only a timeout in the same slot produces, enters in F7, and
-the timeout's delivery is the first of the two. Jobs leave the queue in the
+frames become release jobs. A slot's first job enters the queue in F6, and a
+sweep's second timeout enters in F7. Jobs leave the queue in the
 order they entered, and a job reaches the readout only after every link write
 of its chain has left the link-write queue (Memory map and access budget).
 
@@ -571,9 +573,9 @@ Job queue
 The job queue keeps its two ends in flops and its middle in rows 64 to 255 of
 the free ring's ``fakeram_256x64``, so that the jobs behind the longest
 delivery at the line rate fit without some 180 entries of flops. The readout
-takes jobs from the readout side, which holds 4 (``JOB_FRONT_DEPTH``). Jobs
-waiting to be written to the macro are held on the push side, which also
-holds 4 (``JOB_BACK_DEPTH``). Up to 192 rows (``JOB_SPILL_ROWS``) lie between
+takes jobs from the readout side, which holds 3 (``JOB_FRONT_DEPTH``). Jobs
+waiting to be written to the macro are held on the push side, which holds 6
+(``JOB_BACK_DEPTH``). Up to 192 rows (``JOB_SPILL_ROWS``) lie between
 the two.
 
 A pushed job goes straight to the readout side while the push side, the rows
@@ -629,46 +631,55 @@ a write first otherwise.
 The flow table counts two kinds of places, and a slot starts only if both
 leave room for every job that the slots in flight and the new slot can still
 add. The flop places taken are the readout side's count while it holds every
-queued job, and otherwise 4 plus the push side's count. Since every job that
-can arrive is counted, the push side never holds more than 4 jobs, however
+queued job, and otherwise 3 plus the push side's count. Since every job that
+can arrive is counted, the push side never holds more than 6 jobs, however
 the macro grants. The rows taken are the rows written and the rows of the jobs
 on the push side, and they never exceed 192, so a write always finds a free
-row. A slot in F0 to F4 counts 2 jobs of 2 rows each if it reads the table
-(a fragment or a sweep) and 1 job of 1 row otherwise. A slot in F5 or later
-counts the jobs it has decided, at 2 rows each unless the slot reads no
+row. A slot in F0 to F4 counts 2 jobs of 2 rows each if it is a sweep, 1 job
+of 2 rows if it is a fragment and 1 job of 1 row otherwise. A slot in F5 or
+later counts the jobs it has decided, at 2 rows each unless the slot reads no
 table, and the reaper's release counts 1 job of 1 row. A sweep also leaves
-2 places of each kind free for the requests that can start while it is in
-flight. The counts are formed from flops in the odd cycle before a slot can
+2 places free for the requests that can start while it is in flight, and
+10 rows beyond the rows that the parser has claimed (see below). The reaper
+leaves 2 rows beyond the claims. The counts are formed from flops in the odd cycle before a slot can
 start, so a job that leaves the queue in that cycle frees its place for the
 slot after. The reaper's room is formed the same way in the even cycle before
 its odd cycle.
 
-These counts set the rate of fragments while jobs wait. Two fragment slots in
-flight and a new one count 6 jobs, so fragment slots start back to back only
-while the readout side holds at most 2 jobs and the push side, the rows and
-the reads in flight hold none. Otherwise at most one fragment slot starts in
-4 cycles, half the rate of minimum fragments at one beat per cycle. Minimum
-fragments at one beat per cycle therefore stall once 3 jobs wait, as when
-60-byte unfragmented frames arrive behind the walk of a datagram of minimum
-fragments, which takes as long as its fragments took to arrive. Mixed with
-23% to 30% of such frames, minimum fragments in datagrams of 10 to 40 stall
-in 15.9% to 18.6% of the offered cycles at 980 ps and 943 ps, measured with
-generated traffic that is not kept in the repository. The run
-``rx_fragment_frame_mix`` of the same kind stops at its first stall.
+These counts set the rate of slots while jobs wait. Two fragment slots in
+flight, the job decided by a third and a new slot count 4 jobs, so slots keep
+starting back to back while the push side holds at most 2 jobs, and the push
+side drains one row in every cycle that the macro grants.
+
+The parser claims job rows for each frame at its first beat, 2 for an IPv4
+fragment and 1 for any other frame, and hands the claim back when it passes
+the frame's request to the flow table. In every cycle the flow table
+registers the free rows less the rows that the slots in flight and a held
+request can still add, and in the next cycle compares that with the claimed
+rows and a margin of 5: 2 for the next claim, 2 for a request passed on and
+1 for a reaper job that the two-cycle-old count misses. Where the rows do not
+cover them, the parser drops the next frame at its first beat. The frame takes
+no granule, makes no request and is counted as no buffer. The one exception
+is a host that has held ``dma_rx`` back since the job queue was last empty.
+The frame is then taken, and its request waits for its rows as any request
+does, so ``mac_rx_tready`` falls as the host holds it back. Sweeps and the
+reaper count the claims too, and a sweep leaves 9 rows beyond them, so that a
+sweep never takes the rows of a granted claim.
 
 At the 200 Gb/s line rate a minimum frame (84 bytes on the wire) arrives at
-most once every 3.43 cycles at 980 ps. The longest 16 KB piece is 561 beats
-and takes about 627 cycles with the host ready, because the parser's writes
-take bank cycles from the readout, so at most 183 minimum frames arrive while
-it is delivered. Each adds one row (an unfragmented, non-IPv4 or dropped
-frame) or half of a two-row delivery (a datagram of two fragments). While no
-entry times out, the slots in flight and the new one count at most 14 rows,
-so a request starts with up to 178 rows taken. With the readout side's 4 jobs
-and the readout's staged job, the queue therefore holds at least 183 one-row
-jobs or 94 two-row deliveries before ``mac_rx_tready`` can fall. A delivery
-of a single fragment, as partial deliveries under buffer pressure and
-timed-out deliveries can be, takes two rows for one frame, and 94 of them
-behind a 16 KB piece fill the queue.
+most once every 3.43 cycles at 980 ps. A 16 KB piece is at most 561 beats and
+takes about 627 cycles with the host ready, because the parser's writes take
+bank cycles from the readout, so at most 183 minimum frames arrive while it is
+delivered, each with at most one job. The queue holds the jobs of about 190
+frames of one row before frames are dropped: 192 rows less the margin and
+the claims of the frames still in the parser and the flow table, the
+readout side's 3 jobs and the readout's staged job. A delivery can be longer
+than a 16 KB piece where a gap fill merges a context behind a chain of almost
+16 KB, and jobs of two rows (a datagram of two fragments, a partial delivery
+of a single fragment under buffer pressure, a timeout) take more rows per
+frame. Behind such deliveries frames are dropped at their first beat rather
+than held, so with the host ready ``mac_rx_tready`` never falls for want of
+job room at or below the line rate.
 
 Readout
 ~~~~~~~
@@ -718,10 +729,10 @@ expired when ``now`` minus that time, modulo 512 (9 bits), reaches
 TIMEOUT x TIMER_TICK cycles after the last hit. With the reset values (1024
 cycles, 200 ticks) that is at most 204,800 cycles, 200.7 us at 980 ps.
 
-Expired entries are found by lookups and by the sweep, which reads both ways
-of one set in every slot that carries no request. A lookup times out at most
-one way and the sweep both. Sweeps, like requests, start only when the job
-queue has room, and they leave room for two more requests. Idle, the sweep
+Only the sweep times out expired entries. It reads both ways of one set in
+every slot that carries no request and times out both. Sweeps, like
+requests, start only when the job queue has room, and they leave room for
+two more requests and for the rows that the parser has claimed. Idle, the sweep
 visits every set once per 256 slots (512 cycles). Under traffic it gets only the free
 slots, and the bound on timeout delivery rests on the line rate.
 
@@ -733,7 +744,12 @@ one slot every 2 cycles, 510 M slots per second at 1.02 GHz (510.2 M at
 least 41.6% are free. With 40% free the sweep covers all 256 sets within
 256 / 0.4 = 640 slots, 1,280 cycles (1.25 us at 980 ps). A flow is therefore
 timed out within 1,280 cycles of its expiry at any traffic up to the line
-rate.
+rate while the sweeps find room. A sweep needs 4 flop places beyond the jobs
+in flight, so while deliveries wait in the rows it starts in fewer of the
+free slots. In the run ``rx_line_rate_pieces``, whose rows fill with partial
+deliveries behind a 16 KB piece, 256 consecutive sweeps took up to 2,218
+cycles at 980 ps and 2,214 at 943 ps, counted with a copy of the RTL that
+prints the sweep starts.
 
 The 9-bit time leaves room for this. ``TIMEOUT`` is at most 255 and a tick is
 at least 64 cycles, so an expired entry stays recognizable for at least
@@ -917,12 +933,9 @@ pace only if the port serves its k reads during the run and k writes wait in
 the queue until the parked fragments of the next group, which bring no
 writes, leave the port free in every other cycle. The yield lets a read go
 ahead of at most two queued writes, so runs of three or more fills stop the
-walk. Sent as groups of 6 fragments whose odd fragments come first (runs of 3
-fills), such fragments reach 246 Gb/s at 980 ps (5.7% of the offered cycles
-without an accepted beat), and as groups of 8 to 16 (runs of 4 to 8 fills)
-213 to 224 Gb/s (14.1% to 18.3%), measured with generated traffic that is not
-kept in the repository. Once the walk is behind, the jobs that wait for it
-also slow the fragment slots (Job queue).
+walk. The walk then falls behind the input, and the chains that wait for it
+fill the buffer, so that the buffer-pressure and context-reserve rules deliver
+datagrams in pieces and drop fragments (Throughput).
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read
@@ -997,11 +1010,15 @@ cycle. That in turn needs the readout to keep pace with the input, which is
 why jobs must follow each other without idle cycles. The transmit goal is
 200 Gb/s of valid frame bits at either stepping.
 
-Two kinds of legal receive traffic miss the goal: minimum-size fragments
-mixed with minimum unfragmented frames at one beat per cycle (Job queue), and
-runs of three or more minimum-size fragments that each fill a gap (Memory map
-and access budget). The runs ``rx_fragment_frame_mix`` and
-``rx_gap_fill_runs`` stop on their first stall (``make bench-misses``).
+One kind of legal receive traffic, above the line rate, is taken at one beat
+per cycle but not reassembled: runs of three or more minimum-size fragments
+that each fill a gap (Memory map and access budget). ``mac_rx_tready`` stays
+high, but the buffer fills behind the walk. The run ``rx_gap_fill_runs``
+(datagrams of 8 to 16 such fragments, 3,003 frames) stops at the first
+datagram delivered in pieces (``make bench-misses``). Continued past its
+failures in a copy of the testbench, it drops 1,798 fragments for want of a
+context, 91 for want of an entry and 24 for want of a granule at 980 ps (1,800,
+91 and 15 at 943 ps).
 
 Timing budget
 -------------

@@ -146,18 +146,18 @@ Runs
 
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 ``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
-``rx_gap_fills``, ``rx_non_ipv4_jobs``, ``rx_job_handover`` and ``rx_job_fence``
+``rx_gap_fills``, ``rx_non_ipv4_jobs``, ``rx_job_handover``, ``rx_job_fence``,
+``rx_fragment_frame_mix``, ``rx_line_rate_pairs`` and ``rx_line_rate_pieces``
 are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
 ``signoff/foe_lp.toml``. The sign-off coverage and mutants checks run them with
 the twelve, but the bench check (``make bench``) and the checks of a release do
 not.
 
-The case files of ``rx_fragment_frame_mix`` and ``rx_gap_fill_runs`` are
-generated with the others, but no configuration lists their runs, because
-their stall checks fail on the present design (``signoff/pending``, review row
-F3). ``make bench-misses`` runs both at 980 ps and 943 ps with the testbench
-binary that ``make bench`` builds, prints each verdict line, and fails while
-any run fails.
+The case file of ``rx_gap_fill_runs`` is generated with the others, but no
+configuration lists its run, because it fails on the present design
+(``signoff/pending``, review row F3). ``make bench-misses`` runs it at 980 ps
+and 943 ps with the testbench binary that ``make bench`` builds, prints each
+verdict line, and fails while either run fails.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +375,31 @@ any run fails.
        whole, every datagram complete, all in order, no drop, 256 free
        granules at the end
      - F3
+   * - ``rx_line_rate_pairs``
+     - 912 frames at exactly 200 Gb/s for 980 ps (about 208 Gb/s at 943 ps),
+       host ready, from 400 cycles after reset: the 44 fragments of a
+       65,000-byte datagram in 1,480-byte frames, each followed by 4
+       datagrams of two 16-byte fragments in 60-byte frames, a quarter of
+       them last fragment first, and the 12th, 24th and 36th, which each
+       start a 16 KB piece, by 90. Each pair is a two-row delivery, so the
+       job rows fill behind each piece while fragment slots come every 3.43
+       cycles.
+     - ``mac_rx_tready`` never low, every datagram complete and exact, no
+       drop
+     - F2
+   * - ``rx_line_rate_pieces``
+     - 1,092 frames at the same rate: eleven 1,480-byte fragments of a
+       65,000-byte datagram and the first fragments of 90 datagrams of
+       twelve 16-byte fragments, each in a table set of its own, then the
+       12th 1,480-byte fragment, which starts a 16 KB piece, and the other
+       fragments of the 90 in rounds. Fewer than 24 granules are free
+       during the piece, so each small fragment is delivered alone for
+       buffer pressure, a two-row job for one frame.
+     - ``mac_rx_tready`` never low. The 16 KB piece is exact, and every
+       delivery of the 90 is checked, while which of their frames are
+       dropped is left free. After a flush, the drop and timeout counters
+       within their ranges, 256 free granules and no context in use
+     - F2
    * - ``rx_gap_fill_runs``
      - 3,003 back-to-back 60-byte fragments of 247 datagrams of 8 to 16
        fragments with the host ready, from 400 cycles after reset. Each
@@ -383,7 +408,8 @@ any run fails.
        fills the gap between the chain and the next context with two link
        writes, so 3 to 7 such fills follow each other.
      - ``mac_rx_tready`` never low, every datagram complete in order, no
-       drop, 256 free granules at the end
+       drop, 256 free granules at the end. It fails on datagrams delivered
+       in pressure pieces (``signoff/pending``).
      - F3
 
 Coverage

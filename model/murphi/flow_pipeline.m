@@ -13,7 +13,8 @@ const
   PARTIAL_UNITS: 2;        -- the 16 KB delivery threshold
   PRESSURE_GRANULES: 1;    -- one maximum frame
   JOB_DEPTH: 12;
-  JOB_RESERVE: 3;          -- jobs one request can make
+  SWEEP_JOBS: 2;           -- jobs reserved for a sweep slot
+  FRAGMENT_JOBS: 1;        -- jobs reserved for a fragment slot
   LINK_DEPTH: 4;
   LINK_YIELD: 2;           -- queued writes at most for a read to take the cycle after a write
   SENDS: 3;                -- fragments sent in all
@@ -79,8 +80,8 @@ type
     selected: array[way_t] of entry_rec;
     write: array[way_t] of boolean;
     written: array[way_t] of entry_rec;
-    jobs: array[0..JOB_RESERVE-1] of job_rec;
-    job_count: 0..JOB_RESERVE;
+    jobs: array[0..SWEEP_JOBS-1] of job_rec;
+    job_count: 0..SWEEP_JOBS;
     links: array[0..1] of link_rec;
     link_count: 0..2;
   end;
@@ -306,9 +307,16 @@ begin
   s.link_count := s.link_count + 1;
 end;
 
+function slot_jobs(s: slot_rec): 0..SWEEP_JOBS;
+begin
+  if s.sweep then return SWEEP_JOBS; end;
+  return FRAGMENT_JOBS;
+end;
+
 procedure add_job(var s: slot_rec; status: status_t; head: granule_t; count: count_t;
                   key: key_t; start: offset_t; job_life: life_t);
 begin
+  if s.job_count = slot_jobs(s) then error "slot makes more jobs than it reserved"; end;
   undefine s.jobs[s.job_count];
   s.jobs[s.job_count].status := status;
   s.jobs[s.job_count].head := head;
@@ -474,8 +482,8 @@ end;
 -- F4: update and context search
 procedure update(var s: slot_rec);
 var e: array[way_t] of entry_rec;
-    timed_out: array[way_t] of boolean;
     hit: boolean;
+    stale: boolean;
     w: way_t;
     i: set_t;
 begin
@@ -489,28 +497,32 @@ begin
   s.job_count := 0;
   s.link_count := 0;
 
-  -- expired entries time out in this slot
-  for x: way_t do
-    timed_out[x] := false;
-    if e[x].valid & e[x].last_tick != now then
-      if e[x].pending > 0 then
-        deliver(s, e[x], x, slot_set(s, x), TIMED_OUT);
+  -- a sweep times out the expired entries of its set
+  if s.sweep then
+    for x: way_t do
+      if e[x].valid & e[x].last_tick != now then
+        if e[x].pending > 0 then
+          deliver(s, e[x], x, slot_set(s, x), TIMED_OUT);
+        end;
+        free_entry(e[x], x, slot_set(s, x));
+        write_entry(s, x, slot_set(s, x), e[x]);
       end;
-      free_entry(e[x], x, slot_set(s, x));
-      write_entry(s, x, slot_set(s, x), e[x]);
-      timed_out[x] := true;
     end;
+    return;
   end;
-  if s.sweep then return; end;
 
-  -- lookup, then allocate in a way that was already invalid
+  -- lookup; a fragment whose key an expired entry still holds is dropped until the sweep,
+  -- so that no two entries hold one key
   hit := false;
+  stale := false;
   for x: way_t do
-    if e[x].valid & e[x].key = s.key then w := x; hit := true; end;
+    if e[x].valid & e[x].key = s.key then
+      if e[x].last_tick = now then w := x; hit := true; else stale := true; end;
+    end;
   end;
   if !hit then
     for x: way_t do
-      if !e[x].valid & !timed_out[x] & !hit then w := x; hit := true; end;
+      if !e[x].valid & !stale & !hit then w := x; hit := true; end;
     end;
     if !hit then
       release_frame(s);
@@ -579,7 +591,7 @@ begin
   n := job_count;
   for k: stage_t do
     if stage[k].valid then
-      if k >= 5 then n := n + stage[k].job_count; else n := n + JOB_RESERVE; end;
+      if k >= 5 then n := n + stage[k].job_count; else n := n + slot_jobs(stage[k]); end;
     end;
   end;
   return n;
@@ -709,7 +721,7 @@ begin
       held[w].entry := s.written[w];
     end;
   end;
-  for n: 0..JOB_RESERVE-1 do
+  for n: 0..SWEEP_JOBS-1 do
     if n < s.job_count then
       if job_count = JOB_DEPTH then error "job queue overflow"; end;
       jobs[job_count] := s.jobs[n];
@@ -781,9 +793,9 @@ begin
   clear_slot(stage[0]);
 end;
 
-function room(): boolean;
+function room(jobs_needed: 0..SWEEP_JOBS): boolean;
 begin
-  return reserved_jobs() + JOB_RESERVE <= JOB_DEPTH;
+  return reserved_jobs() + jobs_needed <= JOB_DEPTH;
 end;
 
 procedure issue(k: key_t; start: offset_t; g: granule_t);
@@ -803,7 +815,7 @@ end;
 
 procedure sweep();
 begin
-  if room() then
+  if room(SWEEP_JOBS) then
     stage[0].valid := true;
     stage[0].sweep := true;
     stage[0].sweep_set := sweep_cursor;
@@ -897,7 +909,7 @@ end;
 
 ruleset k: key_t; start: 0..UNITS-1; g: granule_t; tick: boolean; hold: boolean do
   rule "odd cycle, fragment next"
-    !even & sends > 0 & free[g] & room() & (!tick | tick_allowed())
+    !even & sends > 0 & free[g] & room(FRAGMENT_JOBS) & (!tick | tick_allowed())
   ==>
   begin
     advance(hold);

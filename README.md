@@ -166,9 +166,9 @@ Debian's `rumur`. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make scan`, `make place`, `make route`, `make eco`, `make final` | the flow up to that stage into `build/flow/`, one saved database a stage |
 | `make setup-report` | setup slack at SS by unit at 980 and 943 ps, from the final database into `build/checks/setup_by_unit.txt`; `make setup-report-selftest` runs it on a missing database and on an SDC with a fixed period |
 | `make bench` | the twelve bench runs of `design.json` through `signoff` (the extra runs, `apb_held` and the `rx_*` runs of `signoff/foe.toml`, run in the coverage and mutants checks) |
-| `make bench-misses` | the runs `rx_fragment_frame_mix` and `rx_gap_fill_runs` at 980 and 943 ps, which miss the receive goal (listed in `signoff/pending`); it fails while either fails |
+| `make bench-misses` | the run `rx_gap_fill_runs` at 980 and 943 ps, which misses the receive goal (listed in `signoff/pending`); it fails while either fails |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults; the buffer manager is compiled from a copy with two assertion terms rewritten around an Icarus elaboration crash |
+| `make xcheck` | four-state simulation in Icarus: no control output unknown after reset, and `make xcheck-selftest` on planted faults |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The stages are `1_synth.v`, `2_floorplan`, `3_pdn`, `4_gpl` (global
