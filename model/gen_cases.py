@@ -2357,6 +2357,61 @@ def run_rx_line_rate_pieces(case, datagrams=90):
     case.read(CONTEXTS_IN_USE)
 
 
+def run_rx_reaper_room(case, stale_set=5, first=100, windows=10, hold=440):
+    # The registers are written without waiting, so that the frames are queued while the
+    # table initializes. No slot is then free for a sweep before the first gap below, and
+    # each gap takes one sweep, so the sweep reaches the stale flow's set in about its
+    # sixth window.
+    case.write(TIMER_TICK, 64, flags=NO_WAIT)
+    case.write(TIMEOUT, 2, flags=NO_WAIT)
+
+    # a flow with a chain and all 8 reorder contexts
+    rng = case.random
+    destination = 0x0A80F001
+    ident = case.ident()
+    source = find_source(rng, set(), destination, ident, lambda s0, s1: s0 == stale_set)
+    stale = case.datagram(24 * 18, source=source, destination=destination, ident=ident)
+    case.send([stale.fragment(48 * k, 24) for k in range(9)])
+
+    # it expires while minimum frames take every slot
+    case.send([case.unfragmented(26) for _ in range(first)])
+    case.rx.expire_all()
+    stale.closed = True
+
+    # Each window opens with three idle slots, and while the host holds off and jobs wait in
+    # the rows, only the last of them has room for a sweep. Minimum frames then keep a
+    # request in every slot. Once the sweep has timed out the stale flow, the reaper must
+    # release two of its orphans within five slots, against the room that these requests
+    # leave, so that both fragments of the probe that follows park. A probe that finds no
+    # context keeps a chain that the next window's probe, a new datagram of the same key,
+    # would complete with its own bytes. Before that sweep the expired entry still holds the
+    # key and the probe's frames are dropped as no entry, and the window in which it comes
+    # is not known exactly, so the probes are uncertain.
+    probes = []
+    for window in range(windows):
+        case.send([case.unfragmented(26, idle=6)] + [case.unfragmented(26) for _ in range(4)])
+        if window > 0:
+            probe = case.datagram(96, source=source, destination=destination, ident=ident)
+            probes.append(probe)
+            case.uncertain = True
+            case.send([probe.fragment(24, 24), probe.fragment(72, 24), probe.fragment(0, 24),
+                       probe.fragment(48, 24)])
+            case.uncertain = False
+        case.send([case.unfragmented(26) for _ in range(3)])
+
+    # the host stops shortly before the first window and takes the rows only after the last
+    case.cmd("WAIT_CYCLES", hold)
+    case.cmd("HOST_READY", READY_NEVER, 0)
+    case.cmd("WAIT_SENT", WAIT_LIMIT)
+    case.cmd("HOST_READY", READY_ALWAYS, 0)
+    case.settle()
+
+    # the probes after the sweep complete
+    case.cmd("MIN_COMPLETE", probes[0].index, len(probes), 3)
+    case.flush()
+    case.end_checks({"RX_DROP_NO_ENTRY": (0, 4 * len(probes))})
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2382,6 +2437,7 @@ RUNS = {
     "rx_job_fence": run_rx_job_fence,
     "rx_line_rate_pairs": run_rx_line_rate_pairs,
     "rx_line_rate_pieces": run_rx_line_rate_pieces,
+    "rx_reaper_room": run_rx_reaper_room,
 }
 
 
