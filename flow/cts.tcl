@@ -434,6 +434,84 @@ puts "cts: [remove_idle_tree_buffers] tree buffers left without a load removed"
 # (clknet_*__leaf_clk) still had drivers up to 26 um off the centre of their loads and loads up to 56 um
 # away, and 12,274 hold buffers went in after the tree
 set centred [centre_drivers clknet_leaf_*]
+
+# the clock net at the root of a tree net
+proc tree_root {net} {
+  while {1} {
+    set driver [tree_driver $net]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# every sink of the leaf nets as its distance from the leaf buffer in um, its pin and its leaf, farthest first
+proc leaf_sink_distances {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [tree_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [center_of $driver] x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $driver} {
+        continue
+      }
+      lassign [center_of [$iterm getInst]] sink_x sink_y
+      lappend sinks [list [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}] $iterm $net]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $sinks]
+}
+
+# far leaf sinks
+# the builder can leave a cluster wider than its diameter: in a0-15 the centred buffer of
+# clknet_leaf_646_clk lay 82 um from one of its flops, whose clock pin reached 63.8 ps of slew at TT.
+# A sink farther than leaf_sink_distance_um from its buffer moves to the nearest leaf buffer of its clock
+# where that is nearer, and the leaves are centred again. The port subtrees have leaf nets of their own,
+# and the macro clock buffers, early-clock registers and gate copies are placed from the leaves after this.
+set leaf_places {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [tree_driver $net] ne "NULL"} {
+    lappend leaf_places [list $net [tree_root $net] {*}[center_of [tree_driver $net]]]
+  }
+}
+set sinks [leaf_sink_distances]
+set farthest_before [lindex $sinks 0 0]
+set moved_sinks 0
+foreach sink $sinks {
+  lassign $sink distance iterm leaf
+  if {$distance <= $leaf_sink_distance_um} {
+    break
+  }
+  lassign [center_of [$iterm getInst]] x y
+  set root [tree_root $leaf]
+  set nearest ""
+  foreach place $leaf_places {
+    lassign $place net net_root buffer_x buffer_y
+    set buffer_distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]
+    if {$net_root eq $root && ($nearest eq "" || $buffer_distance < $nearest_distance)} {
+      set nearest $net
+      set nearest_distance $buffer_distance
+    }
+  }
+  if {$nearest ne "" && $nearest_distance < $distance} {
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved_sinks
+  }
+}
+centre_drivers clknet_leaf_*
+puts [format "cts: %d leaf sinks farther than %.1f um from their buffer moved to the nearest leaf buffer, largest sink distance %.1f um before and %.1f um after, %d tree buffers left without a load removed" \
+  $moved_sinks $leaf_sink_distance_um $farthest_before [lindex [leaf_sink_distances] 0 0] [remove_idle_tree_buffers]]
+
 set centred_last [centre_drivers clknet_*__leaf_*]
 
 # every tree buffer clear of the macros and their halos
