@@ -472,11 +472,11 @@ proc leaf_sink_distances {} {
 }
 
 # far leaf sinks
-# the builder can leave a cluster wider than its diameter: in a0-15 the centred buffer of
-# clknet_leaf_646_clk lay 82 um from one of its flops, whose clock pin reached 63.8 ps of slew at TT.
-# A sink farther than leaf_sink_distance_um from its buffer moves to the nearest leaf buffer of its clock
-# where that is nearer, and the leaves are centred again. The port subtrees have leaf nets of their own,
-# and the macro clock buffers, early-clock registers and gate copies are placed from the leaves after this.
+# the builder can leave a cluster wider than its diameter, and in a0-15 the centred buffer of
+# clknet_leaf_646_clk lay 82 um from two of its flops (63.8 ps of clock slew at TT). A sink farther than
+# leaf_sink_distance_um from its buffer moves to the nearest leaf buffer of its clock where that is
+# nearer, and the leaves are centred again. The port subtrees have leaf nets of their own, and the macro
+# clock buffers, early-clock registers and gate copies are placed from the leaves after this.
 set leaf_places {}
 foreach net [$block getNets] {
   if {[string match clknet_leaf_* [$net getName]] && [tree_driver $net] ne "NULL"} {

@@ -52,7 +52,7 @@ set tree_flavours {R L SL}
 set tree_buffers {BUFx12_ASAP7_75t_SL}
 set tree_cluster_size 20
 set tree_cluster_diameter_um 50
-# the centre of a cluster within that diameter lies within one diameter of each of its sinks
+# a leaf buffer at the centre of a cluster of that diameter lies within one diameter of each of its sinks
 set leaf_sink_distance_um $tree_cluster_diameter_um
 # each macro clock pin gets a buffer of its own at leaf level: hung on a leaf of 20 flops, a
 # fakeram clock pin took the leaf's slew to 63.8 ps at TT in a0-2, over the 60 ps limit
