@@ -595,5 +595,6 @@ crossings check of ``signoff``.
      - minor
      - The documents now give the drop, which keeps one entry for each key
        and the context search unambiguous.
-     - not covered by a bench run, since the reference model has no
-       expiry; a scratch run showed the drop
+     - extra run ``rx_reaper_room``, whose probes of an expired flow's key
+       are dropped as no entry until its sweep (counted within a range,
+       since the reference model has no expiry)

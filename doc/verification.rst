@@ -49,8 +49,8 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The 22
-files hold about 6.2 MB.
+frame that is dropped can be offered many times from one record. The 25
+files hold about 6.4 MB.
 
 Checker
 -------
@@ -400,6 +400,18 @@ verdict line, and fails while either run fails.
        dropped is left free. After a flush, the drop and timeout counters
        within their ranges, 256 free granules and no context in use
      - F2
+   * - ``rx_reaper_room``
+     - with ``TIMER_TICK`` 64 and ``TIMEOUT`` 2 written before the table is
+       clear, a flow with a chain and all 8 reorder contexts expires behind
+       minimum frames that take every slot. Ten windows follow, each of
+       three idle slots and minimum frames, with the host held off from
+       shortly before the first, and from the second window on a probe of
+       the expired flow's key whose second and fourth fragments come first.
+     - every delivery checked byte for byte. Probes before the sweep reaches
+       the flow are dropped as no entry (counted within a range), later ones
+       must find two contexts freed by the reaper, and at least 3 complete.
+       After a flush, the counters, 256 free granules and no context in use
+     - F8, F9
    * - ``rx_gap_fill_runs``
      - 3,003 back-to-back 60-byte fragments of 247 datagrams of 8 to 16
        fragments with the host ready, from 400 cycles after reset. Each
@@ -415,7 +427,7 @@ verdict line, and fails while either run fails.
 Coverage
 --------
 
-Line and branch coverage is measured over the twenty runs together with
+Line and branch coverage is measured over the 24 runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -454,9 +466,9 @@ places below cannot be reached from any input and are excluded in
        least 34 bytes long
 
 With these places excluded, ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage`` reports 100% of the lines (2,156) and of the
-branches (951), and 99.9% of the lines and 99.7% of the branches for the
-twelve runs of ``design.json`` alone.
+lock,design,bench,coverage`` reports 100% of the lines (2,191) and of the
+branches (973), and 99.9% of the lines and 99.6% of the branches for the
+twelve runs of ``design.json`` alone (commit 041f0b6).
 
 Mutants
 -------
@@ -475,10 +487,10 @@ or hangs.
      - Set aside by rule, replaced
      - Survived
    * - all modules
-     - 29 of 30
+     - 30 of 30
      - 0
      - 0
-     - 1
+     - 0
    * - control logic
      - 20 of 20
      - 0
@@ -486,8 +498,18 @@ or hangs.
      - 0
 
 The figures are those of ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage,mutants``. Two job queue mutants are caught only
-by extra runs. With ``job.status == STATUS_NON_IPV4`` stuck at 1 a non-IPv4
+lock,design,bench,coverage,mutants`` (``make function``) at commit 041f0b6.
+Five mutants are caught only by extra runs, so at a release, where only the
+runs of ``design.json`` count, 27 of 30 and 18 of 20 are caught, against the
+bars of 26 and 14. In the reaper's room count, a request in F4 that counts 3
+jobs instead of 1 holds orphaned contexts back, which only
+``rx_reaper_room`` shows: a probe of the expired flow's key finds no
+context, and the next probe completes the chain with its own bytes. The same
+count with a sweep at 0 jobs instead of 2 was drawn earlier and survived
+about 160 inputs tried for it, none of which took the push side past its 6
+places, because a sweep leaves 2 places free and a reaper job never enters
+beside F7's second job. Two job queue mutants are caught only by extra runs.
+With ``job.status == STATUS_NON_IPV4`` stuck at 1 a non-IPv4
 job takes two macro rows instead of one, which shows only when non-IPv4
 frames fill the rows behind a long delivery (``rx_non_ipv4_jobs``). With
 ``back_count == 0`` stuck at 1 in ``quiet`` a job is lost when it is pushed
@@ -499,7 +521,9 @@ link writes in every cycle that is not a fence, holds a job behind younger
 writes too. It costs only throughput, and ``rx_job_fence`` catches it by a
 stall of ``mac_rx`` at 980 ps and 943 ps, in a stream that sits close to the
 design's own limit (two idle cycles before each datagram let the mutant pass).
-The survivor, in the segmenter's ``tpl_read_busy``, is argued below.
+In this draw the fence mutant is caught by ``rx_fragment_frame_mix`` first.
+An earlier draw left a survivor in the segmenter's ``tpl_read_busy``, argued
+below.
 
 The reaper mutant that releases an orphan context
 twice when several are orphaned at once is caught by the three-context timeout
@@ -523,10 +547,9 @@ waits for a datagram that the MAC holds mid-frame, and the read of
 the held commit, also the load's index instead of the commit's). Either half
 of the run fails on the mutant alone. At a release, where only the runs of
 ``design.json`` count, this mutant and the ``quiet`` mutant of the job queue
-stand as survivors and the control draw is 18 of 20. The fence mutant also
-survives there, so 27 of 30 are caught over all modules.
+stand as survivors and the control draw is 18 of 20.
 
-The segmenter survivor holds the term ``tpl_state == TPL_LOAD`` of
+The segmenter mutant holds the term ``tpl_state == TPL_LOAD`` of
 ``tpl_read_busy`` in ``foe_segmenter`` at 0, so a datagram that waits behind a
 template read issues its template fetch in the read's load cycle, in which the
 read data enters the template register, instead of in the cycle after it. No
@@ -548,7 +571,7 @@ return either count, leaves a datagram that has fetched its template
 unaffected by its valid bit, and lets a datagram that meets a commit use the
 old or the new template. The pace windows bound only the gaps between frames
 of one datagram. A check written from the interface therefore cannot tell the
-two designs apart, and the mutant is left as a survivor.
+two designs apart, and the mutant was left as a survivor of that draw.
 
 Both designs were run through the twelve bench runs at commit 0eb7263, the
 mutant as a copy of the RTL, with a monitor bound to the ports of ``foe`` that
