@@ -427,6 +427,52 @@ set_propagated_clock [all_clocks]
 foreach {group pattern direction} $port_subtrees {
   port_subtree $group $pattern $direction $tree_cluster_size
 }
+
+# far port registers
+# a subtree leaf lies at the centre of its part of an interface's registers, so a register far from the
+# rest hangs on a long wire: in a0-16 the core reset synchronizer, placed between the long edges, lay
+# 86 um from its dma_rx leaf buffer and took 62.9 ps of clock slew at TT. A register farther than
+# leaf_sink_distance_um from its subtree leaf buffer gets a tree buffer of its own beside it, fed from the
+# net that feeds that leaf buffer, so that it keeps the subtree's depth.
+set tree_master [[ord::get_db] findMaster [lindex $tree_buffers 0]]
+set far_registers {}
+foreach net [$block getNets] {
+  if {![string match clknet_port_* [$net getName]]} {
+    continue
+  }
+  set driver [tree_driver $net]
+  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  lassign [center_of $driver] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [center_of [$iterm getInst]] sink_x sink_y
+    set distance [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}]
+    if {$distance > $leaf_sink_distance_um} {
+      lappend far_registers [list $iterm [[$driver findITerm A] getNet] $distance]
+    }
+  }
+}
+foreach far $far_registers {
+  lassign $far iterm feed distance
+  set inst [$iterm getInst]
+  lassign [center_of $inst] sink_x sink_y
+  set name [string map {. _ / _ \[ _ \] _ $ _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $tree_master clkbuf_far_${name}]
+  set net [odb::dbNet_create $block clknet_far_${name}]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation [expr {$sink_x - [$tree_master getWidth] / 2}] [expr {$sink_y - [$tree_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s, %.1f um from its subtree leaf buffer, clocked by %s from %s" [$inst getName] $distance \
+    [$buffer getName] [$feed getName]]
+}
 puts "cts: [remove_idle_tree_buffers] tree buffers left without a load removed"
 
 # each leaf buffer at the centre of the flops that it drives, then each buffer of the last tree level at
