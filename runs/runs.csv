@@ -73,3 +73,8 @@ a0-15,cts,-0.66,-0.66,10.82,n/a,n/a,36922
 a0-15,grt,15.18,0.00,18.43,0,n/a,36970
 a0-15,route,n/a,n/a,n/a,0,0,36970
 a0-15,final,23.36,0.00,0.66,0,n/a,36970
+a0-16,place,4.68,0.00,20.39,n/a,n/a,35659
+a0-16,cts,5.94,0.00,7.74,n/a,n/a,37021
+a0-16,grt,-19.33,-19.33,18.75,0,n/a,37074
+a0-16,route,n/a,n/a,n/a,0,0,37074
+a0-16,final,28.61,0.00,2.48,0,n/a,37074
