@@ -70,4 +70,53 @@ skew of 20.5 ps on the dma_rx outputs, the synchronizer the latest register.
 
 Fix: a port register farther than 50 um from its subtree leaf buffer now
 gets a tree buffer of its own beside it, fed from the net above that leaf
-(commit 6e007d6), and the flow ran again from the tree stage as a0-17.
+(commit 6e007d6), and the flow ran again from the tree stage as a0-17. That
+run stopped in its ECO route (runs/a0-17), so the sign-off chain judged
+a0-16.
+
+Sign-off chain
+--------------
+
+``make signoff-a0`` without ``--record`` or ``--release`` ran in the build
+checkout at commit d267a20, beside the locked files, on a0-16's final
+database. The build folder's stage databases from the tree stage to the
+route are those of the stopped a0-17; no check reads them. Every own check
+and its self-test passed (floorplan, layout, clocks, scan shift, four-state,
+ECO limits, and B0's layout, clocks and scan shift), and B0's round is
+runs/b0-6.
+
+A0's run took 6,101 s and ended::
+
+    SIGNOFF FAIL foe (not signed off): 27 passed; failed: record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``clocks`` fails slew at TT in both modes at ``u_core_reset_sync.hold``
+(62.876 ps, 1 of 20,461 pins), listed in ``signoff/pending``. ``record``
+fails one of its 18 items: 318 excepted endpoints against the 314 that
+runs/signoff.csv holds from a0-15. Every other figure lay within 2% of the
+record. ``lock`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (980 ps)
+     - B0 (943 ps)
+   * - setup at SS, func
+     - +28.6 ps, into ``u_flow_table.room_sweep``
+     - +10.3 ps
+   * - hold at FF, func and shift
+     - +2.5 ps
+     - +2.5 ps
+   * - static IR drop, VDD / VSS
+     - 1.68% (11.8 mV) / 1.62% (11.3 mV), estimates
+     - 1.72% (12.0 mV) / 1.65%, estimates
+   * - power, workload at TT
+     - 134.3 mW, of which macros 74.7 mW (estimate)
+     - 137.7 mW, of which macros 76.0 mW (estimate)
+   * - wire length, standard cell area
+     - 861,236 um, 17,299 um2
+     - as A0
+
+B0's run ended::
+
+    SIGNOFF FAIL foe_b0 (not signed off): 28 passed; failed: record; open: clocks; not applicable: antenna, rebuilt, levels, faults

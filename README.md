@@ -29,61 +29,65 @@ runs/release-1):
     SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both revisions of release 1.0 ship, and its figures are in runs/release-1.
-The A0 and B0 columns of the table below are those of main's RTL (runs/a0-15,
-runs/b0-5).
+The A0 and B0 columns of the table below are those of main's RTL
+(runs/a0-16, runs/b0-6).
 
-The RTL on main has since been mended for five faults found against release
-1.0 (doc/design_review.rst, F1 to F5): the free ring's prefetch FIFO could
-overflow and hand a granule out twice, the job queue filled behind a 16 KB
-piece at the line rate, the chain walk took 3 cycles a granule, and the APB
-side of the core reset took an asynchronous assertion as data and could miss
-a short pulse. Each has an extra bench run that fails on the released RTL and
-passes now (`rx_free_ring`, `rx_line_rate_jobs`, `rx_small_fragments`,
-`rx_gap_fills`; the reset faults are covered by the crossings check). The
-job queue now keeps most of its jobs in rows of the free-ring macro, which
-becomes a `fakeram_256x64` (still 12 macros), so the floorplan changes too.
-The walk took three mends: a 2-cycle chase with the next job staged, a link
-port that gives the chase the cycle after a write, and a job gate that waits
-only for the link writes ahead of the job.
+The RTL on main has since been mended for the faults found against release
+1.0 (doc/design_review.rst, F1 to F9). Each is covered by an extra bench
+run or a check that fails on the released RTL, or on the RTL before its mend,
+and passes now. The
+free ring's prefetch FIFO could hand a granule out twice (`rx_free_ring`).
+The chain walk took 3 cycles a granule (`rx_small_fragments`, `rx_gap_fills`,
+`rx_job_fence`). The APB side of the core reset took an asynchronous
+assertion as data and could miss a short pulse (the crossings check). The job
+queue, which now keeps most of its jobs in rows of the free-ring macro (a
+`fakeram_256x64`, still 12 macros), held the MAC back at the 200 Gb/s line
+rate with the host ready (`rx_line_rate_jobs`, `rx_line_rate_pairs`,
+`rx_line_rate_pieces`). Only the sweep now times out entries, so a fragment
+slot counts one job, the push side holds 6 jobs, and a frame claims its job
+rows at its first beat and is dropped there when they run short, unless the
+host has held `dma_rx` back since the queue was last empty. With the host
+ready, `mac_rx_tready` now falls at or below the line rate only for about a
+cycle after a one-beat frame and while the flow table clears after a core
+reset.
 
-A0 and B0 of main's RTL (commit 31ab458, whose RTL and flow inputs main
-still holds) were built from an empty build folder and judged by `make
-signoff-a0 SIGNOFF_ARGS=--record`, which renewed runs/signoff.csv (runs/a0-15,
-runs/b0-5). Neither is signed off: both runs fail only `clocks`, where 2 of
-20,320 clock pins reach 63.8 ps of slew at TT against 60 ps, on one leaf of
-the tree whose buffer lies 82 um from a flop it drives (listed in
-`signoff/pending`):
+A0 of that RTL was laid out anew from an empty build folder (runs/a0-16,
+commit 02bd1c1 with the tree stage of 59db4ba); no functional ECO on the
+released databases was used. It reached GDS with +28.6 ps setup at SS, +2.5 ps
+hold at FF and 0 route violations, and B0's round took it to 943 ps with 6
+threshold-voltage swaps (runs/b0-6). Neither is signed off: one clock pin, on
+the core reset synchronizer, reaches 62.9 ps of slew at TT against 60 ps,
+86 um from the port-subtree leaf buffer of the dma_rx outputs. The tree stage
+now gives such a register a buffer of its own (commit 6e007d6). Its build,
+a0-17, routed cleanly but missed hold at FF by 11.8 ps, and the ECO stage's
+route of 33 hold buffers did not converge within the time it had, so that run
+was stopped (runs/a0-17). The sign-off chain (`make signoff-a0`, without
+`--record` or `--release`, in a checkout beside the locked files) then judged
+a0-16 and its B0:
 
-    SIGNOFF FAIL foe (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL foe_b0 (not signed off): 27 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL foe (not signed off): 27 passed; failed: record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL foe_b0 (not signed off): 28 passed; failed: record; open: clocks; not applicable: antenna, rebuilt, levels, faults
 
-That checkout had no locked files beside it, so `lock` was not applicable
-there; `signoff lock` in the project checkout passed (0 of 16 locked files
-missing or changed). The own checks of the run passed except the four-state
-check, which stopped on an Icarus elaboration crash; with the script's
-rewrite of two assertion terms (commit 4c1fb38) it passes on the same RTL.
-The release bars have not been applied, since the clock slew must be
-repaired first. Release 1.1 is not made, and release 1.0 rebuilds from
-02e8221.
+Apart from that clock pin, both fail only `record`, which compares with
+runs/signoff.csv (a0-15's figures): the excepted endpoints grew from 314 to
+318, while every other figure lay within 2%. Every own check and its
+self-test passed. The release bars have not been applied, and the record is
+to be renewed by a `--record` run on the A0 that is released. Release 1.1 is
+not made, and release 1.0 rebuilds from 02e8221.
 
-The receive goal is missed for two kinds of legal traffic, after the three
-mends of the walk that the requirements ask for (review row F3), and the
-block is not signed off for them. Minimum fragments mixed with 60-byte
-unfragmented frames at one beat per cycle stall in about 16% to 18% of the
-cycles, because each fragment slot in flight counts two job places and only
-the push side's four count while jobs are spilled; a push side of 8 places
-removed the stalls in a trial but gives a die of about 70,350 um2 against the
-70,000 um2 goal. Runs of three or more gap-filling minimum fragments need 1.5
-link accesses a cycle from a single-port link macro (246 Gb/s for runs of 3
-at 980 ps). The runs `rx_fragment_frame_mix` and `rx_gap_fill_runs` stop on
-these stalls (`make bench-misses`), and both stand in `signoff/pending`
-with their figures. Behind the longest 16 KB piece the job queue holds about
-94 deliveries of a single fragment each, fewer than the frames that can
-arrive, which is listed there too.
+The receive goal is still missed for one kind of legal traffic above the line
+rate, after the three mends of the walk that the requirements ask for (review
+row F3), and the block is not signed off for it. Runs of three or more
+gap-filling minimum fragments at one beat per cycle need 1.5 link accesses a
+cycle from a single-port link macro. `mac_rx_tready` now stays high there,
+but the walk falls behind and the buffer fills, so `rx_gap_fill_runs` drops
+1,798 of its 3,003 frames for want of a context at 980 ps (`make
+bench-misses`, listed in `signoff/pending`).
 
-On main the function checks pass (`make function`: bench, coverage of 100%
-of lines and branches over the twenty runs, and mutants 29 of 30 and 20 of
-20, the one survivor argued in doc/verification.rst).
+On main the function checks pass (`make function` at commit 041f0b6: bench,
+coverage of 100% of lines and branches over the 24 runs, and mutants 30 of 30
+and 20 of 20, of which 27 and 18 from the runs of `design.json` alone, which
+bind at a release).
 
 Closed for release 1.0: the RTL at full size, the twelve bench runs and the
 extra run `apb_held` with both throughput goals, coverage, mutants, both
@@ -112,7 +116,7 @@ and the workload takes 122.5 mW against 120.0 mW (an estimate; lp-1:
 shift at the ECO stage, gate copies sized by their load, leaf buffers sized by
 their load, the synchronizer clocked from a buffer of its own); each was
 tried at the tree stage or the ECO stage on lp-2's databases, and no whole
-build with them has run yet. Its settings now hold a0-15's core size and pin
+build with them has run yet. Its settings hold a0-15's core size and pin
 table, and it has not been built on the mended RTL. Every open item of
 `foe_lp` is listed in `signoff/pending`. The measurements behind these
 changes are in runs/measure-1 (A0's and B0's hold buffers by class, B0's
@@ -121,31 +125,30 @@ power by group and unit), runs/lp-1 and runs/lp-2.
 Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
 and the pipeline copies, doc/specification.rst), and their enabled register
-banks, which are gated only in `foe_lp`. The die is within 166 um2 of the
-70,000 um2 goal at the 52% starting utilization (69,834 um2 in a0-15). The
-`rtl` pass rests partly on random
-simulation, with 825 registers behind the `[[retimed]]` entries that never
-changed in those runs in a0-15's sign-off run (doc/verification.rst).
+banks, which are gated only in `foe_lp`. The die is within 34 um2 of the
+70,000 um2 goal at the 52% starting utilization (69,966 um2 in a0-16). The
+`rtl` pass rests partly on random simulation, with registers behind the
+`[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +23.4 ps at SS | met in every mode and corner by `signoff` slack; +9.5 ps at SS after 31 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-15, runs/b0-5, runs/lp-2 |
-| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +0.7 ps at FF | met by `signoff` slack; +0.7 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-15, runs/lp-2 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; minimum fragments mixed with 60-byte frames stall 16.5% to 17.9% of the cycles, runs of 3 or more gap fills 16.0% (open) | 271.44 Gb/s at 943 ps in the workload; the same two kinds of traffic stall (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, make bench-misses, runs/a0-15, runs/lp-2 |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-15, runs/lp-2 |
-| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,064 cells after synthesis, 20,305 flops; 121,677 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 31 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-15, runs/lp-2 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-15, runs/lp-2 |
-| outline | 3:1 strip; foe_lp keeps A0's | core 449.4 x 149.6 um (3.00:1), die 69,834 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-15, runs/lp-2 |
-| SLVT share | at most 28% of cells | 1.10% (1,333 of 121,677), the clock tree buffers | 1.12% (1,364) | 1.56% (1,392 of 88,976) | runs/a0-15, runs/b0-5, runs/lp-2 |
-| ECO budget | at most 5% of A0's cells | | 31 of 6,083 cells (0.5% of the budget) | | runs/b0-5, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,269 or 1,270 flops, 10 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-15, runs/lp-2 |
-| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 369.8 ps, max 413.8 ps, extracted; 2 clock pins at 63.8 ps at TT (open) | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-15, runs/lp-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 5.2, mac_tx 11.1, dma_rx 14.7, dma_tx 9.4, APB 8.6 and 3.1 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-15, runs/lp-2 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 5 iterations, `signoff` drc and lvs pass, `signoff` routing passes; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-15, runs/lp-2 |
-| static IR drop | 2.5% per rail | 1.68% (11.8 mV) on VDD, 1.62% on VSS, an estimate, since the macro powers are the stated ones | 1.72% (12.0 mV) on VDD, 1.66% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-15, runs/lp-2 |
-| power | foe_lp at most 120.0 mW in the workload | 133.8 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.2 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-15, runs/lp-2 |
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +28.6 ps at SS | met in every mode and corner by `signoff` slack; +10.3 ps at SS after 6 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-16, runs/b0-6, runs/lp-2 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +2.5 ps at FF | met by `signoff` slack; +2.5 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-16, runs/b0-6, runs/lp-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are taken but lose most fragments (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, make bench-misses, runs/a0-16, runs/lp-2 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-16, runs/lp-2 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,409 cells after synthesis, 20,444 scan flops; 122,307 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 6 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-16, runs/lp-2 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-16, runs/lp-2 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 449.5 x 149.9 um (3.00:1), die 69,966 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-16, runs/lp-2 |
+| SLVT share | at most 28% of cells | 1.10% (1,344 of 122,307), the clock tree buffers | 1.10% (1,350) | 1.56% (1,392 of 88,976) | runs/a0-16, runs/b0-6, runs/lp-2 |
+| ECO budget | at most 5% of A0's cells | | 6 of 6,115 cells (0.1% of the budget) | | runs/b0-6, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,277 or 1,278 flops, 12 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-16, runs/lp-2 |
+| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 380.2 ps, max 422.5 ps, extracted; 1 clock pin at 62.9 ps at TT (open) | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-16, runs/lp-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 7.7, mac_tx 15.6, dma_rx 20.5, dma_tx 13.1, APB 6.0 and 4.2 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-16, runs/lp-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-16, runs/lp-2 |
+| static IR drop | 2.5% per rail | 1.68% (11.8 mV) on VDD, 1.62% on VSS, an estimate, since the macro powers are the stated ones | 1.72% (12.0 mV) on VDD, 1.65% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-16, runs/lp-2 |
+| power | foe_lp at most 120.0 mW in the workload | 134.3 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.7 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-16, runs/lp-2 |
 
-![routed layout of A0](runs/a0-15-final.png)
+![routed layout of A0](runs/a0-16-final.png)
 
 ## Building
 
