@@ -73,8 +73,10 @@ ROUTE_LOCK = flock build/.route.lock
 $(OUT)/8_route.odb: $(OUT)/7_grt.odb flow/route.tcl $(FLOW_COMMON)
 	THREADS=$(ROUTE_THREADS) $(ROUTE_LOCK) $(OPENROAD) -log $(OUT)/route.log flow/route.tcl
 
-# an ECO detailed route holds the whole routed design, about 41 GB, so it runs alone and on few threads
-ECO_THREADS ?= 6
+# an ECO detailed route holds the whole routed design, about 41 GB, so it runs alone; like the route
+# stage it takes 12 threads, since its memory follows the wires and not the threads, and at 6 threads
+# each of its iterations took 13 to 18 minutes in a0-17
+ECO_THREADS ?= 12
 
 # threshold-voltage swaps and hold buffers on the unfilled routed database, which route writes beside 8_route
 # the swaps are chosen on the extracted database and applied to the routed one in a session of its
