@@ -16,7 +16,7 @@ set port_subtree_advance_ps {mac_rx 15}
 
 # floorplan
 # A0's core, so that the block keeps B0's outline, pins and LEF abstract with fewer cells
-set core_size_um {449.442 149.580}
+set core_size_um {449.496 149.850}
 
 # clock gates
 # built through its gates, the tree reached them up to 280 ps ahead of their flops, and 1,020 enable

@@ -81,3 +81,4 @@ a0-16,final,28.61,0.00,2.48,0,n/a,37074
 a0-17,cts,5.94,0.00,7.74,n/a,n/a,37021
 a0-17,grt,-19.67,-19.67,18.70,0,n/a,37073
 a0-17,route,n/a,n/a,n/a,0,0,37073
+a0-18,final,34.34,0.00,5.92,0,n/a,37078

@@ -2,34 +2,34 @@ name,figure,value
 foe,bench_cycles,14361
 foe,bench_rx_gbps,261.2
 foe,bench_tx_gbps,250.93
-foe,cell_area_um2,17196.3
-foe,core_area_um2,67227.5
-foe,die_area_um2,69834
-foe,excepted_endpoints,314
+foe,cell_area_um2,17303.1
+foe,core_area_um2,67357
+foe,die_area_um2,69964.8
+foe,excepted_endpoints,318
 foe,exceptions,14
-foe,hold_slack_ns,0.000657
+foe,hold_slack_ns,0.005923
 foe,max_delays_ns,10.98
 foe,period_ns,0.98
-foe,power_mw,133.755
-foe,setup_slack_ns,0.023361
-foe,synth_cells,105055
-foe,timed_endpoints,86918
+foe,power_mw,134.287
+foe,setup_slack_ns,0.034339
+foe,synth_cells,105400
+foe,timed_endpoints,87478
 foe,wire_length_um,845818
 foe_b0,bench_cycles,14532
 foe_b0,bench_rx_gbps,271.44
 foe_b0,bench_tx_gbps,260.78
-foe_b0,cell_area_um2,17196.3
-foe_b0,core_area_um2,67227.5
-foe_b0,die_area_um2,69834
-foe_b0,excepted_endpoints,314
+foe_b0,cell_area_um2,17303.1
+foe_b0,core_area_um2,67357
+foe_b0,die_area_um2,69964.8
+foe_b0,excepted_endpoints,318
 foe_b0,exceptions,14
-foe_b0,hold_slack_ns,0.000657
+foe_b0,hold_slack_ns,0.005923
 foe_b0,max_delays_ns,10.943
 foe_b0,period_ns,0.943
-foe_b0,power_mw,137.205
-foe_b0,setup_slack_ns,0.009528
-foe_b0,synth_cells,105055
-foe_b0,timed_endpoints,86918
+foe_b0,power_mw,137.751
+foe_b0,setup_slack_ns,0.010318
+foe_b0,synth_cells,105400
+foe_b0,timed_endpoints,87478
 foe_b0,wire_length_um,845818
 foe_lp,bench_cycles,14532
 foe_lp,bench_rx_gbps,271.44
