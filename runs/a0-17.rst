@@ -27,3 +27,6 @@ a tree with one buffer more than a0-16's routed to a hold miss.
 
 The sign-off chain ran instead on a0-16's final database (runs/a0-16), whose
 one known failure is the clock pin that this step removes.
+
+runs/a0-18 takes this build on from its routed database, with the ECO route
+at 12 threads.

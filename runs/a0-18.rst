@@ -87,3 +87,50 @@ over 60 ps; ``u_core_reset_sync.hold`` now hangs on its own buffer.
 Not done: the tree was not changed to make its two halves extract alike, so
 a later build can meet the same spread, and this ECO route came within 3 GB
 of the machine's memory.
+
+Sign-off
+--------
+
+``make signoff-a0 SIGNOFF_ARGS=--release`` ran in the build checkout at
+commit fe3feda, beside the locked files, after the record in
+runs/signoff.csv had been renewed from a0-18 and b0-7 by ``signoff run
+--record --only bench,size,placement,power,slack,exceptions,constrained``.
+The record run left the wire length at a0-15's 845,818 um, since its routing
+check was not run. Every own check and its self-test passed (floorplan,
+layout, clocks, scan shift, four-state, ECO limits, and B0's layout, clocks
+and scan shift), and the hand-off views were written. The own clock check at
+SS gave a mean insertion of 382.9 ps (max 441.8 ps) and port skews of 7.8
+(mac_rx), 22.8 (mac_tx), 15.3 (dma_rx), 13.5 (dma_tx), 6.0 and 4.1 ps (APB).
+
+A0's run took 7,530 s and B0's 6,994 s, side by side::
+
+    SIGNOFF PASS foe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (980 ps)
+     - B0 (943 ps)
+   * - setup at SS, func
+     - +34.3 ps
+     - +10.3 ps
+   * - hold at FF, func and shift
+     - +5.9 ps
+     - +5.9 ps
+   * - clock slew at TT, worst pin
+     - 46.6 ps
+     - 46.6 ps
+   * - static IR drop, VDD / VSS
+     - 1.68% (11.8 mV) / 1.62% (11.3 mV), estimates
+     - 1.72% (12.0 mV) / 1.65% (11.6 mV), estimates
+   * - power, workload at TT
+     - 134.3 mW, of which macros 74.7 mW (estimate)
+     - 137.8 mW, of which macros 76.0 mW (estimate)
+   * - wire length, standard cell area
+     - 860,370 um, 17,303 um2
+     - as A0
+
+The record check compared 860,370 um of wire with a0-15's 845,818 um
+(+1.7%) and every other figure with a0-18's and b0-7's own.

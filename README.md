@@ -30,7 +30,7 @@ runs/release-1):
 
 Both revisions of release 1.0 ship, and its figures are in runs/release-1.
 The A0 and B0 columns of the table below are those of main's RTL
-(runs/a0-16, runs/b0-6).
+(runs/a0-18, runs/b0-7).
 
 The RTL on main has since been mended for the faults found against release
 1.0 (doc/design_review.rst, F1 to F9). Each is covered by an extra bench
@@ -51,29 +51,34 @@ ready, `mac_rx_tready` now falls at or below the line rate only for about a
 cycle after a one-beat frame and while the flow table clears after a core
 reset.
 
-A0 of that RTL was laid out anew from an empty build folder (runs/a0-16,
-commit 02bd1c1 with the tree stage of 59db4ba); no functional ECO on the
-released databases was used. It reached GDS with +28.6 ps setup at SS, +2.5 ps
-hold at FF and 0 route violations, and B0's round took it to 943 ps with 6
-threshold-voltage swaps (runs/b0-6). Neither is signed off: one clock pin, on
-the core reset synchronizer, reaches 62.9 ps of slew at TT against 60 ps,
-86 um from the port-subtree leaf buffer of the dma_rx outputs. The tree stage
-now gives such a register a buffer of its own (commit 6e007d6). Its build,
-a0-17, routed cleanly but missed hold at FF by 11.8 ps, and the ECO stage's
-route of 33 hold buffers did not converge within the time it had, so that run
-was stopped (runs/a0-17). The sign-off chain (`make signoff-a0`, without
-`--record` or `--release`, in a checkout beside the locked files) then judged
-a0-16 and its B0:
+A0 of that RTL was laid out anew, with no functional ECO on the released
+databases (runs/a0-16 to runs/a0-18). Its layout, a0-18, is the flow's
+result at commit c3acc9f. Its stages ran in one build checkout at three
+commits: synthesis to placement at 02bd1c1 (a0-16), the tree stage to the
+route at 6e007d6 (a0-17, where a port register far from its subtree leaf gets
+a tree buffer of its own), and the ECO and final stages at c3acc9f, whose ECO
+route takes 12 threads. Between those commits and c3acc9f, no input of a
+stage changed but a setting that only the tree stage reads. A
+clean rebuild at c3acc9f has not been run. The route missed hold at FF by
+11.8 ps on scan links and SRAM data pins whose launch and capture clocks lie
+in the two halves of the tree, which extracted up to 28 ps further apart than
+the global-route estimate. The ECO stage's 33 hold buffers then routed to 0
+violations in four iterations, and A0 reached GDS with +34.3 ps setup at SS
+and +5.9 ps hold at FF. B0's round took it to 943 ps with 34
+threshold-voltage swaps (runs/b0-7). The record in runs/signoff.csv was
+renewed from a0-18 and b0-7 by `signoff run --record --only
+bench,size,placement,power,slack,exceptions,constrained`, which leaves the
+wire length at a0-15's 845,818 um. Both revisions were then judged with
+the release bars (`make signoff-a0 SIGNOFF_ARGS=--release` at commit fe3feda,
+in a checkout beside the locked files, runs/a0-18):
 
-    SIGNOFF FAIL foe (not signed off): 27 passed; failed: record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL foe_b0 (not signed off): 28 passed; failed: record; open: clocks; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS foe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Apart from that clock pin, both fail only `record`, which compares with
-runs/signoff.csv (a0-15's figures): the excepted endpoints grew from 314 to
-318, while every other figure lay within 2%. Every own check and its
-self-test passed. The release bars have not been applied, and the record is
-to be renewed by a `--record` run on the A0 that is released. Release 1.1 is
-not made, and release 1.0 rebuilds from 02e8221.
+Every own check and its self-test passed (floorplan, layout, clocks, scan
+shift, four-state, ECO limits, and B0's layout, clocks and scan shift), and
+the hand-off views were written. The run's wire length, 860,370 um, lies
+1.7% above the record's. Release 1.0 rebuilds from 02e8221.
 
 The receive goal is still missed for one kind of legal traffic above the line
 rate, after the three mends of the walk that the requirements ask for (review
@@ -116,7 +121,7 @@ and the workload takes 122.5 mW against 120.0 mW (an estimate; lp-1:
 shift at the ECO stage, gate copies sized by their load, leaf buffers sized by
 their load, the synchronizer clocked from a buffer of its own); each was
 tried at the tree stage or the ECO stage on lp-2's databases, and no whole
-build with them has run yet. Its settings hold a0-15's core size and pin
+build with them has run yet. Its settings hold a0-18's core size and pin
 table, and it has not been built on the mended RTL. Every open item of
 `foe_lp` is listed in `signoff/pending`. The measurements behind these
 changes are in runs/measure-1 (A0's and B0's hold buffers by class, B0's
@@ -126,29 +131,29 @@ Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
 and the pipeline copies, doc/specification.rst), and their enabled register
 banks, which are gated only in `foe_lp`. The die is within 34 um2 of the
-70,000 um2 goal at the 52% starting utilization (69,966 um2 in a0-16). The
+70,000 um2 goal at the 52% starting utilization (69,966 um2 in a0-18). The
 `rtl` pass rests partly on random simulation, with registers behind the
 `[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +28.6 ps at SS | met in every mode and corner by `signoff` slack; +10.3 ps at SS after 6 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-16, runs/b0-6, runs/lp-2 |
-| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +2.5 ps at FF | met by `signoff` slack; +2.5 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-16, runs/b0-6, runs/lp-2 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are taken but lose most fragments (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, make bench-misses, runs/a0-16, runs/lp-2 |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-16, runs/lp-2 |
-| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,409 cells after synthesis, 20,444 scan flops; 122,307 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 6 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-16, runs/lp-2 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-16, runs/lp-2 |
-| outline | 3:1 strip; foe_lp keeps A0's | core 449.5 x 149.9 um (3.00:1), die 69,966 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-16, runs/lp-2 |
-| SLVT share | at most 28% of cells | 1.10% (1,344 of 122,307), the clock tree buffers | 1.10% (1,350) | 1.56% (1,392 of 88,976) | runs/a0-16, runs/b0-6, runs/lp-2 |
-| ECO budget | at most 5% of A0's cells | | 6 of 6,115 cells (0.1% of the budget) | | runs/b0-6, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,277 or 1,278 flops, 12 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-16, runs/lp-2 |
-| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 380.2 ps, max 422.5 ps, extracted; 1 clock pin at 62.9 ps at TT (open) | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-16, runs/lp-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 7.7, mac_tx 15.6, dma_rx 20.5, dma_tx 13.1, APB 6.0 and 4.2 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-16, runs/lp-2 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-16, runs/lp-2 |
-| static IR drop | 2.5% per rail | 1.68% (11.8 mV) on VDD, 1.62% on VSS, an estimate, since the macro powers are the stated ones | 1.72% (12.0 mV) on VDD, 1.65% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-16, runs/lp-2 |
-| power | foe_lp at most 120.0 mW in the workload | 134.3 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.7 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-16, runs/lp-2 |
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +34.3 ps at SS | met in every mode and corner by `signoff` slack; +10.3 ps at SS after 34 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-18, runs/b0-7, runs/lp-2 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +5.9 ps at FF | met by `signoff` slack; +5.9 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-18, runs/b0-7, runs/lp-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are taken but lose most fragments (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, make bench-misses, runs/a0-18, runs/lp-2 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-18, runs/lp-2 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,409 cells after synthesis, 20,444 scan flops; 122,349 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 34 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-18, runs/lp-2 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-18, runs/lp-2 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 449.5 x 149.9 um (3.00:1), die 69,966 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-18, runs/lp-2 |
+| SLVT share | at most 28% of cells | 1.10% (1,345 of 122,349), the clock tree buffers | 1.13% (1,379) | 1.56% (1,392 of 88,976) | runs/a0-18, runs/b0-7, runs/lp-2 |
+| ECO budget | at most 5% of A0's cells | | 34 of 6,117 cells (0.56% of the budget) | | runs/b0-7, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,277 or 1,278 flops, 12 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-18, runs/lp-2 |
+| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 382.9 ps, max 441.8 ps, extracted; clock slew at most 46.6 ps at TT | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-18, runs/lp-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 7.8, mac_tx 22.8, dma_rx 15.3, dma_tx 13.5, APB 6.0 and 4.1 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-18, runs/lp-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations and after the ECO route's 4, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-18, runs/lp-2 |
+| static IR drop | 2.5% per rail | 1.68% (11.8 mV) on VDD, 1.62% on VSS, an estimate, since the macro powers are the stated ones | 1.72% (12.0 mV) on VDD, 1.65% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-18, runs/b0-7, runs/lp-2 |
+| power | foe_lp at most 120.0 mW in the workload | 134.3 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.8 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-18, runs/b0-7, runs/lp-2 |
 
-![routed layout of A0](runs/a0-16-final.png)
+![routed layout of A0](runs/a0-18-final.png)
 
 ## Building
 
@@ -195,7 +200,7 @@ router's patches; it fills the rows as the route stage does and writes
 ECO session adds hold buffers, places only them and writes them with their
 pins to `eco_hold.txt`; the apply session replays that list before fill and
 routes only the touched nets, in a process without the timing data, since
-the detailed route alone holds about 41 GB (runs/eco-hold-1). The route
+the detailed route alone holds 41 to 44 GB (runs/eco-hold-1, runs/a0-18). The route
 removes and routes again a net that stops it with DRT-1231 or keeps a
 violation, up to three attempts. The ECO and final stages also write setup slack at SS by
 unit at 980 and 943 ps (`8_eco_setup_by_unit.txt`,
