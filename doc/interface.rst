@@ -205,8 +205,16 @@ The four streams follow AXI4-Stream with the following rules.
   the jobs of about 190 minimum frames of one job row each, more than the 183
   that arrive at the line rate while a 16 KB piece is delivered at 980 ps.
   Longer deliveries and jobs of two rows (reassembled or partial deliveries
-  and timeouts) can leave frames without room. A full buffer never lowers
-  ``mac_rx_tready`` either, and frames are dropped instead.
+  and timeouts) can leave frames without room.
+* ``mac_rx_tready`` is also low while the input runs above the 200 Gb/s line
+  rate and queued deliveries hold the buffer down to 32 free granules, until
+  the walk has returned granules or the queue is empty. The line rate is
+  measured at 24.5 bytes a cycle (the line at 980 ps), with 24 bytes of
+  preamble, gap and FCS a frame and a burst allowance of 2 KB. Runs of three
+  or more gap-filling minimum fragments at one beat per cycle reach this, and
+  are held back instead of being dropped. Otherwise a full buffer never lowers
+  ``mac_rx_tready``, and frames are dropped or datagrams delivered in pieces
+  instead.
 * ``dma_tx_tready`` is low while the segmenter cannot take data, which
   includes fragment header insertion, back-pressure on ``mac_tx`` and a
   datagram waiting for its template to become valid.

@@ -307,6 +307,18 @@ unfragmented frame or a non-IPv4 frame the head range starts at byte 0. For a
 fragment it starts at the payload (after the Ethernet and IPv4 headers), and
 the headers stay ahead of the range in the same granule.
 
+Input above the line rate is held back before these rules act. The parser
+measures its input with a credit that gains 24.5 bytes a cycle (200 Gb/s at
+980 ps, 208 Gb/s at 943 ps) and loses the bytes of each taken beat and 24
+bytes a frame for preamble, gap and FCS, and that is held between -2 KB and
++2 KB. While the credit is negative, a delivery is queued and fewer than 32
+granules are free (the threshold and 8 more for the frames and slots already
+in flight), the flow table starts no request. The parser stalls behind the
+held request and ``mac_rx_tready`` falls until the walk has returned
+granules or the queue is empty. At or below the line rate the credit stays
+positive, so a buffer held by a long delivery still leads to pressure
+deliveries and drops (``rx_line_rate_pieces``).
+
 Flow table
 ----------
 
@@ -934,8 +946,7 @@ the queue until the parked fragments of the next group, which bring no
 writes, leave the port free in every other cycle. The yield lets a read go
 ahead of at most two queued writes, so runs of three or more fills stop the
 walk. The walk then falls behind the input, and the chains that wait for it
-fill the buffer, so that the buffer-pressure and context-reserve rules deliver
-datagrams in pieces and drop fragments (Throughput).
+fill the buffer until the input is held back (Throughput).
 
 The free ring serves at most one allocation and one release every 2 cycles
 (one 1-granule frame per 2 cycles). Four pointers per word make that one read
@@ -1010,15 +1021,31 @@ cycle. That in turn needs the readout to keep pace with the input, which is
 why jobs must follow each other without idle cycles. The transmit goal is
 200 Gb/s of valid frame bits at either stepping.
 
-One kind of legal receive traffic, above the line rate, is taken at one beat
-per cycle but not reassembled: runs of three or more minimum-size fragments
-that each fill a gap (Memory map and access budget). ``mac_rx_tready`` stays
-high, but the buffer fills behind the walk. The run ``rx_gap_fill_runs``
-(datagrams of 8 to 16 such fragments, 3,003 frames) stops at the first
-datagram delivered in pieces (``make bench-misses``). Continued past its
-failures in a copy of the testbench, it drops 1,798 fragments for want of a
-context, 91 for want of an entry and 24 for want of a granule at 980 ps (1,800,
-91 and 15 at 943 ps).
+One kind of legal receive traffic, above the line rate, is held back and
+not taken at one beat per cycle: runs of three or more minimum-size fragments
+that each fill a gap (Memory map and access budget). The walk falls behind,
+the buffer fills down to 32 free granules, and ``mac_rx_tready`` then falls
+until the walk has returned granules. Every datagram is reassembled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run, beats offered back to back
+     - 980 ps
+     - 943 ps
+   * - ``rx_gap_fill_sixes``, 8,004 beats: fragments sent as 1, 3, 5, 0, 2, 4
+       of each group of six
+     - 275 cycles low, 252.5 Gb/s
+     - 276 cycles low, 262.4 Gb/s
+   * - ``rx_gap_fill_runs``, 6,006 beats: odd fragments first, runs of 3 to 7
+       fills
+     - 883 cycles low, 227.7 Gb/s
+     - 878 cycles low, 236.8 Gb/s
+
+``rx_gap_fill_runs`` fails at the first cycle in which ``mac_rx_tready`` is low
+(``make bench-misses``), and its figures come from a copy of its case without
+the stall check, in which all 247 datagrams are reassembled.
 
 Timing budget
 -------------

@@ -2234,6 +2234,30 @@ def run_rx_gap_fill_runs(case, frames_wanted=3000):
     case.end_checks()
 
 
+def run_rx_gap_fill_sixes(case, frames_wanted=4000):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # Datagrams of 12 to 36 fragments of 16 bytes, each a 60-byte frame, each
+    # with addresses of its own. Every group of six goes as fragments 1, 3, 5,
+    # 0, 2 and 4, so that runs of three gap fills follow each other at one beat
+    # per cycle, above the line rate. The frames must all be taken within the
+    # cycles of 94% of the bus rate and every datagram must be reassembled.
+    frames = []
+    n = 0
+    while len(frames) < frames_wanted:
+        count = 6 * case.random.randrange(2, 7)
+        dg = case.datagram(16 * count, source=0x0A00E001 + n, destination=0x0A80E001 + 5 * n)
+        order = [start + k for start in range(0, count, 6) for k in (1, 3, 5, 0, 2, 4)]
+        frames += dg.split(16, order=order)
+        n += 1
+    beats = sum(frame.beats() for frame in frames)
+
+    case.send(frames, idle=0)
+    case.cmd("WAIT_SENT", math.ceil(beats / 0.94))
+    case.end_checks()
+
+
 def run_rx_job_fence(case, datagrams=16):
     prologue(case)
     case.cmd("WAIT_CYCLES", 400)
@@ -2412,6 +2436,40 @@ def run_rx_reaper_room(case, stale_set=5, first=100, windows=10, hold=440):
     case.end_checks({"RX_DROP_NO_ENTRY": (0, 4 * len(probes))})
 
 
+def run_rx_reset_sweep(case, frames_wanted=120, waits=range(60, 701, 40), widths=(183, 652)):
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+
+    # First fragments of 120 datagrams, each of its own key, then a core reset of two or three
+    # cycles while the sweep times them out. A sweep cut by the reset must time out nothing
+    # after it and release no granule a second time. The pulse falls between two clock edges
+    # or across one, over a spread of waits after the last frame.
+    count = 0
+    for wait in waits:
+        for width in widths:
+            case.write(TIMER_TICK, 64)
+            case.write(TIMEOUT, 2)
+            frames = []
+            for _ in range(frames_wanted):
+                dg = case.datagram(32, source=0x0A120000 + count,
+                                   destination=0x0A920000 + 3 * count)
+                frames.append(dg.fragment(0, 16))
+                count += 1
+
+            # the sweep times out some of them before the pulse, which ones depends on the wait
+            case.uncertain = True
+            case.send(frames, idle=0)
+            case.uncertain = False
+            case.cmd("WAIT_SENT", WAIT_LIMIT)
+            case.cmd("WAIT_CYCLES", wait)
+            case.core_reset_pulse(width)
+            case.cmd("EXPECT_QUIET", 1500, 1)
+            case.read_expect(FREE_GRANULES, 256)
+            case.read_expect(CONTEXTS_IN_USE, 0)
+            case.check_counters()
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2438,6 +2496,8 @@ RUNS = {
     "rx_line_rate_pairs": run_rx_line_rate_pairs,
     "rx_line_rate_pieces": run_rx_line_rate_pieces,
     "rx_reaper_room": run_rx_reaper_room,
+    "rx_gap_fill_sixes": run_rx_gap_fill_sixes,
+    "rx_reset_sweep": run_rx_reset_sweep,
 }
 
 

@@ -151,6 +151,7 @@ module foe
 
   logic        job_rows_open;
   logic [7:0]  claimed_rows;
+  logic        rx_over_rate;
   logic        rx_tready;
   logic        rx_out_tvalid;
   logic        tx_in_tready;
@@ -181,6 +182,7 @@ module foe
     .req_hold      (req_hold),
     .job_rows_open (job_rows_open),
     .claimed_rows  (claimed_rows),
+    .over_rate     (rx_over_rate),
     .ev_frame      (ev_frame),
     .ev_malformed  (ev_malformed),
     .ev_no_buffer  (ev_no_buffer)
@@ -196,6 +198,7 @@ module foe
     .req              (req),
     .req_hold         (req_hold),
     .claimed_rows     (claimed_rows),
+    .rx_over_rate     (rx_over_rate),
     .job_rows_open    (job_rows_open),
     .host_holding     (rx_out_tvalid & ~dma_rx_tready),
     .free_count       (free_total),

@@ -12,6 +12,7 @@ module foe_flow_table
   // verilator lint_on UNUSEDSIGNAL
   output logic        req_hold,
   input  logic [7:0]  claimed_rows,
+  input  logic        rx_over_rate,
   output logic        job_rows_open,
   input  logic        host_holding,
 
@@ -62,6 +63,10 @@ module foe_flow_table
   // the line rate the next frame is already being written when a request is
   // decided and must fit before the delivery frees its first granule
   localparam int RESERVE_GRANULES = 2 * MAX_FRAME_GRANULES;
+
+  // input above the line rate waits while queued jobs hold the buffer down to this level, so that
+  // the walk catches up before the rules above drop or split datagrams
+  localparam int WALK_RESERVE_GRANULES = RESERVE_GRANULES + 8;
 
   // key word 128 bits, state word 64 bits
   typedef struct packed {
@@ -325,6 +330,7 @@ module foe_flow_table
   logic        room_pass;
   logic        room_table;
   logic        room_sweep;
+  logic        walk_behind;
 
   assign f5_jobs = 2'(f5_job_valid[0]) + 2'(f5_job_valid[1] | (|f5_deliver));
   assign f5_rows = {f5_job_valid[0], 1'b0} + ((f5_job_valid[1] | (|f5_deliver)) ? (f5_table ? 3'd2 : 3'd1) : 3'd0);
@@ -339,10 +345,10 @@ module foe_flow_table
 
   // room for the slot of the next even cycle, after this cycle's reaper job; a job that
   // leaves the queue in this cycle frees its place for the slot after that
-  assign room_pass_next = reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd2, queue_free_places, queue_free_rows)
-                                     : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd1, queue_free_places, queue_free_rows);
-  assign room_table_next = reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd3, queue_free_places, queue_free_rows)
-                                      : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd2, queue_free_places, queue_free_rows);
+  assign room_pass_next = ~walk_behind & (reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd2, queue_free_places, queue_free_rows)
+                                                    : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd1, queue_free_places, queue_free_rows));
+  assign room_table_next = ~walk_behind & (reap_grant ? fits(jobs_odd, 9'(rows_odd), 6'd2, 6'd3, queue_free_places, queue_free_rows)
+                                                     : fits(jobs_odd, 9'(rows_odd), 6'd1, 6'd2, queue_free_places, queue_free_rows));
 
   // a sweep leaves room for the requests that can start while it is in flight
   assign room_sweep_next = reap_grant
@@ -350,6 +356,14 @@ module foe_flow_table
            queue_free_places, queue_free_rows)
     : fits(jobs_odd, 9'(rows_odd) + 9'(claimed_rows), 6'(2 + SWEEP_JOB_MARGIN), 6'(4 + SWEEP_ROW_MARGIN),
            queue_free_places, queue_free_rows);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_behind <= 1'b0;
+    end else begin
+      walk_behind <= rx_over_rate && free_count < 9'(WALK_RESERVE_GRANULES) && queue_not_empty;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -422,19 +436,21 @@ module foe_flow_table
     end
   end
 
-  // F0 to F1
+  // F0 to F1. The sweep flags have a reset, since the sweep flag alone lets F4 time out an
+  // entry.
   always_ff @(posedge clk) begin
     if (reset) begin
       f1_valid <= 1'b0;
       f1_table <= 1'b0;
+      f1_sweep <= 1'b0;
     end else begin
       f1_valid <= launch_held | launch_live | launch_sweep;
       f1_table <= launch_table;
+      f1_sweep <= launch_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    f1_sweep <= launch_sweep;
     f1_slot <= launch_slot;
     f1_set0 <= launch_set0;
     f1_set1 <= launch_set1;
@@ -542,14 +558,15 @@ module foe_flow_table
     if (reset) begin
       f2_valid <= 1'b0;
       f2_table <= 1'b0;
+      f2_sweep <= 1'b0;
     end else begin
       f2_valid <= f1_valid;
       f2_table <= f1_table;
+      f2_sweep <= f1_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    f2_sweep <= f1_sweep;
     f2_slot <= f1_slot;
     f2_set0 <= f1_set0;
     f2_set1 <= f1_set1;
@@ -561,14 +578,15 @@ module foe_flow_table
     if (reset) begin
       f3_valid <= 1'b0;
       f3_table <= 1'b0;
+      f3_sweep <= 1'b0;
     end else begin
       f3_valid <= f2_valid;
       f3_table <= f2_table;
+      f3_sweep <= f2_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    f3_sweep <= f2_sweep;
     f3_slot <= f2_slot;
     f3_set0 <= f2_set0;
     f3_set1 <= f2_set1;
@@ -661,14 +679,15 @@ module foe_flow_table
     if (reset) begin
       f4_valid <= 1'b0;
       f4_table <= 1'b0;
+      f4_sweep <= 1'b0;
     end else begin
       f4_valid <= f3_valid;
       f4_table <= f3_table;
+      f4_sweep <= f3_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    f4_sweep <= f3_sweep;
     f4_slot <= f3_slot;
     f4_set0 <= f3_set0;
     f4_set1 <= f3_set1;

@@ -24,6 +24,7 @@ module foe_rx_parser
   input  logic         req_hold,
   input  logic         job_rows_open,
   output logic [7:0]   claimed_rows,
+  output logic         over_rate,
   output logic         ev_frame,
   output logic         ev_malformed,
   output logic         ev_no_buffer
@@ -169,6 +170,42 @@ module foe_rx_parser
     end else begin
       head_keep_bad = !(&head.keep);
       head_last_byte = 5'd31;
+    end
+  end
+
+  // input rate against the 200GbE line, in half bytes: the credit gains 24.5 bytes a cycle (the
+  // line at 980 ps), loses each taken beat's bytes and 24 bytes of preamble, gap and FCS a frame,
+  // and is held within one burst of 2 KB either side of zero
+  localparam int LINE_HALF_BYTES = 49;
+  localparam int BURST_HALF_BYTES = 4096;
+
+  logic [6:0] taken_bytes;
+  logic signed [13:0] rate_credit;
+  logic signed [14:0] rate_credit_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_bytes <= '0;
+    end else begin
+      taken_bytes <= !take ? 7'd0 : (head.last ? 7'(head_last_byte) + 7'd25 : 7'd32);
+    end
+  end
+
+  assign rate_credit_next = 15'(rate_credit) + 15'(LINE_HALF_BYTES) - 15'({taken_bytes, 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rate_credit <= 14'(BURST_HALF_BYTES);
+      over_rate <= 1'b0;
+    end else begin
+      if (rate_credit_next > 15'(BURST_HALF_BYTES)) begin
+        rate_credit <= 14'(BURST_HALF_BYTES);
+      end else if (rate_credit_next < -15'(BURST_HALF_BYTES)) begin
+        rate_credit <= -14'(BURST_HALF_BYTES);
+      end else begin
+        rate_credit <= 14'(rate_credit_next);
+      end
+      over_rate <= rate_credit < 0;
     end
   end
 
