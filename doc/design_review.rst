@@ -416,7 +416,8 @@ released.
 Faults found after release 1.0
 -------------------------------
 
-The rows below come from faults reported against the released RTL. Neither
+The rows below come from faults reported against the released RTL, and
+rows F10 and F11 from faults of the F2 mend. Neither
 reset case (F4, F5) can be shown in simulation, so both are covered by the
 crossings check of ``signoff``.
 
@@ -500,11 +501,11 @@ crossings check of ``signoff``.
        the queue against its 8 entries (7 reached). Minimum fragments
        mixed with 60-byte unfragmented frames no longer stall since the job
        counts of row F2. Still open (signoff/pending): runs of three or more
-       gap fills need 1.5 link accesses per cycle, so the walk falls behind
-       and the buffer fills, and ``rx_gap_fill_runs`` drops most of its
-       fragments for want of a context. These three mends are the three
-       attempts that the requirements ask for, so the miss stays listed
-       with its figures.
+       gap fills need 1.5 link accesses per cycle, so the walk falls behind.
+       Such input is held back (row F11), and ``mac_rx_tready`` falls in
+       12.8% of the cycles of ``rx_gap_fill_runs``. These three mends are the
+       three attempts that the requirements ask for, so the miss stays
+       listed with its figures.
      - extra runs ``rx_small_fragments``, ``rx_gap_fills`` and
        ``rx_fragment_frame_mix``, ``bench run test=min_frames``, ``model
        flow_pipeline``, ``make bench-misses`` (fails)
@@ -598,3 +599,37 @@ crossings check of ``signoff``.
      - extra run ``rx_reaper_room``, whose probes of an expired flow's key
        are dropped as no entry until its sweep (counted within a range,
        since the reference model has no expiry)
+   * - F10
+     - With ``TIMER_TICK`` 64 and ``TIMEOUT`` 2 and entries expiring, a core
+       reset of two or three cycles left the sweep flag of a slot in F3 or
+       F4 set, since the sweep flags had no reset and only the sweep times
+       out entries. After the release the slot timed out the entry that it
+       had read before the reset, because the table clear had not reached
+       that set. A timeout delivery of a datagram from before the reset
+       followed 10 to 12 cycles after the release, and its granules, which
+       the reset had already returned, were released again
+       (``FREE_GRANULES`` above 256).
+     - serious
+     - The sweep flags of F1 to F4 are reset with the valid and table flags
+       of their stages. Every other flop without a reset that decides a
+       write, release, job, delivery, grant or count in the flow table,
+       reorder contexts, job queue, buffer manager, readout, parser,
+       segmenter and APB registers is qualified by a flop with a reset, or
+       is cleared by the two clock edges that every core reset spans.
+     - extra run ``rx_reset_sweep``
+   * - F11
+     - Runs of three gap-filling minimum fragments at one beat per cycle
+       (each group of six sent as 1, 3, 5, 0, 2, 4). With fragment slots no
+       longer waiting for job places (row F2), nothing slowed the input
+       while the walk fell behind. The buffer fell to 23 free granules, and
+       the pressure and context-reserve rules then dropped 1,679 to 1,717 of
+       about 4,000 fragments and delivered the rest in pieces.
+     - serious
+     - The parser measures its input against the line rate. While the input
+       is above it, a delivery is queued and fewer than 32 granules are
+       free, the flow table starts no request, and ``mac_rx_tready`` falls
+       until the walk has returned granules (Specification, Payload buffer).
+       Every datagram is reassembled, at 252.5 Gb/s at 980 ps. At or below
+       the line rate the credit stays positive and nothing changes.
+     - extra run ``rx_gap_fill_sixes``; ``make bench-misses`` for
+       ``rx_gap_fill_runs``

@@ -65,7 +65,10 @@ Both clocks enter on the west edge. There are no divided or generated clocks.
      - APB reset, synchronized into the ``pclk`` domain in the same way.
 
 Apart from the three reset synchronizers every flop has a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous reset. Clock gates,
+none, because no ASAP7 scan flop has an asynchronous reset. A core reset
+can last only two clock edges, so a flop without a reset holds data only, and
+every flag that starts an action in a later stage (a write, a release, a job
+or a delivery) has a reset or is qualified by one that has. Clock gates,
 synchronizers, reset synchronizers and SRAMs are instantiated only through the
 wrappers ``foe_clock_gate``, ``foe_sync``, ``foe_reset_sync`` and
 ``foe_sram_DEPTHxWIDTH``.

@@ -147,15 +147,15 @@ Runs
 The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 ``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
 ``rx_gap_fills``, ``rx_non_ipv4_jobs``, ``rx_job_handover``, ``rx_job_fence``,
-``rx_fragment_frame_mix``, ``rx_line_rate_pairs`` and ``rx_line_rate_pieces``
-are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
+``rx_fragment_frame_mix``, ``rx_line_rate_pairs``, ``rx_line_rate_pieces``,
+``rx_reaper_room``, ``rx_reset_sweep`` and ``rx_gap_fill_sixes`` are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
 ``signoff/foe_lp.toml``. The sign-off coverage and mutants checks run them with
 the twelve, but the bench check (``make bench``) and the checks of a release do
 not.
 
 The case file of ``rx_gap_fill_runs`` is generated with the others, but no
 configuration lists its run, because it fails on the present design
-(``signoff/pending``, review row F3). ``make bench-misses`` runs it at 980 ps
+(``signoff/pending``, review rows F3 and F11). ``make bench-misses`` runs it at 980 ps
 and 943 ps with the testbench binary that ``make bench`` builds, prints each
 verdict line, and fails while either run fails.
 
@@ -420,14 +420,33 @@ verdict line, and fails while either run fails.
        fills the gap between the chain and the next context with two link
        writes, so 3 to 7 such fills follow each other.
      - ``mac_rx_tready`` never low, every datagram complete in order, no
-       drop, 256 free granules at the end. It fails on datagrams delivered
-       in pressure pieces (``signoff/pending``).
-     - F3
+       drop, 256 free granules at the end. It fails at the first cycle in
+       which the input is held back (``signoff/pending``).
+     - F3, F11
+   * - ``rx_reset_sweep``
+     - 34 rounds, each with ``TIMER_TICK`` 64 and ``TIMEOUT`` 2 written, of
+       120 back-to-back first fragments of 16 payload bytes (60-byte frames),
+       each of a datagram with its own addresses. 60 to 700 cycles after the
+       last frame, in steps of 40, a core reset pulse of 183 ps falls
+       between two clock edges, or one of 652 ps across an edge, while the
+       sweep times the entries out.
+     - no delivery within 1,500 cycles after the pulse, 256 free granules,
+       no context in use and every counter at 0 after each pulse
+     - F10
+   * - ``rx_gap_fill_sixes``
+     - 4,002 back-to-back 60-byte fragments of 161 datagrams of 12 to 36
+       fragments, each with its own addresses, host ready, from 400 cycles
+       after reset. Each group of six fragments is sent as 1, 3, 5, 0, 2
+       and 4, so three gap fills follow each other at one beat per cycle.
+     - every frame taken within the cycles of 94% of the bus rate (246 Gb/s
+       at 980 ps, 256 Gb/s at 943 ps), every datagram complete in order, no
+       drop, 256 free granules at the end
+     - F11
 
 Coverage
 --------
 
-Line and branch coverage is measured over the 24 runs together with
+Line and branch coverage is measured over the 26 runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -466,9 +485,9 @@ places below cannot be reached from any input and are excluded in
        least 34 bytes long
 
 With these places excluded, ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage`` reports 100% of the lines (2,191) and of the
-branches (973), and 99.9% of the lines and 99.6% of the branches for the
-twelve runs of ``design.json`` alone (commit 041f0b6).
+lock,design,bench,coverage`` reports 100% of the lines (2,213) and of the
+branches (982), and 99.9% of the lines and 99.6% of the branches for the
+twelve runs of ``design.json`` alone (commit b271578).
 
 Mutants
 -------
@@ -498,7 +517,8 @@ or hangs.
      - 0
 
 The figures are those of ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage,mutants`` (``make function``) at commit 041f0b6.
+lock,design,bench,coverage,mutants`` (``make function``) at commit b271578,
+whose draw is that of commit 041f0b6.
 Five mutants are caught only by extra runs, so at a release, where only the
 runs of ``design.json`` count, 27 of 30 and 18 of 20 are caught, against the
 bars of 26 and 14. In the reaper's room count, a request in F4 that counts 3
