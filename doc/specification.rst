@@ -1317,7 +1317,10 @@ that both ends lie on the west edge, next to ``scan_in`` and ``scan_out``.
 Chains whose band holds ``pclk`` flops take them as one group behind the
 nearest ``clk`` flop, between two lockup latches (DLLx1, clocked by the
 domain that launches into them), so that both scan ports stay on ``clk``
-flops. No chain ends on the first stage of a synchronizer. Since SDFH has only
+flops. The first stage of a synchronizer must drive only its second stage, so
+it is never the last flop before a lockup latch or a scan output. A band whose
+``pclk`` flops are all such stages trades them for the nearest ``clk`` flops
+of a neighbouring band that has other ``pclk`` flops. Since SDFH has only
 an inverted output, the shift data inverts at every flop.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high, and both clocks run at

@@ -37,11 +37,68 @@ puts "scan: $flop_count scan flops"
 # the flops are cut into horizontal bands of equal count, one chain a band; each chain runs east through the
 # lower half of its band and back west through the upper half, so that both ends lie on the west edge
 set flops [lsort -integer -index 3 $flops]
-set chains {}
+set bands {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set band [lrange $flops $first $last]
+  lappend bands [lrange $flops $first $last]
+}
+
+# a synchronizer's catching stage must drive only its next stage, so it never precedes a lockup latch or the
+# scan output
+proc catching_stage {flop} {
+  return [string match *sync*.meta* [[lindex $flop 0] getName]]
+}
+
+# a band whose pclk flops are all catching stages trades them for the nearest clk flops of a neighbouring
+# band that has other pclk flops, so that every pclk group can end on a flop of another kind
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set band [lindex $bands $k]
+  set apb_flops [lsearch -all -index 1 $band pclk]
+  if {![llength $apb_flops]} {
+    continue
+  }
+  set plain 0
+  foreach i $apb_flops {
+    if {![catching_stage [lindex $band $i]]} {
+      incr plain
+    }
+  }
+  if {$plain} {
+    continue
+  }
+  set target -1
+  foreach neighbour [list [expr {$k - 1}] [expr {$k + 1}]] {
+    if {$neighbour < 0 || $neighbour >= $scan_chains} {
+      continue
+    }
+    foreach flop [lindex $bands $neighbour] {
+      if {[lindex $flop 1] eq "pclk" && ![catching_stage $flop]} {
+        set target $neighbour
+      }
+    }
+    if {$target >= 0} {
+      break
+    }
+  }
+  if {$target < 0} {
+    error "scan: the pclk flops of band $k are all synchronizer stages and no neighbouring band has others"
+  }
+  set other [lindex $bands $target]
+  foreach i [lsort -integer -decreasing $apb_flops] {
+    set core_flops [lsearch -all -index 1 $other clk]
+    set c [expr {$target < $k ? [lindex $core_flops end] : [lindex $core_flops 0]}]
+    set moved [lindex $band $i]
+    lset band $i [lindex $other $c]
+    lset other $c $moved
+  }
+  lset bands $k [lsort -integer -index 3 $band]
+  lset bands $target [lsort -integer -index 3 $other]
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band [lindex $bands $chain]
   set half [expr {[llength $band] / 2}]
   set outbound [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
   set inbound [lsort -integer -decreasing -index 2 [lrange $band $half end]]
@@ -71,9 +128,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [concat [lrange $core 0 $nearest] $apb [lrange $core [expr {$nearest + 1}] end]]
   }
 
-  # a chain never ends on a synchronizer's first stage, which would then drive the scan output
-  if {[string match *synchronizer.meta* [[lindex $order end 0] getName]]} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  # a catching stage before a lockup latch or the scan output changes places with the nearest flop of its
+  # domain before it
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set clock [lindex $order $i 1]
+    if {$i < [llength $order] - 1 && [lindex $order [expr {$i + 1}] 1] eq $clock} {
+      continue
+    }
+    if {![catching_stage [lindex $order $i]]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      if {[lindex $order $j 1] eq $clock && ![catching_stage [lindex $order $j]]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "scan: chain $chain has no flop of $clock to put after [[lindex $order $i 0] getName]"
+    }
+    set flop [lindex $order $i]
+    lset order $i [lindex $order $j]
+    lset order $j $flop
   }
   lappend chains $order
 }
