@@ -82,3 +82,8 @@ a0-17,cts,5.94,0.00,7.74,n/a,n/a,37021
 a0-17,grt,-19.67,-19.67,18.70,0,n/a,37073
 a0-17,route,n/a,n/a,n/a,0,0,37073
 a0-18,final,34.34,0.00,5.92,0,n/a,37078
+a0-19,place,5.40,0.00,20.40,n/a,n/a,35685
+a0-19,cts,1.67,0.00,7.65,n/a,n/a,37053
+a0-19,grt,9.07,0.00,20.00,0,n/a,37110
+a0-19,route,n/a,n/a,n/a,0,0,37110
+a0-19,final,19.32,0.00,2.00,0,n/a,37110

@@ -30,12 +30,12 @@ runs/release-1):
 
 Both revisions of release 1.0 ship, and its figures are in runs/release-1.
 The A0 and B0 columns of the table below are those of main's RTL
-(runs/a0-18, runs/b0-7).
+(runs/a0-19, runs/b0-8).
 
 The RTL on main has since been mended for the faults found against release
-1.0 (doc/design_review.rst, F1 to F9). Each is covered by an extra bench
-run or a check that fails on the released RTL, or on the RTL before its mend,
-and passes now. The
+1.0 and in the mends that followed (doc/design_review.rst, F1 to F11). Each is
+covered by an extra bench run or a check that fails on the released RTL, or
+on the RTL before its mend, and passes now. The
 free ring's prefetch FIFO could hand a granule out twice (`rx_free_ring`).
 The chain walk took 3 cycles a granule (`rx_small_fragments`, `rx_gap_fills`,
 `rx_job_fence`). The APB side of the core reset took an asynchronous
@@ -46,51 +46,59 @@ rate with the host ready (`rx_line_rate_jobs`, `rx_line_rate_pairs`,
 `rx_line_rate_pieces`). Only the sweep now times out entries, so a fragment
 slot counts one job, the push side holds 6 jobs, and a frame claims its job
 rows at its first beat and is dropped there when they run short, unless the
-host has held `dma_rx` back since the queue was last empty. With the host
-ready, `mac_rx_tready` now falls at or below the line rate only for about a
-cycle after a one-beat frame and while the flow table clears after a core
-reset.
+host has held `dma_rx` back since the queue was last empty. The sweep flags
+of the flow table take the core reset, so a reset of two or three cycles no
+longer lets a sweep in flight time out an entry from before it
+(`rx_reset_sweep`). Input above the line rate waits while queued deliveries
+hold the buffer down to 32 free granules, so gap-filling minimum fragments
+are held back rather than dropped (`rx_gap_fill_sixes`). With the host ready,
+`mac_rx_tready` falls at or below the line rate only for about a cycle after
+a one-beat frame and while the flow table clears after a core reset.
 
-A0 of that RTL was laid out anew, with no functional ECO on the released
-databases (runs/a0-16 to runs/a0-18). Its layout, a0-18, is the flow's
-result at commit c3acc9f. Its stages ran in one build checkout at three
-commits: synthesis to placement at 02bd1c1 (a0-16), the tree stage to the
-route at 6e007d6 (a0-17, where a port register far from its subtree leaf gets
-a tree buffer of its own), and the ECO and final stages at c3acc9f, whose ECO
-route takes 12 threads. Between those commits and c3acc9f, no input of a
-stage changed but a setting that only the tree stage reads. A
-clean rebuild at c3acc9f has not been run. The route missed hold at FF by
-11.8 ps on scan links and SRAM data pins whose launch and capture clocks lie
-in the two halves of the tree, which extracted up to 28 ps further apart than
-the global-route estimate. The ECO stage's 33 hold buffers then routed to 0
-violations in four iterations, and A0 reached GDS with +34.3 ps setup at SS
-and +5.9 ps hold at FF. B0's round took it to 943 ps with 34
-threshold-voltage swaps (runs/b0-7). The record in runs/signoff.csv was
-renewed from a0-18 and b0-7 by `signoff run --record --only
-bench,size,placement,power,slack,exceptions,constrained`, which leaves the
-wire length at a0-15's 845,818 um. Both revisions were then judged with
-the release bars (`make signoff-a0 SIGNOFF_ARGS=--release` at commit fe3feda,
-in a checkout beside the locked files, runs/a0-18):
+A0 of that RTL, a0-19, was built from an empty build folder by one `make
+signoff-a0 SIGNOFF_ARGS=--release` in a clean clone of commit b271578 beside
+the locked files (runs/a0-19): the flow from synthesis through the ECO stage
+to GDS, B0's round (runs/b0-8), both sign-off runs, every own check with its
+self-test and the hand-off views. A0 reached GDS with +19.3 ps setup at SS
+and +2.0 ps hold at FF after two setup swaps and one hold swap, and B0's
+round took it to 943 ps with 42 threshold-voltage swaps. Neither revision is
+signed off:
 
-    SIGNOFF PASS foe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS foe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL foe: 28 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL foe_b0: 29 passed; failed: crossings; not applicable: antenna, rebuilt, levels, faults
 
-Every own check and its self-test passed (floorplan, layout, clocks, scan
-shift, four-state, ECO limits, and B0's layout, clocks and scan shift), and
-the hand-off views were written. The run's wire length, 860,370 um, lies
-1.7% above the record's. Release 1.0 rebuilds from 02e8221.
+The crossings check failed in both on one item, at the bridge's core reset
+synchronizer: the placement had cut chain 12's band so that the
+synchronizer's first stage was its only `pclk` flop, and the scan stage put
+it before the lockup latch back to `clk`, so that it drove the latch as well
+as the synchronizer's second stage. Every other check passed, the record check included (wire length
+857,302 um against 845,818 um, +1.4%), and so did every own check and its
+self-test. The scan stage was mended after the run (commit 6141f12): a band
+whose `pclk` flops are all synchronizer first stages trades them for the
+nearest `clk` flops of a neighbouring band, and no first stage precedes a
+lockup latch or a scan output. Stitched by it, a0-19's placement passes
+the crossings check (`signoff run --only crossings` on that stitched
+database), while its own stitch fails there as in the run. The clean rebuild
+of A0 and B0 from that commit and its sign-off with the release bars have
+not been run, and `signoff/pending` lists the item for both revisions. The
+ECO stage and B0's round choose their changes on the database that they
+read, so no ECO script or patch belongs to an earlier layout. Release 1.0
+rebuilds from 02e8221.
 
 The receive goal is still missed for one kind of legal traffic above the line
 rate, after the three mends of the walk that the requirements ask for (review
-row F3), and the block is not signed off for it. Runs of three or more
-gap-filling minimum fragments at one beat per cycle need 1.5 link accesses a
-cycle from a single-port link macro. `mac_rx_tready` now stays high there,
-but the walk falls behind and the buffer fills, so `rx_gap_fill_runs` drops
-1,798 of its 3,003 frames for want of a context at 980 ps (`make
-bench-misses`, listed in `signoff/pending`).
+rows F3 and F11), and the block is not signed off for it. Runs of three or
+more gap-filling minimum fragments at one beat per cycle need 1.5 link
+accesses a cycle from a single-port link macro. Such input is held back until
+the walk has returned granules, and every datagram is reassembled, but
+`mac_rx_tready` falls. `rx_gap_fill_sixes` (runs of three fills) is taken at
+252.5 Gb/s at 980 ps and 262.4 Gb/s at 943 ps. `rx_gap_fill_runs` (runs of 3
+to 7 fills) stops on its stall check (`make bench-misses`, listed in
+`signoff/pending`), and a copy of its case without that check is taken at
+227.7 Gb/s at 980 ps and 236.8 Gb/s at 943 ps.
 
-On main the function checks pass (`make function` at commit 041f0b6: bench,
-coverage of 100% of lines and branches over the 24 runs, and mutants 30 of 30
+On main the function checks pass (`make function` at commit b271578: bench,
+coverage of 100% of lines and branches over the 26 runs, and mutants 30 of 30
 and 20 of 20, of which 27 and 18 from the runs of `design.json` alone, which
 bind at a release).
 
@@ -130,30 +138,30 @@ power by group and unit), runs/lp-1 and runs/lp-2.
 Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
 and the pipeline copies, doc/specification.rst), and their enabled register
-banks, which are gated only in `foe_lp`. The die is within 34 um2 of the
-70,000 um2 goal at the 52% starting utilization (69,966 um2 in a0-18). The
+banks, which are gated only in `foe_lp`. The die is within 19 um2 of the
+70,000 um2 goal at the 52% starting utilization (69,981 um2 in a0-19). The
 `rtl` pass rests partly on random simulation, with registers behind the
 `[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +34.3 ps at SS | met in every mode and corner by `signoff` slack; +10.3 ps at SS after 34 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-18, runs/b0-7, runs/lp-2 |
-| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +5.9 ps at FF | met by `signoff` slack; +5.9 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-18, runs/b0-7, runs/lp-2 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are taken but lose most fragments (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, make bench-misses, runs/a0-18, runs/lp-2 |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-18, runs/lp-2 |
-| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,409 cells after synthesis, 20,444 scan flops; 122,349 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 34 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-18, runs/lp-2 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-18, runs/lp-2 |
-| outline | 3:1 strip; foe_lp keeps A0's | core 449.5 x 149.9 um (3.00:1), die 69,966 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-18, runs/lp-2 |
-| SLVT share | at most 28% of cells | 1.10% (1,345 of 122,349), the clock tree buffers | 1.13% (1,379) | 1.56% (1,392 of 88,976) | runs/a0-18, runs/b0-7, runs/lp-2 |
-| ECO budget | at most 5% of A0's cells | | 34 of 6,117 cells (0.56% of the budget) | | runs/b0-7, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,277 or 1,278 flops, 12 lockup latches, every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-18, runs/lp-2 |
-| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 382.9 ps, max 441.8 ps, extracted; clock slew at most 46.6 ps at TT | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-18, runs/lp-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 7.8, mac_tx 22.8, dma_rx 15.3, dma_tx 13.5, APB 6.0 and 4.1 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-18, runs/lp-2 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations and after the ECO route's 4, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-18, runs/lp-2 |
-| static IR drop | 2.5% per rail | 1.68% (11.8 mV) on VDD, 1.62% on VSS, an estimate, since the macro powers are the stated ones | 1.72% (12.0 mV) on VDD, 1.65% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-18, runs/b0-7, runs/lp-2 |
-| power | foe_lp at most 120.0 mW in the workload | 134.3 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.8 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-18, runs/b0-7, runs/lp-2 |
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +19.3 ps at SS | met in every mode and corner by `signoff` slack; +10.5 ps at SS after 42 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-19, runs/b0-8, runs/lp-2 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +2.0 ps at FF | met by `signoff` slack; +2.0 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-19, runs/b0-8, runs/lp-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are held back to 227.7 to 252.5 Gb/s, every datagram reassembled (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic at 236.8 to 262.4 Gb/s (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, extra run rx_gap_fill_sixes, make bench-misses, runs/a0-19, runs/lp-2 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-19, runs/lp-2 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,430 cells after synthesis, 20,466 scan flops; 122,674 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 42 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-19, runs/lp-2 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-19, runs/lp-2 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 449.6 x 149.9 um (3.00:1), die 69,981 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-19, runs/lp-2 |
+| SLVT share | at most 28% of cells | 1.10% (1,351 of 122,674), the clock tree buffers | 1.14% (1,393) | 1.56% (1,392 of 88,976) | runs/a0-19, runs/b0-8, runs/lp-2 |
+| ECO budget | at most 5% of A0's cells | | 42 of 6,133 cells (0.68% of the budget) | | runs/b0-8, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,279 or 1,280 flops, 12 lockup latches, every chain shifts in simulation of the final netlist; one synchronizer first stage drives a lockup latch (`signoff` crossings, open) | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-19, runs/lp-2 |
+| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 377.1 ps, max 421.5 ps, extracted; clock slew at most 58.3 ps at TT | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-19, runs/lp-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 4.2, mac_tx 12.6, dma_rx 19.6, dma_tx 13.8, APB 4.4 and 3.3 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-19, runs/lp-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 6 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-19, runs/lp-2 |
+| static IR drop | 2.5% per rail | 1.66% (11.6 mV) on VDD, 1.57% on VSS, an estimate, since the macro powers are the stated ones | 1.69% (11.9 mV) on VDD, 1.60% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-19, runs/b0-8, runs/lp-2 |
+| power | foe_lp at most 120.0 mW in the workload | 134.1 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.6 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-19, runs/b0-8, runs/lp-2 |
 
-![routed layout of A0](runs/a0-18-final.png)
+![routed layout of A0](runs/a0-19-final.png)
 
 ## Building
 
