@@ -462,6 +462,20 @@ class RxModel:
             entry.uncertain = True
             self._hold_slot(entry, self.MAYBE)
 
+    def expire(self, keys):
+        """The flows of these keys time out and no other (the bench waits past
+        their timeouts and not past any other flow's)."""
+        for key in keys:
+            entry = self.entries.pop(key)
+            if entry.uncertain:
+                self.timeouts_uncertain += 1
+            else:
+                self.counters["RX_TIMEOUTS"] += 1
+            if entry.chain:
+                self._deliver(STATUS_TIMEOUT, key, entry.chain, None)
+            self._hold_slot(entry, None)
+            self.contexts = [c for c in self.contexts if c.key != key]
+
     def expire_all(self):
         """Every open flow times out (the bench waits past the timeout)."""
         for key, entry in list(self.entries.items()):

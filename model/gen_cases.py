@@ -2470,6 +2470,78 @@ def run_rx_reset_sweep(case, frames_wanted=120, waits=range(60, 701, 40), widths
     case.end_checks()
 
 
+def run_rx_way_ages(case, sets=(0x05, 0x9A, 0xF3), tick=64, timeout=80):
+    # Two entries of one set index, one in each way, with ages far apart. The sweep reads
+    # both ways of a set in one slot and must time out each by its own stamp, and a request
+    # must judge the way that holds its key by that way's stamp. With TIMEOUT 80 and a tick
+    # of 64 an entry expires 5,057 to 5,120 cycles after its last fragment, and an idle sweep
+    # reaches it within 512 cycles of that.
+    prologue(case)
+    case.cmd("WAIT_CYCLES", 400)
+    case.write(TIMER_TICK, tick)
+    case.write(TIMEOUT, timeout)
+    rng = case.random
+    taken = set()
+    destination = 0x0A6E0001
+    for index in sets:
+        # the entry of way 0 is the older one: it is timed out 6,100 cycles after its only
+        # fragment, and the entry of way 1, 2,900 cycles old then, completes afterwards
+        ident = case.ident()
+        older = case.datagram(48, destination=destination, ident=ident,
+                              source=find_source(rng, taken, destination, ident,
+                                                 lambda s0, s1: s0 == index))
+        younger = case.datagram(48, destination=destination, ident=ident,
+                                source=find_source(rng, taken, destination, ident,
+                                                   lambda s0, s1: s0 == index and s1 == index))
+        case.send([older.fragment(0, 24)])
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("WAIT_CYCLES", 3200)
+        case.send([younger.fragment(0, 24)])
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("WAIT_CYCLES", 2900)
+        case.rx.expire([older.key])
+        older.closed = True
+        case.settle()
+        case.check_counters()
+        case.send([younger.fragment(24, 24)])
+        case.settle()
+
+        # the entry of way 1 is the older one: the entry of way 0 is hit every 1,500 cycles
+        # while the entry of way 1 gets no fragment for 7,700 cycles and is timed out. The
+        # second fragment of the timed-out datagram then starts a new entry in way 1 and
+        # waits in a context, and the datagram of way 0 completes.
+        ident = case.ident()
+        kept = case.datagram(24 * 10, destination=destination, ident=ident,
+                             source=find_source(rng, taken, destination, ident,
+                                                lambda s0, s1: s0 == index))
+        left = case.datagram(48, destination=destination, ident=ident,
+                             source=find_source(rng, taken, destination, ident,
+                                                lambda s0, s1: s0 == index and s1 == index))
+        pieces = kept.split(24)
+        case.send([pieces[0]])
+        case.cmd("WAIT_SENT", WAIT_LIMIT)
+        case.cmd("WAIT_CYCLES", 200)
+        case.send([left.fragment(0, 24)])
+        for piece in pieces[1:6]:
+            case.cmd("WAIT_SENT", WAIT_LIMIT)
+            case.cmd("WAIT_CYCLES", 1500)
+            case.send([piece])
+        case.rx.expire([left.key])
+        left.closed = True
+        case.settle()
+        case.check_counters()
+        case.send([left.fragment(24, 24), pieces[6]])
+        for piece in pieces[7:]:
+            case.cmd("WAIT_SENT", WAIT_LIMIT)
+            case.cmd("WAIT_CYCLES", 1500)
+            case.send([piece])
+        case.settle()
+
+        # the entry that waits in a context is timed out without a delivery
+        case.flush()
+    case.end_checks()
+
+
 RUNS = {
     "workload": run_workload,
     "frames": run_frames,
@@ -2498,6 +2570,7 @@ RUNS = {
     "rx_reaper_room": run_rx_reaper_room,
     "rx_gap_fill_sixes": run_rx_gap_fill_sixes,
     "rx_reset_sweep": run_rx_reset_sweep,
+    "rx_way_ages": run_rx_way_ages,
 }
 
 

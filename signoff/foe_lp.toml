@@ -19,7 +19,8 @@ files = ["tb/foe_tb.sv"]
 plusargs = ["+test=apb_held", "+test=rx_free_ring", "+test=rx_line_rate_jobs", "+test=rx_small_fragments", "+test=rx_gap_fills",
             "+test=rx_non_ipv4_jobs", "+test=rx_job_handover", "+test=rx_job_fence",
             "+test=rx_fragment_frame_mix", "+test=rx_line_rate_pairs", "+test=rx_line_rate_pieces",
-            "+test=rx_reaper_room", "+test=rx_reset_sweep", "+test=rx_gap_fill_sixes"]
+            "+test=rx_reaper_room", "+test=rx_reset_sweep", "+test=rx_gap_fill_sixes",
+            "+test=rx_way_ages"]
 
 # functional mode at 943 ps
 [[mode]]
