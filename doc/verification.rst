@@ -49,8 +49,8 @@ resets, and marks checkpoints. Four concurrent processes do the rest.
 Payload bytes are never stored in the case files. Byte i of a datagram or
 frame body is a hash of a 32-bit seed and i, computed alike by the model and the
 testbench, so each file holds only headers, seeds, offsets and lengths. A
-frame that is dropped can be offered many times from one record. The 25
-files hold about 6.4 MB.
+frame that is dropped can be offered many times from one record. The 28
+files hold about 8.4 MB.
 
 Checker
 -------
@@ -148,7 +148,7 @@ The bench of ``design.json`` holds twelve runs, the most that sign-off takes.
 ``apb_held``, ``rx_free_ring``, ``rx_line_rate_jobs``, ``rx_small_fragments``,
 ``rx_gap_fills``, ``rx_non_ipv4_jobs``, ``rx_job_handover``, ``rx_job_fence``,
 ``rx_fragment_frame_mix``, ``rx_line_rate_pairs``, ``rx_line_rate_pieces``,
-``rx_reaper_room``, ``rx_reset_sweep`` and ``rx_gap_fill_sixes`` are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
+``rx_reaper_room``, ``rx_reset_sweep``, ``rx_gap_fill_sixes`` and ``rx_way_ages`` are extra runs of the same testbench, listed in ``signoff/foe.toml`` and
 ``signoff/foe_lp.toml``. The sign-off coverage and mutants checks run them with
 the twelve, but the bench check (``make bench``) and the checks of a release do
 not.
@@ -442,11 +442,29 @@ verdict line, and fails while either run fails.
        at 980 ps, 256 Gb/s at 943 ps), every datagram complete in order, no
        drop, 256 free granules at the end
      - F11
+   * - ``rx_way_ages``
+     - with ``TIMER_TICK`` 64 and ``TIMEOUT`` 80 (expiry 5,057 to 5,120
+       cycles after the last fragment), in three table sets, two datagrams
+       of 48 bytes whose keys select the same set in way 0, the second also
+       in way 1, so that one entry of each way shares the set index that a
+       sweep reads. The way-0 datagram's first fragment comes 3,200 cycles
+       before the way-1 datagram's, whose second fragment comes after the
+       first checkpoint, more than 6,100 cycles after the way-0 fragment.
+       Then a datagram of ten fragments in way 0 gets a fragment every 1,500
+       cycles while the way-1 datagram of the same set gets none for more
+       than 7,500 cycles, after which its second fragment comes. A flush
+       follows each set.
+     - the way-0 entry alone is timed out with its piece (status 5) before
+       the first checkpoint and the way-1 datagram completes, and the way-1
+       entry alone is timed out before the second, its late fragment starting
+       a new entry in way 1 and the way-0 datagram completing. Every piece
+       exact, with its flow index, and the counters after each timeout.
+     - none
 
 Coverage
 --------
 
-Line and branch coverage is measured over the 26 runs together with
+Line and branch coverage is measured over the 27 runs together with
 ``signoff run signoff/foe.toml --only coverage``, which counts every line and
 both arms of every ``if`` and ``?:`` and every case item of the RTL. The six
 places below cannot be reached from any input and are excluded in
@@ -487,7 +505,7 @@ places below cannot be reached from any input and are excluded in
 With these places excluded, ``signoff run signoff/foe.toml --only
 lock,design,bench,coverage`` reports 100% of the lines (2,213) and of the
 branches (982), and 99.9% of the lines and 99.6% of the branches for the
-twelve runs of ``design.json`` alone (commit b271578).
+twelve runs of ``design.json`` alone (``make function`` at commit a796b67).
 
 Mutants
 -------
@@ -517,7 +535,7 @@ or hangs.
      - 0
 
 The figures are those of ``signoff run signoff/foe.toml --only
-lock,design,bench,coverage,mutants`` (``make function``) at commit b271578,
+lock,design,bench,coverage,mutants`` (``make function``) at commit a796b67,
 whose draw is that of commit 041f0b6.
 Five mutants are caught only by extra runs, so at a release, where only the
 runs of ``design.json`` count, 27 of 30 and 18 of 20 are caught, against the
@@ -544,6 +562,21 @@ design's own limit (two idle cycles before each datagram let the mutant pass).
 In this draw the fence mutant is caught by ``rx_fragment_frame_mix`` first.
 An earlier draw left a survivor in the segmenter's ``tpl_read_busy``, argued
 below.
+
+A one-line fault outside the draw is caught only by ``rx_way_ages``: way 1's
+entry of the flow table judged by way 0's age (``f4_age1`` taken from
+``f3_age[0]`` in ``foe_flow_table``). It passes the other 26 runs at 980 ps
+and 943 ps, because none of them holds entries of different ages in the two
+ways of one set while a sweep or a request reads that set. ``rx_way_ages``
+fails on it at both periods with the younger way-1 datagram timed out together
+with the way-0 entry (a status 5 piece where the complete datagram is due). A
+copy of its case that holds only its second half fails on it too, at the first
+checkpoint, where the way-1 entry that is due to be timed out still stands.
+The mirror of that fault, way 0's entry judged by way 1's age (``f4_age0``
+taken from ``f3_age[1]``), fails ``rx_way_ages`` at its first checkpoint, with
+the older way-0 entry not timed out, and also fails ``reorder``, ``large`` and
+``rx_reaper_room``, at both periods. Each fault was run as a copy of the RTL of
+commit a796b67 with a testbench binary built from that copy.
 
 The reaper mutant that releases an orphan context
 twice when several are orphaned at once is caught by the three-context timeout
@@ -631,7 +664,10 @@ such drop fails the run.
 
 Timeouts are checked against the bounds that the interface gives (no delivery
 before (``TIMEOUT`` - 1) x ``TIMER_TICK`` cycles, and a delivery within the
-sweep bound after expiry), not to the cycle. Counters read while traffic runs
+sweep bound after expiry), not to the cycle. Where a run times out some open
+flows and not others (``rx_way_ages``), the model times out only the named
+flows, at a checkpoint that comes after their expiry and sweep bound, while
+every other open flow is still short of its earliest expiry. Counters read while traffic runs
 are checked against the testbench's own count over the last 48 cycles, with a
 margin of 2.
 

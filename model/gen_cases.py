@@ -2484,8 +2484,8 @@ def run_rx_way_ages(case, sets=(0x05, 0x9A, 0xF3), tick=64, timeout=80):
     taken = set()
     destination = 0x0A6E0001
     for index in sets:
-        # the entry of way 0 is the older one: it is timed out 6,100 cycles after its only
-        # fragment, and the entry of way 1, 2,900 cycles old then, completes afterwards
+        # the entry of way 0 is the older one: it must be timed out within 6,100 cycles of its
+        # only fragment, and the entry of way 1, 2,900 cycles old then, completes afterwards
         ident = case.ident()
         older = case.datagram(48, destination=destination, ident=ident,
                               source=find_source(rng, taken, destination, ident,
@@ -2507,7 +2507,7 @@ def run_rx_way_ages(case, sets=(0x05, 0x9A, 0xF3), tick=64, timeout=80):
         case.settle()
 
         # the entry of way 1 is the older one: the entry of way 0 is hit every 1,500 cycles
-        # while the entry of way 1 gets no fragment for 7,700 cycles and is timed out. The
+        # while the entry of way 1 gets no fragment for 7,500 cycles and is timed out. The
         # second fragment of the timed-out datagram then starts a new entry in way 1 and
         # waits in a context, and the datagram of way 0 completes.
         ident = case.ident()

@@ -97,8 +97,8 @@ to 7 fills) stops on its stall check (`make bench-misses`, listed in
 `signoff/pending`), and a copy of its case without that check is taken at
 227.7 Gb/s at 980 ps and 236.8 Gb/s at 943 ps.
 
-On main the function checks pass (`make function` at commit b271578: bench,
-coverage of 100% of lines and branches over the 26 runs, and mutants 30 of 30
+On main the function checks pass (`make function` at commit a796b67: bench,
+coverage of 100% of lines and branches over the 27 runs, and mutants 30 of 30
 and 20 of 20, of which 27 and 18 from the runs of `design.json` alone, which
 bind at a release).
 
