@@ -462,30 +462,28 @@ class RxModel:
             entry.uncertain = True
             self._hold_slot(entry, self.MAYBE)
 
+    def _time_out(self, key):
+        # one flow times out, and its chain leaves as a timeout piece
+        entry = self.entries.pop(key)
+        if entry.uncertain:
+            self.timeouts_uncertain += 1
+        else:
+            self.counters["RX_TIMEOUTS"] += 1
+        if entry.chain:
+            self._deliver(STATUS_TIMEOUT, key, entry.chain, None)
+        return entry
+
     def expire(self, keys):
         """The flows of these keys time out and no other (the bench waits past
         their timeouts and not past any other flow's)."""
         for key in keys:
-            entry = self.entries.pop(key)
-            if entry.uncertain:
-                self.timeouts_uncertain += 1
-            else:
-                self.counters["RX_TIMEOUTS"] += 1
-            if entry.chain:
-                self._deliver(STATUS_TIMEOUT, key, entry.chain, None)
-            self._hold_slot(entry, None)
+            self._hold_slot(self._time_out(key), None)
             self.contexts = [c for c in self.contexts if c.key != key]
 
     def expire_all(self):
         """Every open flow times out (the bench waits past the timeout)."""
-        for key, entry in list(self.entries.items()):
-            if entry.uncertain:
-                self.timeouts_uncertain += 1
-            else:
-                self.counters["RX_TIMEOUTS"] += 1
-            if entry.chain:
-                self._deliver(STATUS_TIMEOUT, key, entry.chain, None)
-            del self.entries[key]
+        for key in list(self.entries):
+            self._time_out(key)
         self.contexts = []
         self.slots = {}
         self.table_known = True
