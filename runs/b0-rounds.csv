@@ -7,3 +7,4 @@ round,a0_run,setup_wns_ps,setup_tns_ps,hold_func_ff_ps,hold_shift_ff_ps,added,re
 1,a0-16,10.3,0.0,2.5,n/a,0,0,0,0,6,6,6,0.10,1.10,round1_figures.txt (the round's own timing of A0's extracted wires at 943 ps)
 1,a0-18,10.3,0.0,5.9,n/a,0,0,0,0,34,34,34,0.56,1.13,round1_figures.txt (the round's own timing of A0's extracted wires at 943 ps)
 1,a0-19,10.5,0.0,2.0,n/a,0,0,0,0,42,42,42,0.68,1.14,round1_figures.txt (the round's own timing of A0's extracted wires at 943 ps)
+1,a0-20,10.0,0.0,9.7,n/a,0,0,0,0,46,46,46,0.75,1.13,round1_figures.txt (the round's own timing of A0's extracted wires at 943 ps)

@@ -87,3 +87,8 @@ a0-19,cts,1.67,0.00,7.65,n/a,n/a,37053
 a0-19,grt,9.07,0.00,20.00,0,n/a,37110
 a0-19,route,n/a,n/a,n/a,0,0,37110
 a0-19,final,19.32,0.00,2.00,0,n/a,37110
+a0-20,place,5.40,0.00,20.40,n/a,n/a,35685
+a0-20,cts,3.69,0.00,5.99,n/a,n/a,37037
+a0-20,grt,8.40,0.00,20.00,0,n/a,37087
+a0-20,route,n/a,n/a,n/a,0,0,37087
+a0-20,final,15.08,0.00,9.72,0,n/a,37090

@@ -30,7 +30,7 @@ runs/release-1):
 
 Both revisions of release 1.0 ship, and its figures are in runs/release-1.
 The A0 and B0 columns of the table below are those of main's RTL
-(runs/a0-19, runs/b0-8).
+(runs/a0-20, runs/b0-9).
 
 The RTL on main has since been mended for the faults found against release
 1.0 and in the mends that followed (doc/design_review.rst, F1 to F11). Each is
@@ -55,35 +55,27 @@ are held back rather than dropped (`rx_gap_fill_sixes`). With the host ready,
 `mac_rx_tready` falls at or below the line rate only for about a cycle after
 a one-beat frame and while the flow table clears after a core reset.
 
-A0 of that RTL, a0-19, was built from an empty build folder by one `make
-signoff-a0 SIGNOFF_ARGS=--release` in a clean clone of commit b271578 beside
-the locked files (runs/a0-19): the flow from synthesis through the ECO stage
-to GDS, B0's round (runs/b0-8), both sign-off runs, every own check with its
-self-test and the hand-off views. A0 reached GDS with +19.3 ps setup at SS
-and +2.0 ps hold at FF after two setup swaps and one hold swap, and B0's
-round took it to 943 ps with 42 threshold-voltage swaps. Neither revision is
-signed off:
-
-    SIGNOFF FAIL foe: 28 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL foe_b0: 29 passed; failed: crossings; not applicable: antenna, rebuilt, levels, faults
-
-The crossings check failed in both on one item, at the bridge's core reset
-synchronizer: the placement had cut chain 12's band so that the
-synchronizer's first stage was its only `pclk` flop, and the scan stage put
-it before the lockup latch back to `clk`, so that it drove the latch as well
-as the synchronizer's second stage. Every other check passed, the record check included (wire length
-857,302 um against 845,818 um, +1.4%), and so did every own check and its
-self-test. The scan stage was mended after the run (commit 6141f12): a band
-whose `pclk` flops are all synchronizer first stages trades them for the
-nearest `clk` flops of a neighbouring band, and no first stage precedes a
-lockup latch or a scan output. Stitched by it, a0-19's placement passes
-the crossings check (`signoff run --only crossings` on that stitched
-database), while its own stitch fails there as in the run. The clean rebuild
-of A0 and B0 from that commit and its sign-off with the release bars have
-not been run, and `signoff/pending` lists the item for both revisions. The
-ECO stage and B0's round choose their changes on the database that they
-read, so no ECO script or patch belongs to an earlier layout. Release 1.0
-rebuilds from 02e8221.
+A0 of that RTL, a0-20, was built from an empty build folder by one `make
+signoff-a0 SIGNOFF_ARGS=--release` in a clean clone of commit a15498a beside
+the locked files (runs/a0-20): the flow from synthesis through the ECO stage
+to GDS, B0's round (runs/b0-9), both sign-off runs, every own check with its
+self-test and the hand-off views. A0 reached GDS with +15.1 ps setup at SS
+and +9.7 ps hold at FF after three setup swaps, two hold swaps and 43 hold
+buffers, and B0's round took it to 943 ps with 46 threshold-voltage swaps.
+Neither revision is signed off by it. A0's sign-off run had not ended when
+this status was written: 23 checks had passed, crossings among them, and the
+clocks check had failed on its slew item at TT, with 10 of 20,481 clock pins
+over 60 ps, up to 75.3 ps at a flop 80.5 um from the buffer that drives its
+leaf (a0-19 had 58.3 ps at worst). B0 keeps A0's clock tree, and its run had
+passed 21 checks, crossings and frozen among them, without reaching the
+clocks check. `signoff/pending` lists the slew item for both revisions. The
+scan stage keeps every synchronizer first stage off lockup latches and scan
+outputs: a band whose `pclk` flops are all first stages trades them for the
+nearest `clk` flops of a neighbouring band, and the crossings check passes on
+both revisions of a0-20. The ECO stage and
+B0's round choose their changes on the database that they read, so no ECO
+script or patch belongs to an earlier layout. Release 1.0 rebuilds from
+02e8221.
 
 The receive goal is still missed for one kind of legal traffic above the line
 rate, after the three mends of the walk that the requirements ask for (review
@@ -139,29 +131,29 @@ Open, outside the sign-off: A0's and B0's cell count of about twice the
 planned 50,000 (most of the difference is flops of the 256-bit stream buffers
 and the pipeline copies, doc/specification.rst), and their enabled register
 banks, which are gated only in `foe_lp`. The die is within 19 um2 of the
-70,000 um2 goal at the 52% starting utilization (69,981 um2 in a0-19). The
+70,000 um2 goal at the 52% starting utilization (69,981 um2 in a0-19, whose floorplan a0-20 keeps). The
 `rtl` pass rests partly on random simulation, with registers behind the
 `[[retimed]]` entries that never changed in those runs (doc/verification.rst).
 
 | target | specification | A0 | B0 | foe_lp | run |
 |---|---|---|---|---|---|
-| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +19.3 ps at SS | met in every mode and corner by `signoff` slack; +10.5 ps at SS after 42 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-19, runs/b0-8, runs/lp-2 |
-| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +2.0 ps at FF | met by `signoff` slack; +2.0 ps at FF | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-19, runs/b0-8, runs/lp-2 |
-| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are held back to 227.7 to 252.5 Gb/s, every datagram reassembled (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic at 236.8 to 262.4 Gb/s (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, extra run rx_gap_fill_sixes, make bench-misses, runs/a0-19, runs/lp-2 |
-| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-19, runs/lp-2 |
-| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,430 cells after synthesis, 20,466 scan flops; 122,674 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 42 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-19, runs/lp-2 |
-| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-19, runs/lp-2 |
-| outline | 3:1 strip; foe_lp keeps A0's | core 449.6 x 149.9 um (3.00:1), die 69,981 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-19, runs/lp-2 |
-| SLVT share | at most 28% of cells | 1.10% (1,351 of 122,674), the clock tree buffers | 1.14% (1,393) | 1.56% (1,392 of 88,976) | runs/a0-19, runs/b0-8, runs/lp-2 |
-| ECO budget | at most 5% of A0's cells | | 42 of 6,133 cells (0.68% of the budget) | | runs/b0-8, runs/b0-rounds.csv |
-| scan | 16 chains within 10% | 16 chains of 1,279 or 1,280 flops, 12 lockup latches, every chain shifts in simulation of the final netlist; one synchronizer first stage drives a lockup latch (`signoff` crossings, open) | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-19, runs/lp-2 |
-| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 377.1 ps, max 421.5 ps, extracted; clock slew at most 58.3 ps at TT | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-19, runs/lp-2 |
-| port-register skew (own target) | within 30 ps per interface | mac_rx 4.2, mac_tx 12.6, dma_rx 19.6, dma_tx 13.8, APB 4.4 and 3.3 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-19, runs/lp-2 |
-| routing | no overflow, DRC clean | no overflow, 0 router violations after 6 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-19, runs/lp-2 |
-| static IR drop | 2.5% per rail | 1.66% (11.6 mV) on VDD, 1.57% on VSS, an estimate, since the macro powers are the stated ones | 1.69% (11.9 mV) on VDD, 1.60% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-19, runs/b0-8, runs/lp-2 |
-| power | foe_lp at most 120.0 mW in the workload | 134.1 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | 137.6 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-19, runs/b0-8, runs/lp-2 |
+| core clock | 980 ps (A0), 943 ps (B0, foe_lp) at SS | met in every mode and corner by `signoff` slack; +15.1 ps at SS in the final stage | met in every mode and corner by `signoff` slack; +10.0 ps at SS in the round after 46 SLVT swaps | 943 ps: met in func at every corner by `signoff` slack (+14.0 ps at SS) | runs/a0-20, runs/b0-9, runs/lp-2 |
+| hold | every mode and corner; foe_lp keeps A0's +4.7 ps at FF | met by `signoff` slack; +9.7 ps at FF in the final stage | met by `signoff` slack; +9.7 ps at FF in the round | func +7.6 ps at FF by `signoff`; shift misses removal at the core reset synchronizer by up to 43.4 ps (open) | runs/a0-20, runs/b0-9, runs/lp-2 |
+| receive throughput | at least 261 Gb/s (A0), 271 Gb/s (B0, foe_lp), no traffic excepted | 261.2 Gb/s at 980 ps in the workload; runs of 3 or more gap fills at one beat per cycle are held back to 227.7 to 252.5 Gb/s, every datagram reassembled (open) | 271.44 Gb/s at 943 ps in the workload; the same traffic at 236.8 to 262.4 Gb/s (open) | 271.44 Gb/s at 943 ps (at least 271), on the RTL before the mends | bench run test=workload, extra run rx_gap_fill_sixes, make bench-misses, runs/a0-20, runs/lp-2 |
+| transmit throughput | at least 200 Gb/s | 250.9 Gb/s | 260.78 Gb/s | 260.78 Gb/s | bench run test=workload, runs/a0-20, runs/lp-2 |
+| size | about 50,000 cells; foe_lp at most 100,000 placed and routed | 105,430 cells after synthesis, 20,466 scan flops; 122,390 standard cells placed and routed, fill and taps not counted (open: about twice the plan) | A0's cells, 46 swapped | 81,344 cells after synthesis, 14,682 of 20,970 flops gated; 88,976 standard cells placed and routed (at most 100,000) | runs/a0-20, runs/lp-2 |
+| starting utilization | 52% over cells and macros | 52% at the floorplan, 53% placed, 55% routed | as A0 | A0's core, 49% placed, 51% routed | runs/a0-20, runs/lp-2 |
+| outline | 3:1 strip; foe_lp keeps A0's | core 449.6 x 149.9 um (3.00:1), die 69,981 um2 | as A0 (`signoff` frozen) | ports and outline kept by `signoff` frozen against release 1.0's A0; pins and pin order not (1,457 pins moved; open) | runs/a0-20, runs/lp-2 |
+| SLVT share | at most 28% of cells | 1.10% (1,342 of 122,390), the clock tree buffers | 1.13% (1,388) | 1.56% (1,392 of 88,976) | runs/a0-20, runs/b0-9, runs/lp-2 |
+| ECO budget | at most 5% of A0's cells | | 46 of 6,119 cells (0.75% of the budget) | | runs/b0-9, runs/b0-rounds.csv |
+| scan | 16 chains within 10% | 16 chains of 1,279 or 1,280 flops, 10 lockup latches, no synchronizer first stage before a lockup latch or a scan output (`signoff` crossings), every chain shifts in simulation of the final netlist | the same, shifted on B0's netlist | 16 chains of 1,310 or 1,311 flops, 8 lockup latches, every chain shifts in simulation of the final netlist | runs/a0-20, runs/lp-2 |
+| clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 378.6 ps, max 444.4 ps, extracted; clock slew up to 75.3 ps at TT on 10 of 20,481 pins (`signoff` clocks, open) | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-20, runs/lp-2 |
+| port-register skew (own target) | within 30 ps per interface | mac_rx 4.3, mac_tx 13.3, dma_rx 17.6, dma_tx 12.0, APB 8.7 and 5.2 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-20, runs/lp-2 |
+| routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-20, runs/lp-2 |
+| static IR drop | 2.5% per rail | not reported by a0-20's run when this was written; a0-19: 1.66% (11.6 mV) on VDD, 1.57% on VSS, an estimate, since the macro powers are the stated ones | not reported by b0-9's run; b0-8: 1.69% (11.9 mV) on VDD, 1.60% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-20, runs/b0-9, runs/lp-2 |
+| power | foe_lp at most 120.0 mW in the workload | the power check passed in a0-20's run, whose figures were not written when this was; a0-19: 134.1 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | b0-9's power check passed, figures not yet written; b0-8: 137.6 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-20, runs/b0-9, runs/lp-2 |
 
-![routed layout of A0](runs/a0-19-final.png)
+![routed layout of A0](runs/a0-20-final.png)
 
 ## Building
 
