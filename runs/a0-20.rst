@@ -103,9 +103,10 @@ written. The own clock check at SS gave a mean insertion of 378.6 ps (max
 1,280 flops and 10 lockup latches, and no synchronizer first stage at a chain's
 end.
 
-A0's sign-off run had not ended when this record was written, 2 h 54 min
-after it started: 23 checks had passed, crossings among them (9 of 9 items),
-and one had failed; macros, routing, ir, goals and record had not reported.
+A0's sign-off run had not ended when this record was written, 3 h 7 min
+after it started: 25 checks had passed, crossings (9 of 9 items), ir and
+macros among them, and one had failed; routing, goals and record had not
+reported.
 The failed item, from ``build/logs/checks/signoff.log``::
 
     FAIL  clocks       14 of 16 items passed, 10262 s

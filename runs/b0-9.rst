@@ -32,9 +32,9 @@ Budget, counted over A0's 122,390 standard cells without fill and taps
 0.75% of the 5% budget of 6,119 cells; SLVT 1,388 of 122,390 cells, 1.13%,
 against the cap of 28%.
 
-B0's sign-off run had not ended when this record was written, 2 h 29 min
-after it started: 21 checks had passed, frozen (7 of 7) and crossings (9 of
-9) among them, and none had failed; clocks had not reported. B0 keeps A0's
+B0's sign-off run had not ended when this record was written, 2 h 42 min
+after it started: 22 checks had passed, frozen (7 of 7), crossings (9 of 9)
+and ir among them, and none had failed; clocks had not reported. B0 keeps A0's
 clock tree, since the round swapped no clock buffer, so the clock slew item
 that fails on A0 (runs/a0-20) is expected to fail on B0 as well, and
 ``signoff/pending`` lists it for both.

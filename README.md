@@ -63,11 +63,11 @@ self-test and the hand-off views. A0 reached GDS with +15.1 ps setup at SS
 and +9.7 ps hold at FF after three setup swaps, two hold swaps and 43 hold
 buffers, and B0's round took it to 943 ps with 46 threshold-voltage swaps.
 Neither revision is signed off by it. A0's sign-off run had not ended when
-this status was written: 23 checks had passed, crossings among them, and the
+this status was written: 25 checks had passed, crossings and ir among them, and the
 clocks check had failed on its slew item at TT, with 10 of 20,481 clock pins
 over 60 ps, up to 75.3 ps at a flop 80.5 um from the buffer that drives its
 leaf (a0-19 had 58.3 ps at worst). B0 keeps A0's clock tree, and its run had
-passed 21 checks, crossings and frozen among them, without reaching the
+passed 22 checks, crossings, frozen and ir among them, without reaching the
 clocks check. `signoff/pending` lists the slew item for both revisions. The
 scan stage keeps every synchronizer first stage off lockup latches and scan
 outputs: a band whose `pclk` flops are all first stages trades them for the
@@ -150,7 +150,7 @@ banks, which are gated only in `foe_lp`. The die is within 19 um2 of the
 | clock insertion (own target) | at most 500 ps at SS; clock slew at most 60 ps at TT | mean 378.6 ps, max 444.4 ps, extracted; clock slew up to 75.3 ps at TT on 10 of 20,481 pins (`signoff` clocks, open) | as A0 | mean 400.0 ps, max 447.7 ps, extracted; 418 clock pins over the 60 ps slew limit at TT (open) | runs/a0-20, runs/lp-2 |
 | port-register skew (own target) | within 30 ps per interface | mac_rx 4.3, mac_tx 13.3, dma_rx 17.6, dma_tx 12.0, APB 8.7 and 5.2 ps at SS | as A0 | mac_rx 4.2, dma_tx 13.8, APB 2.7 and 2.9 ps; mac_tx 39.1 and dma_rx 35.6 ps at SS, both at the core reset synchronizer (open) | runs/a0-20, runs/lp-2 |
 | routing | no overflow, DRC clean | no overflow, 0 router violations after 7 iterations, `signoff` drc, lvs and routing pass; the fakeram cells are empty in the GDS for the chip to merge | the same; the swaps needed no routing | no overflow, 0 router violations; `signoff` routing, drc and lvs pass | runs/a0-20, runs/lp-2 |
-| static IR drop | 2.5% per rail | not reported by a0-20's run when this was written; a0-19: 1.66% (11.6 mV) on VDD, 1.57% on VSS, an estimate, since the macro powers are the stated ones | not reported by b0-9's run; b0-8: 1.69% (11.9 mV) on VDD, 1.60% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-20, runs/b0-9, runs/lp-2 |
+| static IR drop | 2.5% per rail | passed in a0-20's run, whose figures were not written when this was; a0-19: 1.66% (11.6 mV) on VDD, 1.57% on VSS, an estimate, since the macro powers are the stated ones | passed in b0-9's run, figures not yet written; b0-8: 1.69% (11.9 mV) on VDD, 1.60% on VSS, an estimate | 1.45% (10.1 mV) on VDD, 1.39% on VSS, an estimate | runs/a0-20, runs/b0-9, runs/lp-2 |
 | power | foe_lp at most 120.0 mW in the workload | the power check passed in a0-20's run, whose figures were not written when this was; a0-19: 134.1 mW in the workload at TT, of which macros 74.7 mW (estimate, since the macro powers are the stated ones) | b0-9's power check passed, figures not yet written; b0-8: 137.6 mW, of which macros 76.0 mW (estimate) | 122.5 mW (estimate; open; lp-1: 125.0 mW) | runs/a0-20, runs/b0-9, runs/lp-2 |
 
 ![routed layout of A0](runs/a0-20-final.png)
